@@ -1,0 +1,142 @@
+################################
+Penzance-MFW integration notes
+################################
+
+.. sectnum::
+   :suffix: .
+
+========
+Delivery
+========
+
+Penzance-MFW is delivered as one hard block, ``mfw_top``, built in ASAP7
+from one frozen netlist in two outlines. The base outline is about 336 um by
+390 um. The refit outline is the same block with a strip of 6% of the height
+removed along the south edge, for the growth of the coherence directory to the
+south. Both outlines keep the west, north and east pins at the same
+coordinates in the parent's frame, and the south pins in the same order.
+
+The top-level owner receives the items below for each outline. None of them
+is built yet. The RTL, its package and the testbench are under way, and the
+sizes above are estimates until the first synthesis.
+
+================  ====================================  ==================
+Item              Form                                  Status
+================  ====================================  ==================
+layout            GDS                                   not built yet
+abstract          LEF with pins and blockages           not built yet
+timing views      Liberty, slow and fast corners        not built yet
+netlist           Verilog, scan chains stitched         not built yet
+parasitics        SPEF for each corner                  not built yet
+constraints       SDC for the ``func`` and ``shift``    written, not yet
+                  modes                                 run on a layout
+pin order         one list for each edge                not built yet
+closure summary   one page, targets against results     not built yet
+================  ====================================  ==================
+
+The ports, the credit protocols and the registers are specified in the
+interface description, and the function in the specification.
+
+======
+Clocks
+======
+
+The block takes one clock, ``clk``, at 1.4 GHz (714 ps), on the middle of its
+west edge. No clock inside is asynchronous to it. The register file runs on
+``axi_clk``, which the block divides from ``clk`` by two. Its AXI4-Lite ports
+are timed on ``axi_clk``, so the parent's master must run in step with it.
+``clk_div_phase`` marks each ``clk`` cycle that ends with a rising edge of
+``axi_clk``, and a master on ``clk`` can use it as its enable. In the
+``shift`` mode ``clk`` runs at 10 ns and also clocks the AXI domain.
+
+======================================  ============================
+Clock quantity                          Value
+======================================  ============================
+``clk`` period                          714 ps
+``axi_clk`` period                      1,428 ps (``clk`` / 2)
+shift period                            10 ns
+setup and hold uncertainty              21 ps and 8 ps
+insertion delay, ``clk`` registers      at most 650 ps
+insertion delay, ``axi_clk`` registers  at most 765 ps
+skew across the hierarchy               at most 120 ps
+max transition, clock and data          75 ps and 150 ps
+======================================  ============================
+
+======
+Resets
+======
+
+``rst_n`` resets the core domain and ``axi_aresetn`` the AXI domain. Both
+are synchronous and active low, ``rst_n`` on ``clk`` and ``axi_aresetn`` on
+``axi_clk``. Each must be held low for at least two cycles of its clock. The
+divider stops, with ``axi_clk`` low, only while both are asserted, and then
+``axi_aresetn`` may be released at any ``clk`` edge.
+
+After ``rst_n`` is released the slices clear their tables, which takes about
+256 cycles. The block then returns eight credits on each fabric channel. The
+fabric and the home agents must reset their own credit state with ``rst_n``
+and return their buffer counts afterwards, at most 63 per counter. The block
+denies every header until software programs the tables, because they clear to
+all-zero entries. A reset of both domains is needed after test mode.
+
+============
+Port budgets
+============
+
+The parent's logic must meet these input and output delays, counted from the
+mean clock arrival at the block's registers. Each value is the share of the
+cycle that lies outside the block.
+
+=========================================  ===========  ======  ======
+Ports                                      Clock        Input   Output
+=========================================  ===========  ======  ======
+fabric request, writeback, response        ``clk``      300 ps  320 ps
+home agent                                 ``clk``      360 ps  370 ps
+AXI4-Lite and ``irq_violation``            ``axi_clk``  600 ps  600 ps
+``clk_div_phase``, ``rst_n``, test pins    ``clk``      300 ps  320 ps
+every port in the ``shift`` mode           10 ns        2.0 ns  2.0 ns
+=========================================  ===========  ======  ======
+
+For one header per cycle on a class, a home agent must return at least 13
+credits and a fabric port at least 5 response credits, plus one for each
+cycle of its own beyond a register at each pin.
+
+====
+Pins
+====
+
+The pins are placed by interface, as listed below. The counts follow from the
+port list.
+
+=====  ======  ==========================================  ========
+Edge   Pins    Interfaces                                  Layers
+=====  ======  ==========================================  ========
+west   1,050   fabric ports 0 to 3 from north to south,    M4, M6
+               ``clk`` and ``rst_n`` in the middle
+north  117     AXI4-Lite, ``irq_violation``,               M5, M7
+               ``clk_div_phase``
+east   800     home agents 0 to 7 from north to south      M4, M6
+south  90      ``scan_en``, ``test_mode``, then            M5, M7
+               ``scan_in[c]`` and ``scan_out[c]`` for
+               c = 0 to 43 from west to east
+=====  ======  ==========================================  ========
+
+No west or east pin lies in the south strip that the refit removes. The
+pins of home agent s lie in the rows that slice s covers in both outlines, so
+each home agent keeps a short, straight connection. The block routes signals
+up to M7. The placement of the supply pins follows the top's power grid,
+which is not built yet.
+
+==============
+Power and test
+==============
+
+The static IR drop inside the block is limited to 3% per rail, 2% in the top
+and 1% in each slice, with 1.2 mW counted for each of the 72 SRAMs. Idle
+standard-cell power is at most 15% of the sustained workload's. The power
+figures themselves are measured on the routed databases and are not yet
+available.
+
+The block has 44 scan chains of at most 2,000 flops each, shifted at 100 MHz
+with ``scan_en`` and ``test_mode`` high. While ``test_mode`` is high the
+tables are never written.

@@ -1,0 +1,987 @@
+##########################
+Penzance-MFW specification
+##########################
+
+.. sectnum::
+   :suffix: .
+
+======
+Design
+======
+
+Penzance-MFW is the memory firewall and partition address map of a node
+controller in a partitioned multi-socket server. It sits in front of the
+node's eight DDR5-5600 home agents and runs on the memory controller clock
+``clk`` at 1.4 GHz. Four fabric ports send it 96-bit coherent headers, each
+port on a request channel and a writeback channel. The address map steers
+each header to one of eight slices, one per home agent. The slice reads the
+segment entry that the address selects, reads the buckets of range entries
+that the segment points to, and checks the requester against the owner of the
+one range that holds the address. A permitted header goes to the slice's home
+agent unchanged. A denied header becomes a poisoned completion on the response
+port of the fabric port that sent it, and it is entered in a 16-entry
+violation log that can raise an interrupt. Software programs the tables and
+the map through a 32-bit AXI4-Lite register file that runs on ``axi_clk``,
+``clk`` divided by two.
+
+The block is built in ASAP7 as a top level, ``mfw_top``, that holds eight
+copies of one hardened partition, ``mfw_slice`` (instances ``u_slice0`` to
+``u_slice7``). Slice s serves home agent s. Each slice checks one header per
+cycle, so the unit checks 8 x 1.4 GHz = 11.2 G headers/s when each segment
+fits in one bucket. Each further bucket of a segment takes one more cycle of
+the slice.
+
+The fixed sizes below are held in the package ``mfw_pkg``. All units must
+work for any W from 2 to 8.
+
+=================  =======  ==============================================
+Name               Value    Meaning
+=================  =======  ==============================================
+W                  8        range entries per bucket (accepted 2 to 8)
+NUM_SLICES         8        slices, one per home agent
+NUM_PORTS          4        fabric ports
+HDR_W              96       header width
+RSP_W              64       response header width
+PSN_W              72       poison record width, slice to top
+QUEUE_DEPTH        8        slice request and writeback queues
+PSN_DEPTH          8        slice poison queue of each class
+INGRESS_DEPTH      8        top ingress FIFO of each fabric channel
+LANDING_DEPTH      4        top landing buffer per slice and class
+MAX_BUCKETS        3        largest bucket count of a segment
+SLICE_SCAN_CHAINS  4        scan chains of one slice
+TOP_SCAN_CHAINS    12       scan chains of the top's own logic
+SCAN_CHAINS        44       top-level scan ports, 12 + 8 x 4
+HA_CREDIT_W        6        home-agent credit counter of each class (0 to 63)
+RSP_CREDIT_W       6        response credit counter of each port (0 to 63)
+=================  =======  ==============================================
+
+=======================
+Header and access class
+=======================
+
+A header carries the line address and the requester as follows. The
+physical address is 44 bits wide, and the header holds PA[43:6], so PA[n] is
+header bit n + 52.
+
+=========  ===========================  ====================================
+Bits       Field                        Use
+=========  ===========================  ====================================
+95:58      line address PA[43:6]        slice, segment and page
+57:52      requester partition (6)      owner check
+51:47      opcode (5)                   access class on the request channel
+46:35      tag (12)                     response header
+34:25      source identifier (10)       response header
+24:0       attributes (25)              passed through unchanged
+=========  ===========================  ====================================
+
+The segment index is PA[43:36] (256 segments) and the page within the
+segment is PA[35:12] (4 KB pages). The firewall decodes only opcode bit 4.
+The access class that a header needs is given below.
+
+=============  ===============  ===============
+Channel        Opcode           Access needed
+=============  ===============  ===============
+request        0x00 to 0x0F     read
+request        0x10 to 0x1F     write
+writeback      any              write
+=============  ===============  ===============
+
+The class of a header is the channel it arrived on. Requests and writebacks
+have separate queues, credits and poison paths throughout.
+
+===========
+Address map
+===========
+
+The address map selects the slice from address bits chosen by CTRL.gran and
+CTRL.fold. With g = 6 + 2 x CTRL.gran, the slice is
+
+    slice = PA[g+2:g] XOR fold
+
+where fold is 0 when CTRL.fold is 0, and otherwise the XOR of the 3-bit
+fields PA[g+3k+2 : g+3k] for k = 1, 2, and so on up to the last field that
+holds a bit of PA[43]. Bits above PA[43] read as 0. The table gives the
+settings.
+
+=========  ====  =================  ===================================
+CTRL.gran  g     Interleave         Fold fields (k)
+=========  ====  =================  ===================================
+0          6     64 B line          1 to 12, last field PA[44:42]
+1          8     256 B              1 to 11, last field PA[43:41]
+2          10    1 KB               1 to 11, last field PA[45:43]
+3          12    4 KB               1 to 10, last field PA[44:42]
+=========  ====  =================  ===================================
+
+The map belongs to the core domain. CTRL can be written only while the block
+is idle, which means that no header is held in an ingress register or FIFO, a
+steering or crossbar register, a slice queue, a pipeline or a pass buffer. A
+line therefore cannot have two slices at once. Poisoned completions on their way
+out do not count. A header takes a few cycles to show in a slice's idle flag,
+so the block counts as idle only from eight cycles after the last header has
+left the top's ingress and crossbar registers.
+
+======
+Tables
+======
+
+Each slice holds a full copy of both tables. The register file computes the
+check bits once and broadcasts each write to all eight slices.
+
+Segment table
+-------------
+
+The segment table is one 256 x 32 SRAM indexed by PA[43:36]. Its codeword
+holds 26 payload bits in [25:0] and 6 check bits in [31:26].
+
+=======  ===================  ===============================================
+Bits     Field                Meaning
+=======  ===================  ===============================================
+25       valid                the segment has ranges
+24:23    bucket count k       1 to 3, and 0 denies (SEGMENT)
+22:14    first bucket b0      9 bits
+13:0     reserved             stored and read back, no effect on checks
+=======  ===================  ===============================================
+
+Range table
+-----------
+
+The range table holds 1,024 entries in eight 128 x 64 SRAM banks. Its
+codeword holds 57 payload bits in [56:0] and 7 check bits in [63:57]. Base
+and limit are pages within the segment.
+
+=======  ===================  ===============================================
+Bits     Field                Meaning
+=======  ===================  ===============================================
+56       valid                the entry takes part in checks
+55       read                 read access permitted
+54       write                write access permitted
+53:48    owner                owner partition
+47:24    limit                last page, PA[35:12]
+23:0     base                 first page, PA[35:12]
+=======  ===================  ===============================================
+
+An entry hits when it is valid and base <= PA[35:12] <= limit.
+
+SEC-DED code
+------------
+
+Both codes are extended Hamming codes of full length, so each syndrome names
+a bit of the codeword. The data bits occupy the low end of the codeword.
+
+1. Data bit d (counting from 0) takes the Hamming position p(d), which is the
+   (d+1)-th integer of 3 or more that is not a power of two (3, 5, 6, 7, 9,
+   10, ..., 15, 17, ...). The segment code uses d = 0 to 25 (positions up to
+   31) and the range code d = 0 to 56 (positions up to 63).
+2. Check bit c_j is the XOR of the data bits whose position has bit j set,
+   for j = 0 to 4 (segment) or 0 to 5 (range).
+3. The overall parity bit, c_5 (segment) or c_6 (range), is the XOR of all
+   data bits and all c_j.
+4. The codeword is {c_top, ..., c_1, c_0, data}. c_0 sits just above the
+   data, at bit 26 (segment) or bit 57 (range).
+
+The masks below give, for each check bit, the data bits that it covers (bit
+d of the mask set means data bit d is included). They follow from the rules
+above and serve as a cross-check.
+
+=========  ====================  ========================
+Check bit  Segment mask (26 b)   Range mask (57 b)
+=========  ====================  ========================
+c_0        0x2AAAD5B             0x155555556AAAD5B
+c_1        0x333366D             0x19999999B33366D
+c_2        0x3C3C78E             0x1E1E1E1E3C3C78E
+c_3        0x3FC07F0             0x1FE01FE03FC07F0
+c_4        0x3FFF800             0x1FFFE0003FFF800
+c_5        overall parity        0x1FFFFFFFC000000
+c_6        (none)                overall parity
+=========  ====================  ========================
+
+A decoder recomputes the check bits from the stored data. The syndrome s is
+the recomputed c_j XOR the stored c_j (5 or 6 bits), and P is the XOR of the
+whole stored codeword. The outcome is as follows.
+
+=====  ========  ==================  ==========================================
+P      s         Status              Action
+=====  ========  ==================  ==========================================
+0      0         clean               none
+1      0         corrected           the overall parity bit was wrong
+1      2^j       corrected           check bit c_j was wrong
+1      other     corrected           data bit d with p(d) = s is inverted
+0      not 0     uncorrectable       data returned as stored
+=====  ========  ==================  ==========================================
+
+The all-zero codeword is valid and decodes to an all-zero payload. These
+codewords can be used to check an encoder.
+
+==============================================================  ====================
+Payload                                                         Codeword
+==============================================================  ====================
+segment: valid, k = 1, b0 = 6                                   0x86818000
+segment: valid, k = 3, b0 = 511, reserved 0x1234                0x67FFD234
+range: valid, read, write, owner 0x2A, base 0x10, limit 0xFF    0x1BEA0000FF000010
+==============================================================  ====================
+
+Buckets, banks and rows
+-----------------------
+
+A bucket is W consecutive range entries. Lane i (i = 0 to W-1) of bucket b
+holds entry e = (b x W + i) mod 1024, and entry e lives in bank e mod 8 at row
+e div 8. Because W <= 8, the W entries of one bucket always lie in W
+different banks, so one pass reads each bank at most once. With W = 8 a
+bucket is one row of all eight banks. Banks that a pass does not need are not
+enabled.
+
+A segment with count k uses buckets b0, b0+1, ..., b0+k-1. Bucket numbers are
+taken mod 1024, and entry indices wrap mod 1024. The table gives the mapping
+for each accepted W with one example bucket.
+
+===  ===================  ======================  ==========================================
+W    Entries of bucket b  Distinct buckets        Example
+===  ===================  ======================  ==========================================
+2    2b, 2b+1             512                     b = 5: entries 10, 11, banks 2, 3, row 1
+3    3b to 3b+2           341, and 341 wraps      b = 2: entries 6, 7 (banks 6, 7, row 0),
+                          to entries 1023, 0, 1   entry 8 (bank 0, row 1)
+4    4b to 4b+3           256                     b = 3: entries 12 to 15, banks 4 to 7,
+                                                  row 1
+5    5b to 5b+4           204, and 204 wraps      b = 1: entries 5 to 7 (banks 5 to 7,
+                          to 1020 to 1023, 0      row 0), 8, 9 (banks 0, 1, row 1)
+6    6b to 6b+5           170, and 170 wraps      b = 1: entries 6, 7 (banks 6, 7, row 0),
+                          to 1020 to 1023, 0, 1   8 to 11 (banks 0 to 3, row 1)
+7    7b to 7b+6           146, and 146 wraps      b = 1: entry 7 (bank 7, row 0), 8 to 13
+                          to 1022, 1023, 0 to 4   (banks 0 to 5, row 1)
+8    8b to 8b+7           128                     b = 5: entries 40 to 47, banks 0 to 7,
+                                                  row 5
+===  ===================  ======================  ==========================================
+
+Lane i takes its data from bank (b x W + i) mod 8, so the lanes see the banks
+rotated by (b x W) mod 8. Where W divides 1024, buckets b and b + 1024/W
+name the same entries.
+
+=================
+Check and verdict
+=================
+
+The check of one header uses the corrected segment entry and the corrected
+range entries of all buckets of its segment. The number of passes is k when
+the segment entry is free of uncorrectable errors, valid and has 1 <= k <= 3.
+Any other segment entry gives one pass in which the range banks are not read.
+
+A header is permitted when its segment entry is usable, no range entry read
+for it is uncorrectable, and exactly one entry hits over all its buckets,
+that entry's owner equals the requester partition, and that entry grants the
+access class the header needs. An uncorrectable range entry takes no part in
+the hit count. Otherwise the header is denied with one of the reasons below.
+
+====  ==========  ==========================================================
+Code  Name        Meaning
+====  ==========  ==========================================================
+0     PERMIT      the header is permitted (not used in completions)
+1     NO_HIT      no entry hit in any bucket of the segment
+2     MULTI_HIT   more than one entry hit over all buckets
+3     OWNER       one hit, and the requester partition is not the owner
+4     ACCESS      one hit, owner matches, the entry lacks the access needed
+5     SEGMENT     segment entry invalid, or bucket count 0
+6     SEG_UE      uncorrectable error in the segment entry
+7     RANGE_UE    uncorrectable error in a range entry read for the header
+====  ==========  ==========================================================
+
+When several reasons apply, the first in this order is reported: SEG_UE,
+SEGMENT, RANGE_UE, MULTI_HIT, NO_HIT, OWNER, ACCESS.
+
+With CTRL.enable at 0 every header is permitted. The tables are still read
+and the errors still counted, and the number of passes follows the rule
+above. CTRL.enable resets to 1 and the tables clear to all-zero codewords, so
+after a core reset every header is denied with reason SEGMENT until software
+programs the tables.
+
+==============
+Error counting
+==============
+
+Each slice keeps two 16-bit counters that saturate at 0xFFFF and are cleared
+only by ``rst_n``. A pass is one bank read slot of one header. The first pass
+reads the segment entry and the range entries of the first bucket, and each
+further pass reads the range entries of one bucket. The CE counter is
+incremented by one for each pass in which at least one codeword read had a
+corrected error, and the UE counter by one for each pass in which at least
+one codeword read was uncorrectable. A pass that has both increments both.
+Table read-back (section 8.5) leaves the counters unchanged. Software reads
+them with TBL_CMD[2].
+
+====================
+Poisoned completions
+====================
+
+A denied header leaves the slice as a poison record, and the top sends it as
+a 64-bit response header on the response port of the fabric port that sent
+it.
+
+=======  ================================  ====================================
+Bits     Response header field             Source
+=======  ================================  ====================================
+63:26    line address PA[43:6]             header bits 95:58
+25:14    tag                               header bits 46:35
+13:4     source identifier                 header bits 34:25
+3        writeback class                   1 when it came on the writeback
+                                           channel
+2:0      reason                            section 5
+=======  ================================  ====================================
+
+The poison record adds the routing fields in front of the response header.
+
+=======  ================================
+Bits     Poison record field
+=======  ================================
+71:70    fabric port
+69:64    requester partition
+63:0     response header
+=======  ================================
+
+Each slice has a poison queue of PSN_DEPTH entries for each class. A record
+enters it at the verdict and leaves toward ``rsp_merge`` through the slice's
+``psn_req`` or ``psn_wb`` port when the slice holds a landing credit of that
+class. ``rsp_merge`` has a landing buffer of LANDING_DEPTH entries for each
+slice and class, written straight from the slice's port and read at its head
+only. Each response port takes at most one completion per cycle and needs a
+response credit for it. A port serves the landing heads addressed to it with
+writeback completions first, round robin over the slices, and then request
+completions, round robin over the slices. Each arbiter starts after the slice
+that it served last.
+
+Each completion sent on a response port is entered in the violation log in
+the same cycle. Up to four completions can be sent per cycle, and they are
+logged in port order (port 0 first). The log holds 16 entries, each with the
+response header, the requester partition, the slice and the fabric port. A
+completion that finds the log full is still sent, and the overflow count
+(16 bits, saturating) is incremented instead. A pop through LOG_CTRL frees
+its entry for the completions of the same cycle, and a clear of the overflow
+count in a cycle with dropped completions leaves the count of that cycle's
+drops. ``irq_violation`` is IRQ_EN[0] AND (the log
+holds at least one entry), driven by an ``axi_clk`` register.
+
+========
+Pipeline
+========
+
+Header path
+-----------
+
+The header path is a fixed chain of registers. Edge 1 samples the header at
+the fabric pin, and edge 12 launches it onto the home-agent pin.
+
+====  =====  ==========================================================
+Edge  Level  Register
+====  =====  ==========================================================
+1     top    ingress register beside the fabric pins
+2     top    steering register, header and its slice number
+3     top    crossbar output register beside the slice's west edge
+4     slice  queue entry, written straight from the port
+5     slice  grant, the segment SRAM captures PA[43:36]
+6     slice  corrected segment entry, near the middle of the bank row
+7     slice  each bank captures its row
+8     slice  raw bank data beside each bank
+9     slice  SEC-DED decode
+10    slice  base, limit, owner and access compare
+11    slice  hit reduction and verdict, poison queue entry if denied
+12    slice  home-agent output register at the east edge
+====  =====  ==========================================================
+
+The ingress FIFO lies between the ingress register and the steering
+register, and it is bypassed while it is empty. The slice queue entry is the
+slice's input register. The crossbar adds the 2-bit fabric port to the header, and the
+home agent receives the 96 header bits unchanged. A denied header is written
+into the poison queue at its verdict (edge 11 for one bucket). Its record is
+launched from the slice's west edge at the next edge, written into the landing buffer one edge later, and launched
+onto the response pin one edge after that.
+
+The pipeline never stalls after a grant. Without contention (no other traffic
+in the block, and all credits available) the edges of a lone header are as
+given here.
+
+===========  ==========  ========  ===========  ==================
+Bucket       Bank slots  Verdict   Home-agent   Response pin
+count k                            pin          (if denied)
+===========  ==========  ========  ===========  ==================
+1            7           11        12           14
+2            7, 8        12        13           15
+3            7, 8, 9     13        14           16
+===========  ==========  ========  ===========  ==================
+
+A header whose segment entry denies takes one pass and the timing of k = 1.
+The home agents' trackers are sized for 14 edges, so the bucket count is
+limited to 3. A permitted header therefore always meets the 14-edge limit
+without contention, and count 0 is denied.
+
+Further passes
+--------------
+
+The arbiter learns k from the corrected segment entry at edge 6. A further
+pass enters at the bank stage with the segment entry and the header held in
+the pass buffer, and the verdict stage combines all passes of one header
+(hit count over all buckets, the single hit's owner and permissions, and the
+uncorrectable flag). The passes of one header are granted in bucket order.
+The home-agent credit, the poison reservation and the queue credit belong to
+the first pass only.
+
+Arbiter
+-------
+
+The arbiter makes one choice per cycle, in this order: a table operation, a
+writeback further pass, the writeback queue, a request further pass, the
+request queue. Between two waiting passes of one class, the older header's
+pass goes first. A queue grant is either normal or a probe (section 9.1).
+
+Bank read slots
+---------------
+
+A new header granted at edge t books bank slot t+2, and a further pass
+granted at edge t uses slot t+1. A pass can be granted only when slot t+1 is
+free. While a pass waits, the arbiter grants nothing below it in the order
+and no new header of either class. At most two headers are therefore in the
+multi-pass state at a time, and the pass buffer has two entries. New header
+grants stop for at most five cycles in the worst case, two 3-bucket headers
+granted on consecutive edges t and t+1, whose four further passes are granted
+at edges t+3 to t+6.
+
+Table operations
+----------------
+
+A table operation is granted only when no header is in the pipeline or the
+pass buffer, and while one is pending no new header is granted. Each header
+therefore sees one version of the tables from its first pass to its last. A
+pipeline drains in at most 12 cycles, so an operation is granted at most 13
+cycles after the slice samples ``tbl_valid`` and ``tbl_done`` follows at most
+4 cycles after the grant. Any table write clears all checked marks in the
+slice (section 9.1).
+
+Read-back returns, from one slice, the corrected payload (zero-extended) or
+the raw codeword of one entry, or the two error counters as {UE count, CE
+count} in the low 32 bits. The status {uncorrectable, corrected} of the read
+codeword comes with it (0 for the counters).
+
+========================
+Flow control and credits
+========================
+
+Grants, probes and checked marks
+--------------------------------
+
+A normal grant of a queued header needs a home-agent credit of its class and
+a free poison reservation of its class, and takes both. Its queue slot is
+freed at once and a queue credit is returned to the crossbar. Normal grants
+take the oldest header of the class, whether checked or not. If the oldest is
+in flight as a probe, the class waits for that verdict.
+
+When a class has no home-agent credit, its queue can still be served by
+probes, so that a header that will be denied does not wait for a credit. A
+probe grant needs only a poison reservation, and the header stays in its
+queue slot. Probes take the oldest unchecked header that is not in flight.
+At the verdict of a probe:
+
+* A denied header becomes a poison record, its slot is freed and a queue
+  credit is returned.
+* A permitted header is marked checked, its poison reservation is released,
+  and it stays queued.
+
+A checked header is not probed again. It is granted normally once a credit
+of its class is there, and it is checked again then. Any table write clears
+all checked marks. Probes and normal grants book bank slots alike.
+
+Verdicts and reservations
+-------------------------
+
+A permitted header goes to the home agent, using its credit and releasing its
+poison reservation. A denied header enters the poison queue, using its
+reservation, and returns its home-agent credit to the counter if its grant
+took one. A denied transaction therefore never waits on a credit that a
+permitted one holds. Each class has PSN_DEPTH reservations, one per entry of
+its poison queue.
+
+Credit loops
+------------
+
+Each credit port carries one pulse per credit, and each pulse is sampled
+into a register without reset at the receiving pin. In the top, the counter
+adds the sampled pulse at the next edge and keeps a registered flag of a
+nonzero count, so a credit sampled at edge t can be spent at edge t+2. In a
+slice, the pulse passes a second register before the counter adds it, so
+that a pulse sampled at edge R (section 11.1) reaches the counter after it has
+left reset, and a credit sampled at edge t can be spent at edge t+3. The
+ingress returns a credit from a register one edge after the header has left
+for the steering register.
+
+The loops below are counted in cycles from the edge at which a credit is
+spent to the edge at which it can be spent again. The partner outside is
+assumed to register each pin, to return a credit on the edge after it
+samples the item, and to spend a credit on the edge after it samples the
+pulse. Each further cycle that a partner takes adds one credit to the need.
+
++---------------------------+------------------------------------------+--------+----------+
+| Loop                      | Path (edges from the spend at t)         | Round  | Credits  |
+|                           |                                          | trip   | provided |
++===========================+==========================================+========+==========+
+| ingress, per fabric       | fabric launches t, ingress register t+1, | 5      | 8        |
+| channel                   | steering t+2, credit pulse t+3, fabric   |        |          |
+|                           | samples t+4 and spends t+5               |        |          |
++---------------------------+------------------------------------------+--------+----------+
+| crossbar to slice queue,  | crossbar register t, queue t+1, grant    | 5      | 8        |
+| per slice and class       | and credit pulse t+2, top samples t+3,   |        |          |
+|                           | count t+4, crossbar spends t+5           |        |          |
++---------------------------+------------------------------------------+--------+----------+
+| home agent, per slice and | grant t (edge 5), home-agent register    | 13     | returned |
+| class                     | t+7, home agent samples t+8 and pulses   |        | by the   |
+|                           | t+9, slice samples t+10, second register |        | home     |
+|                           | t+11, count t+12, grant t+13             |        | agent    |
++---------------------------+------------------------------------------+--------+----------+
+| landing, per slice and    | record launched t, landing t+1, response | 6      | 4        |
+| class                     | register and credit pulse t+2, slice     |        |          |
+|                           | samples t+3, second register t+4, count  |        |          |
+|                           | t+5, slice spends t+6                    |        |          |
++---------------------------+------------------------------------------+--------+----------+
+| response, per port        | response register t, fabric samples t+1  | 5      | returned |
+|                           | and pulses t+2, top samples t+3, count   |        | by the   |
+|                           | t+4, top spends t+5                      |        | fabric   |
++---------------------------+------------------------------------------+--------+----------+
+| poison reservation, per   | grant t, verdict t+6 (permitted: usable  | 7 or 8 | 8        |
+| slice and class           | at t+7), denied: record launched t+7,    |        |          |
+|                           | usable at t+8                            |        |          |
++---------------------------+------------------------------------------+--------+----------+
+
+For one header per cycle in one class, the ingress FIFOs and the slice queues
+cover their loops with three entries to spare, which absorb stalls behind the
+other class, a missing home-agent credit or a probe. A home agent must return
+at least 13 credits per class, and a fabric port at least 5 response credits,
+plus one for each further cycle that it holds a buffer. The counters hold up
+to 63. The poison reservations cover a class in which all headers are
+denied. The landing loop needs 6 credits and LANDING_DEPTH gives 4, so one
+slice and class sends at most four completions in six cycles. A slice whose
+headers of one class are all denied therefore checks about 0.67 headers per
+cycle of that class. Permitted traffic is not affected.
+
+After a core reset the crossbar counters start at QUEUE_DEPTH and the slice's
+landing counters at LANDING_DEPTH. The home-agent and response counters start
+at 0, and their partners return their buffer counts by pulses. Once every
+slice is ready, each fabric channel receives INGRESS_DEPTH credits, one per
+cycle.
+
+========
+Ordering
+========
+
+The ingress register, the FIFO and the steering register keep the order of
+each fabric channel, so a slice receives the headers of one channel in their
+order on that channel. The crossbar serves the four ports round robin for each slice and
+class, starting after the port it served last, so the order between ports is
+free.
+
+Within a slice, permitted headers of one class to one segment reach the home
+agent in the order the slice received them. Poisoned completions of one class
+to one segment leave the slice in that order when no table write falls
+between their verdicts. Normal grants take the oldest header, probes take the
+oldest unchecked one, and headers of one segment have one bucket count, so
+neither probes nor further passes reorder them. A table write can, however,
+turn a checked header into a denied one after a younger header of its class
+has been denied by a probe, and the older completion then leaves second.
+Everything else is free: the two classes, headers to different segments (a
+1-bucket header can overtake a 3-bucket one), and a permitted header against
+a denied one. The outcome for
+each case in which two requests meet on one address or resource is listed in
+the interface description, section "Requests that meet".
+
+Writebacks never wait behind requests for a credit, a queue slot or a poison
+entry, because each class has its own. A writeback waits for a request only
+while a request's further pass holds the arbiter, at most five cycles
+(section 8.4). ``rsp_merge`` serves writeback completions first.
+
+===================
+Resets and clearing
+===================
+
+Both resets are synchronous and active low. ``rst_n`` resets the core domain
+(everything on ``clk``), and ``axi_aresetn`` resets the AXI domain (the
+register file's bus side, the table staging registers, IRQ_EN and the
+interrupt register). Every flop has a synchronous reset or none, because no
+ASAP7 scan flop has an asynchronous one.
+
+Core reset
+----------
+
+Let edge R be the first ``clk`` edge at which ``rst_n`` is sampled high.
+``rst_n`` is sampled at the pin by reset registers in the top, one for each
+slice and for each unit of the top, and each slice registers its ``rst_n``
+port once more. The top's logic therefore runs from edge R+1 and the slices'
+from edge R+2. The registers that carry credit pulses from a pin to a counter
+have no reset, and a slice has two of them in a row. A pulse sampled at edge
+R or later is counted, and pulses sampled before edge R are ignored. A
+partner can therefore return credits from the cycle in which it releases
+``rst_n``.
+
+A core reset alone clears the queues, pipelines, credits, the log, the
+overflow count, the error counters and CTRL. From edge R+2 each slice walks
+both tables and writes an all-zero codeword into every row, one row of every
+memory per cycle, 256 cycles in all. ``slice_ready`` rises when the walk has
+finished, and STATUS.ready rises when every slice is ready, at most 300
+cycles after edge R. Only then does the ingress return its first credit. A
+core-domain access that the bus had accepted before the reset ends with
+SLVERR, and one that arrives during the reset or the walk is held until
+STATUS.ready. AXI-domain registers keep their values, and ``axi_clk`` keeps
+running.
+
+AXI reset
+---------
+
+A reset of the AXI domain alone ends any bus transfer in progress. Traffic,
+the tables, the log and the core-domain registers stay as they were. A
+core-domain operation accepted before the reset is carried out in the core
+domain, and its response, including any read result, is discarded. New
+core-domain accesses are held until that operation has finished in every
+slice. AXI-domain registers return to their reset values.
+
+The AXI domain's internal reset is asserted while ``axi_aresetn`` is low and
+for the first two rising edges of ``axi_clk`` after the divider starts. The
+outputs ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
+``axi_rvalid`` and ``irq_violation`` are held low by a ``clk``-domain register
+whenever the divider is stopped or ``axi_aresetn`` is low, until that internal
+reset has ended.
+
+Both resets
+-----------
+
+While both resets are asserted the divider is stopped with ``axi_clk`` low,
+the AXI outputs above are held low by the forcing register, and both domains
+are reset. The first rising edge of ``axi_clk`` comes within three ``clk``
+edges after either reset is sampled high. A reset is also needed after test mode, because scan leaves
+the state undefined.
+
+========
+Clocking
+========
+
+``clk`` is the core clock, 714 ps. ``axi_clk`` is ``clk`` divided by two by a
+divider register in ``clk_rst``, followed by a clock mux cell that selects
+``clk`` instead while ``test_mode`` is high. The generated clock is defined on
+the mux output. ``axi_clk`` clocks only the register file's bus side, the bus
+side of the log and the interrupt register. All data between the two clocks
+is timed synchronously, because both come from one source.
+
+The divider is stopped, with ``axi_clk`` low, only while both ``rst_n`` and
+``axi_aresetn`` are asserted. It stops after a falling edge of ``axi_clk``, so
+no phase of ``axi_clk`` is ever shortened. ``clk_div_phase`` is a ``clk``
+register output that is high in each ``clk`` cycle that ends with a rising
+edge of ``axi_clk``, including the first after the divider starts, and low
+while the divider is stopped. A master outside can run its AXI4-Lite logic on
+``clk`` with ``clk_div_phase`` as its enable.
+
+``axi_aresetn`` is sampled for the divider and the forcing register by one
+``clk`` register placed beside its pin. That path keeps the AXI4-Lite input
+delay of 600 ps within one ``clk`` cycle, leaving about 90 ps for the pin
+buffer and the register. The forcing register is released only at a ``clk``
+edge that is also a rising edge of ``axi_clk``, so its path through the
+output gates to the AXI4-Lite pins is timed over two ``clk`` cycles, like any
+``axi_clk`` path.
+
+=====================
+Scan and clock gating
+=====================
+
+Scan
+----
+
+All flops are scan flops. The top's flops form 12 chains on scan ports
+0 to 11, and slice s has four chains on its own scan ports, which connect to
+top-level bits 12+4s to 15+4s. No chain holds more than 2,000 flops. In the
+``shift`` mode ``scan_en`` is 1, ``test_mode`` is 1, and ``clk`` runs at
+10 ns. ``test_mode`` selects ``clk`` for the AXI domain, forces every clock
+gate on through its SE pin and holds every SRAM's ``ce_in`` and ``we_in``
+low, so shifting never writes a table. Chains are stitched by location after
+the first global placement. The RTL ties ``scan_out`` to 0 until then.
+
+Clock gating
+------------
+
+Clock gating serves the idle budget. Each slice has one root gate, an ICG
+behind the ``mfw_clock_gate`` wrapper, whose enable comes from a register
+beside it. That register is set one cycle ahead of the first header, table
+operation or pass, and it stays set while a header is in the pipeline or the
+pass buffer, a table operation is pending, or a queued header can be granted.
+The gate is forced on during reset and while ``test_mode`` is high.
+
+An ungated branch ahead of the root gate carries the credit input registers
+and counters, the read side of the poison queues, the reset registers and the
+edge-4 input stage, whose own enable is the pin's valid. No credit,
+completion or reset is therefore lost while a slice is idle. Below the root
+gate, storage and pipeline registers load only with their stage's valid, so
+synthesis infers a gate per enable, and no enable drives more than 16 gates.
+The top's ingress FIFOs, landing buffers and log load only with their own
+enables in the same way.
+
+=========
+Floorplan
+=========
+
+The sizes in this section are estimates derived from the planned cell counts.
+They will be replaced by figures from the first synthesis, whose cell counts
+are not yet measured.
+
+=========================  ===================  ==============================
+Quantity                   Estimate             Measured
+=========================  ===================  ==============================
+cells per slice            35,000 (W = 8)       measured at first synthesis
+cells of the top's logic   30,000               measured at first synthesis
+SRAM macros                72 (9 per slice)     72 by construction
+cells as placed            about 310,000        measured at first synthesis
+=========================  ===================  ==============================
+
+Slice
+-----
+
+The slice height is set by the segment SRAM (``fakeram7_256x32``), which is
+8.36 um by 42.0 um with its pins on one 42 um edge, so it stands upright. With
+ASAP7 rows of 0.27 um, a slice is at least 171 rows (46.17 um) tall. The
+slice is a linear pipeline from west to east. The queues and the arbiter lie
+at the west edge, and the segment SRAM stands about a tenth of the way along,
+mirrored so that its pins face east toward the segment check and the banks.
+The eight banks (``fakeram7_128x64``, 16.72 um by 21.6 um, pins on a 21.6 um
+edge) stand in one row across the middle of the slice, from about 22% to 88%
+of its width, in four pairs. The two banks of a pair face each other, and
+the channel between them holds the decoders and comparators of their two
+lanes. The verdict, the poison queues and the home-agent register lie at the
+east edge. Each macro has a keep-out of 1.08 um to the east and west and
+0.54 um to the north and south. The slice's core and die are one box, so
+slices stack without margins.
+
+The width follows from 60% starting utilization (standard cells and macros
+over the core), at an assumed mean of about 0.12 um² per cell:
+
+* macros: 8.36 x 42.0 + 8 x 16.72 x 21.6 = 351 + 2,889 = 3,240 um²
+* cells: 35,000 x 0.12 = about 4,300 um²
+* core: (3,240 + 4,300) / 0.60 = about 12,570 um²
+* width: 12,570 / 46.17 = about 272 um
+
+The slice is therefore about 272 um by 46.2 um, and the flow rounds its
+width up to a multiple of 0.432 um. Its input, credit, poison, table, status,
+clock, reset and scan pins are on its west edge, and its home-agent pins on
+its east edge, on M4 and M6. No signal pin lies in the south 6% of either
+edge. The slice routes up to M6. Its grid has rails on M1 and M2 and straps
+on M5 and M6 at a 5.4 um pitch, and the M6 straps are its supply pins.
+
+Top
+---
+
+The data flows from west to east, so the eight slices stand in one column
+between the top's west band and a narrow east strip, slice 0 to the north.
+The regions of the base outline are listed below.
+
+=====================  =============================================  ===================
+Region                 Contents                                       Size (estimate)
+=====================  =============================================  ===================
+west band              ``fab_ingress``, ``addr_map``, ``xbar``,        60 um wide, full
+                       ``rsp_merge``, clock and reset entry            height
+north end of the band  ``regfile``, ``vlog``, ``clk_rst``, under the   60 um by 40 um
+                       AXI4-Lite pins
+slice column           eight slices, 8-row (2.16 um) channels          272 um wide
+east strip             port buffers of the 800 home-agent pins         4 um wide
+=====================  =============================================  ===================
+
+The top's logic is mostly storage (ingress FIFOs, landing buffers, log and
+crossbar registers, about 15,000 flops), so its 30,000 cells take about
+5,600 um² at a mean of about 0.19 um². At 60% they need about 9,300 um², a
+placement region about 24 um wide over the full height. The rest of the
+band's width is kept free of cells for the crossbar's vertical wiring. The cut
+between slices 3 and 4 must carry 1,230 to 1,500 wires besides the local
+wiring, and the 60 um band gives about 2,660 usable vertical tracks, twice the
+1,330 of a 30 um band. The crossbar output registers, the landing buffers and the credit
+and table registers of each slice stand at the band's east side beside that
+slice's west edge. The top routes signals up to M7, which runs vertically, so
+nothing of the top crosses a slice horizontally. Its M7 straps cross the
+slices' M6 supply pins, and M8 and M9 carry the feed.
+
+The die follows in rows of 0.27 um:
+
+* width: 60 (band) + 272 (slice) + 4 (strip) = 336 um
+* height: 8 x 171 (slices) + 7 x 8 (channels) + 2 x 10 (north and south
+  margins) = 1,444 rows = 389.9 um.
+
+The die is therefore about 336 um by 390 um. Plain channels between slices
+may be at most 12 um wide. The 8-row channels carry no signals of the top.
+
+Pins
+----
+
+Pins are placed by interface, as the table shows.
+
+==========  ==========================================  ==================
+Edge        Pins                                        Layers
+==========  ==========================================  ==================
+west        fabric ports 0 to 3 from north to south,    M4, M6
+            ``clk`` and ``rst_n`` in the middle
+north       AXI4-Lite, ``irq_violation``,               M5, M7
+            ``clk_div_phase``, above the band
+east        home-agent ports, slice s's pins beside     M4, M6
+            slice s
+south       ``scan_en``, ``test_mode``, then            M5, M7
+            ``scan_in[c]`` and ``scan_out[c]`` for
+            c = 0 to 43, from west to east
+==========  ==========================================  ==================
+
+No west or east pin lies in the south 6% of the base height (the lowest 87
+rows), and the home-agent pins of slice s lie in the rows that slice s
+covers in both outlines (see the refit below).
+
+Refit
+-----
+
+The refit removes a strip of 6% of the height along the south edge from the
+same netlist. West, north and east pins keep their coordinates in the
+parent's frame, and the south pins keep their order. The strip is taken from
+the slices and the channels alike:
+
+* height: 0.94 x 1,444 = 1,357.4, so 1,357 rows (366.4 um), a strip of 87
+  rows (6.0%)
+* slices: 161 rows (43.47 um) each, 161/171 = 0.942 of the base height
+* channels: 7 rows each, at most 0.94 of the base 8 rows
+* margins: 10 rows north and 10 rows south, since 8 x 161 + 7 x 7 + 20 =
+  1,357.
+
+The refit slice is at least 0.9375 of the base slice's height, so its
+utilization rises from 60% to at most 60 / 0.9375 = 64%. The segment SRAM
+(42.0 um) still fits within 43.47 um. The north edge stays where it is, so
+slice s's top edge moves from row 10 + 179s to row 10 + 168s below it. The
+rows that slice s covers in both outlines are the 161 - 11s rows below its
+base top edge, 84 rows (22.7 um) for slice 7, which hold its 100 home-agent
+pins.
+
+=======
+Budgets
+=======
+
+The targets of the requirements are shared out as follows.
+
+Stages
+------
+
+At 714 ps with 21 ps of setup uncertainty, each stage has 693 ps for the
+launching register, its logic and wire, and setup. About 60 ps of that go to
+clock-to-output and setup (an estimate at the slow corner), which leaves
+about 630 ps for the logic and wire of each stage. The two stages at the pins
+keep what the input or output delay leaves.
+
+=======  ==============================================================  ======
+Edges    Work                                                            Budget
+=======  ==============================================================  ======
+pin-1    pin buffer and wire after the 300 ps input delay                370 ps
+1-2      FIFO head, address-map XOR fold, steering                       630 ps
+2-3      round-robin arbiter, 4:1 mux, up to about 370 um of wire        630 ps
+3-4      crossbar register to queue entry, split by the port budgets     630 ps
+4-5      oldest-header select, credits, slot booking, SRAM address       630 ps
+5-6      segment SRAM read, SEC-DED correct (26 bits), wire              630 ps
+6-7      bucket and row arithmetic, row wire to the farthest bank        630 ps
+7-8      bank access, data to the register beside the bank               630 ps
+8-9      lane rotation, SEC-DED decode (57 bits)                         630 ps
+9-10     24-bit base and limit compares, owner and access                630 ps
+10-11    hit reduction over W lanes and the passes, reason priority      630 ps
+11-12    verdict and header to the east-edge register                    630 ps
+12-pin   wire and port buffer before the 370 ps output delay             280 ps
+=======  ==============================================================  ======
+
+Ports
+-----
+
+The top's port budgets come from the targets. Each input and output delay is
+counted from the mean clock arrival at the registers.
+
+=========================================  ===========  ======  ======
+Ports                                      Clock        Input   Output
+=========================================  ===========  ======  ======
+``fab*``                                   ``clk``      300 ps  320 ps
+``ha*``                                    ``clk``      360 ps  370 ps
+``axi_*``, ``irq_violation``               ``axi_clk``  600 ps  600 ps
+``clk_div_phase``, ``rst_n``, test pins    ``clk``      300 ps  320 ps
+every port in the ``shift`` mode           10 ns        2.0 ns  2.0 ns
+=========================================  ===========  ======  ======
+
+Every port between the top and a slice is registered on both sides, so the
+slice's own budgets split each 693 ps cycle between the two levels. On the
+west edge the top keeps 360 ps for its register, up to 350 um of repeated
+wire (the table bus, ``rst_n`` from the pin reset register, and the landing
+credits from ``rsp_merge``) and the skew left between the two trees. The
+slice keeps 333 ps, enough for a queue write or a poison record that crosses
+the slice. On the east edge the top adds only a port buffer and about 4 um of
+wire, about 30 ps, which the slice's budget adds to the top's 360 and 370 ps.
+
+=========================================  ======  ======
+Slice ports                                Input   Output
+=========================================  ======  ======
+west edge                                  360 ps  360 ps
+east edge (``ha_*``)                       390 ps  400 ps
+every port in the ``shift`` mode           2.5 ns  2.5 ns
+=========================================  ======  ======
+
+Clocks
+------
+
+The insertion delay is shared between the levels. The top's tree reaches
+each slice's clock pin in about 200 ps, and the slice's tree, root gate
+included, adds about 300 ps. That leaves about 150 ps of the 650 ps limit as
+margin. The top balances its registers to the same arrival, about
+500 ps, so the registers on both sides of a slice boundary meet the 120 ps
+skew limit. The divider register and the clock mux add about 100 ps to
+``axi_clk``, within the 765 ps allowed for it. The divider's branch leaves the
+``clk`` tree near its root, so that ``axi_clk`` registers arrive within the
+skew limit of the ``clk`` registers that they exchange data with. The
+transition limits, 75 ps on clock nets and 150 ps on data nets, are set in
+the SDC of every mode.
+
+=============================================  ==========  ==========
+Clock quantity                                 Target      Estimate
+=============================================  ==========  ==========
+insertion delay, top tree to a slice pin                   200 ps
+insertion delay, slice tree with root gate                 300 ps
+insertion delay, ``clk`` registers             650 ps      500 ps
+insertion delay, ``axi_clk`` registers         765 ps      600 ps
+skew across the hierarchy                      120 ps
+max transition, clock nets                     75 ps
+max transition, data nets                      150 ps
+=============================================  ==========  ==========
+
+Power and cells
+---------------
+
+Static IR drop is limited to 3% per rail, and the drops of the two levels
+add. The top takes 2%, because its grid carries the current of all eight
+slices from the die's supply pins, and a slice takes 1% within its
+46 um height. Each SRAM counts 1.2 mW, which gives 10.8 mW per slice and
+86.4 mW in all. The other shares are listed below.
+
+=========================================  ================  ==========================
+Quantity                                   Target            Share
+=========================================  ================  ==========================
+static IR drop, top                        3% per rail       2%
+static IR drop, slice                      3% per rail       1%
+SLVT cells                                 at most 28%       each level
+idle standard-cell power                   15% of full load  each database
+throughput, checks per cycle (all slices)  8                 1 per slice
+throughput                                 11.2 G checks/s   1.4 G per slice
+=========================================  ================  ==========================
+
+Synthesis uses LVT and RVT cells, and timing repair swaps to SLVT only where
+slack needs it. The idle figure compares the testbench's idle run (tables
+loaded, no traffic) with its sustained workload on both databases, and it
+rests on the root and stage clock gates of section 13. The workload reports
+the checked headers of all slices per cycle in steady state.
+
+===============
+Protocol models
+===============
+
+The credit, ordering and pass rules are model-checked in two small Murphi
+models that ``make model`` runs. ``model/murphi/messages.m`` holds the
+messages between fabric, slice and home agent at the smallest sizes at which
+requests collide: two fabric ports, one slice, one ingress entry per channel,
+two queue entries and two poison entries per class, one home-agent buffer,
+one landing entry and one response buffer. Its home agents either never stall
+or may stall for good. It checks that each kind of credit is conserved, that
+a probe has one flight, the order rules of section 10, writeback progress and
+deadlock. ``model/murphi/pipeline.m`` follows the slice pipeline cycle by
+cycle with its slot booking, pass buffer, probes and table operations, and
+checks one table version per header. Neither model had been run when this
+revision was written.
