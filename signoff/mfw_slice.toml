@@ -1,0 +1,66 @@
+# ============================================================================
+# mfw_slice.toml : sign-off configuration of one firewall slice
+# ============================================================================
+
+include = "signoff/mfw_slice.limits.toml"
+design  = "designs/mfw_slice.json"
+
+[files]
+synth = "build/mfw_slice/synth.v"
+def   = "build/mfw_slice/final.def"
+gds   = "build/mfw_slice/final.gds"
+
+# Memories
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# Port budgets, derived from the top's in the specification
+[[timing.port]]
+name      = ["ha_req_credit", "ha_wb_credit"]
+modes     = ["func"]
+input_ns  = [0.0, 0.390]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["ha_valid", "ha_wb", "ha_hdr*"]
+modes     = ["func"]
+output_ns = [0.0, 0.400]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/mfw_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mfw_slice_shift.sdc"]
+
+# Power from the top's sustained workload
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"

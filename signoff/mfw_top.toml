@@ -1,0 +1,42 @@
+# ============================================================================
+# mfw_top.toml : sign-off configuration of the firewall top level
+# ============================================================================
+
+include = "signoff/mfw_top.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/mfw_top/synth.v"
+def   = "build/mfw_top/final.def"
+gds   = "build/mfw_top/final.gds"
+
+# Memories and the hardened slice
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "mfw_slice"
+lef  = "build/mfw_slice/views/mfw_slice.lef"
+gds  = "build/mfw_slice/final.gds"
+lib  = { slow = "build/mfw_slice/views/mfw_slice_slow.lib", typical = "build/mfw_slice/views/mfw_slice_typical.lib", fast = "build/mfw_slice/views/mfw_slice_fast.lib" }
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/mfw_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mfw_top_shift.sdc"]
+
+# Power from the sustained workload
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
