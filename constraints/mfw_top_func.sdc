@@ -1,0 +1,100 @@
+# ============================================================================
+# mfw_top_func.sdc : functional constraints of the firewall top level
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Core clock
+# ----------------------------------------------------------------------------
+
+create_clock -name clk -period 714 [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# AXI4-Lite clock
+# ----------------------------------------------------------------------------
+
+# The divided clock is defined on the output of the AXI clock mux, after the
+# divider register, so that the tree builder sees one clock on that pin.
+set axi_clock_mux  [get_cells -hierarchical -filter "is_hierarchical == false" *u_axi_clock_mux*]
+set axi_clock_root [get_pins -of_objects $axi_clock_mux -filter "direction == output"]
+create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 $axi_clock_root
+set_clock_uncertainty -setup 21 [get_clocks axi_clk]
+set_clock_uncertainty -hold 8 [get_clocks axi_clk]
+
+# ----------------------------------------------------------------------------
+# Test mode
+# ----------------------------------------------------------------------------
+
+# The functional mode runs with test mode off, so the AXI clock mux passes
+# only the divider and no second clock reaches its output.
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Electrical limits
+# ----------------------------------------------------------------------------
+
+set_max_transition 75 -clock_path [all_clocks]
+set_max_transition 150 [current_design]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The memories come with one typical view only, so they carry twice the
+# derate of the library cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram7_128x64}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram7_128x64}]
+
+# ----------------------------------------------------------------------------
+# Port drive and load
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+set core_outside [at_mean_arrival clk]
+set axi_outside  [at_mean_arrival axi_clk]
+
+# Fabric ports
+set fabric_inputs  [get_ports -filter "direction == input"  fab*]
+set fabric_outputs [get_ports -filter "direction == output" fab*]
+set_input_delay  {*}$core_outside -max 300 $fabric_inputs
+set_input_delay  {*}$core_outside -min 0   $fabric_inputs
+set_output_delay {*}$core_outside -max 320 $fabric_outputs
+set_output_delay {*}$core_outside -min 0   $fabric_outputs
+
+# Home-agent ports
+set home_inputs  [get_ports -filter "direction == input"  ha*]
+set home_outputs [get_ports -filter "direction == output" ha*]
+set_input_delay  {*}$core_outside -max 360 $home_inputs
+set_input_delay  {*}$core_outside -min 0   $home_inputs
+set_output_delay {*}$core_outside -max 370 $home_outputs
+set_output_delay {*}$core_outside -min 0   $home_outputs
+
+# AXI4-Lite and interrupt
+set axi_inputs  [get_ports -filter "direction == input"  axi_*]
+set axi_outputs [get_ports -filter "direction == output" {axi_* irq_*}]
+set_input_delay  {*}$axi_outside -max 600 $axi_inputs
+set_input_delay  {*}$axi_outside -min 0   $axi_inputs
+set_output_delay {*}$axi_outside -max 600 $axi_outputs
+set_output_delay {*}$axi_outside -min 0   $axi_outputs
+
+# Reset, clock phase and test
+set other_inputs  [get_ports {rst_n scan_en test_mode scan_in*}]
+set other_outputs [get_ports {clk_div_phase scan_out*}]
+set_input_delay  {*}$core_outside -max 300 $other_inputs
+set_input_delay  {*}$core_outside -min 0   $other_inputs
+set_output_delay {*}$core_outside -max 320 $other_outputs
+set_output_delay {*}$core_outside -min 0   $other_outputs

@@ -1,0 +1,87 @@
+{
+  "top": "mfw_slice",
+  "files": [
+    "rtl/mfw_pkg.sv",
+    "rtl/mfw_secded_correct.sv",
+    "rtl/mfw_secded_syndrome.sv",
+    "rtl/mfw_secded_decoder.sv",
+    "rtl/mfw_clock_gate.sv",
+    "rtl/mfw_sram_256x32.sv",
+    "rtl/mfw_sram_128x64.sv",
+    "rtl/mfw_in_queue.sv",
+    "rtl/mfw_arbiter.sv",
+    "rtl/mfw_seg_lookup.sv",
+    "rtl/mfw_bank_lane.sv",
+    "rtl/mfw_verdict.sv",
+    "rtl/mfw_psn_queue.sv",
+    "rtl/mfw_tbl_port.sv",
+    "rtl/mfw_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mfw_tb",
+    "files": [
+      "rtl/mfw_secded_encoder.sv",
+      "rtl/mfw_addr_map.sv",
+      "rtl/mfw_fab_ingress.sv",
+      "rtl/mfw_xbar_arbiter.sv",
+      "rtl/mfw_xbar.sv",
+      "rtl/mfw_rsp_merge.sv",
+      "rtl/mfw_vlog.sv",
+      "rtl/mfw_regfile.sv",
+      "rtl/mfw_tbl_ctl.sv",
+      "rtl/mfw_clock_mux.sv",
+      "rtl/mfw_clk_rst.sv",
+      "rtl/mfw_top.sv",
+      "tb/mfw_tb_pkg.sv",
+      "tb/mfw_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=tables",
+      "+test=ecc",
+      "+test=multibucket",
+      "+test=credits",
+      "+test=resets",
+      "+test=addrmap",
+      "+test=log",
+      "+test=basic",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mfw_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mfw_slice/config.mk",
+    "sdc": [
+      "constraints/mfw_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,73 @@
+# ============================================================================
+# flow.mk : synthesis and layout targets by level
+# ============================================================================
+# Needs tools/flow.mk for SYNTH, PNR and ORFS.
+
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+RTL_FILES = rtl/mfw_pkg.sv $(filter-out rtl/mfw_pkg.sv,$(wildcard rtl/*.sv))
+
+# ----------------------------------------------------------------------------
+# Slice
+# ----------------------------------------------------------------------------
+
+SLICE_BUILD   = build/mfw_slice
+SLICE_ORFS    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mfw_slice/config.mk WORK_HOME=$(CURDIR)/$(SLICE_BUILD)
+SLICE_RESULTS = $(SLICE_BUILD)/results/asap7/mfw_slice/base
+
+.PHONY: slice-synth slice-floorplan slice-place slice-cts
+
+slice-synth: $(SLICE_BUILD)/synth.v
+
+$(SLICE_BUILD)/synth.v: tools/synth.tcl constraints/mfw_slice_func.sdc $(RTL_FILES)
+	mkdir -p $(SLICE_BUILD)
+	$(SYNTH) mfw_slice $(SLICE_BUILD) constraints/mfw_slice_func.sdc $(RTL_FILES) \
+	  > $(SLICE_BUILD)/synth.log 2>&1 || (tail -20 $(SLICE_BUILD)/synth.log; exit 1)
+	cat $(SLICE_BUILD)/synth_counts.txt
+
+slice-floorplan: $(SLICE_BUILD)/synth.v
+	$(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
+	$(SLICE_ORFS) 2_floorplan.odb.def
+	cp $(SLICE_RESULTS)/2_floorplan.odb.def $(SLICE_BUILD)/floorplan.def
+
+slice-place: slice-floorplan
+	$(SLICE_ORFS) do-place
+	$(SLICE_ORFS) 3_place.odb.def
+	cp $(SLICE_RESULTS)/3_place.odb.def $(SLICE_BUILD)/place.def
+	LEVEL_DIR=flow/mfw_slice ODB_FILE=$(SLICE_RESULTS)/3_place.odb REPORT_DIR=$(SLICE_BUILD)/reports \
+	  SDC_FILE=constraints/mfw_slice_func.sdc $(PNR) flow/report_timing.tcl
+	mkdir -p runs
+	DEF_FILE=$(SLICE_BUILD)/place.def IMAGE_FILE=runs/mfw_slice_place.png $(PICTURE) flow/picture.tcl
+
+slice-cts: slice-place
+	$(SLICE_ORFS) do-cts
+	$(SLICE_ORFS) 4_cts.odb.def
+	cp $(SLICE_RESULTS)/4_cts.odb.def $(SLICE_BUILD)/cts.def
+
+# ----------------------------------------------------------------------------
+# Slice views for the top
+# ----------------------------------------------------------------------------
+# Trial views from the placed slice, before its clock tree. Each corner is
+# written in a session of its own, from constraints without the driving cell,
+# which the view would otherwise count into every arc.
+
+SLICE_VIEWS   = $(SLICE_BUILD)/views
+SLICE_CORNERS = slow typical fast
+
+.PHONY: slice-views
+
+slice-views: $(SLICE_VIEWS)/mfw_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_VIEWS)/mfw_slice_$(corner).lib)
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_BUILD)/synth.v
+	$(MAKE) $(addprefix -f ,$(MAKEFILE_LIST)) slice-place
+
+$(SLICE_VIEWS)/mfw_slice_views.sdc: constraints/mfw_slice_func.sdc
+	mkdir -p $(SLICE_VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+$(SLICE_VIEWS)/mfw_slice_%.lib: $(SLICE_RESULTS)/3_place.odb $(SLICE_VIEWS)/mfw_slice_views.sdc flow/write_views.tcl
+	VIEW_CORNER=$* VIEW_DIR=$(SLICE_VIEWS) LEVEL_DIR=flow/mfw_slice ODB_FILE=$(SLICE_RESULTS)/3_place.odb \
+	  SDC_FILE=$(SLICE_VIEWS)/mfw_slice_views.sdc WRITE_LEF=$(if $(filter slow,$*),1,0) \
+	  $(PNR) flow/write_views.tcl > $(SLICE_VIEWS)/views_$*.log 2>&1 || (tail -20 $(SLICE_VIEWS)/views_$*.log; exit 1)
+
+$(SLICE_VIEWS)/mfw_slice.lef: $(SLICE_VIEWS)/mfw_slice_slow.lib

@@ -1,0 +1,90 @@
+# ============================================================================
+# config.mk : flow settings of the firewall slice
+# ============================================================================
+
+SLICE_DIR   := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(SLICE_DIR)/../..)
+
+export DESIGN_NAME     = mfw_slice
+export DESIGN_NICKNAME = mfw_slice
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Netlist, constraints and libraries
+# ----------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/mfw_slice/synth.v
+export SDC_FILE            = $(PROJECT_DIR)/constraints/mfw_slice_func.sdc
+
+export ASAP7_USE_VT    = RVT LVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform sets its own list after this file, so this one overrides it.
+# DFFHQx4 has no scan twin, and SLVT is kept for timing repair after the
+# clock tree.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* \
+                                 SDFL* DHL* DLL* ICGx*DC_* *_ASAP7_75t_SL
+
+export LAYER_PARASITICS_FILE = $(SLICE_DIR)/parasitics.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export SLICE_ROWS        = 171
+export SLICE_UTILIZATION = 60
+export SLICE_SEGMENT_AT  = 0.16
+export SLICE_BANKS_FROM  = 0.26
+export SLICE_BANKS_TO    = 0.80
+
+export PRE_FLOORPLAN_TCL   = $(SLICE_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macro_place.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 0.54
+export PDN_TCL             = $(SLICE_DIR)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+export SCAN_CHAINS      = 4
+export SCAN_CHAIN_LIMIT = 2000
+
+export POST_FLOORPLAN_TCL            = $(SLICE_DIR)/../scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SLICE_DIR)/../scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL   = $(SLICE_DIR)/pins.tcl
+export POST_DETAIL_PLACE_TCL  = $(SLICE_DIR)/../place_repair.tcl
+export IO_PLACER_H            = M4
+export IO_PLACER_V            = M5
+export PLACE_PINS_ARGS        = -min_distance 1 -min_distance_in_tracks
+export PLACE_DENSITY_LB_ADDON = 0.20
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export LEVEL_SDC_FILE         = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(SLICE_DIR)/../clock_tree_pre.tcl
+export POST_CTS_TCL           = $(SLICE_DIR)/../clock_tree_post.tcl
+
+# Hold inside a slice reads a few ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MAX_ROUTING_LAYER = M6

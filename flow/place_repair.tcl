@@ -1,0 +1,14 @@
+# ============================================================================
+# place_repair.tcl : setup repair on the legal placement
+# ============================================================================
+
+# Repair for slew alone leaves long wires on chains of small buffers, such as
+# the poison records that cross the slice to its west pins. Setup is repaired
+# once on the placement, with this stage's cells (no SLVT). Hold waits for
+# the clock tree.
+
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -verbose
+detailed_placement
+estimate_parasitics -placement
