@@ -25,11 +25,7 @@ module mfw_bank_lane
 
   localparam int CHECK_W = RNG_CODE_W - RNG_DATA_W - 1;
 
-  logic [CHECK_W-1:0]    bank_syndrome;
-  logic                  bank_parity_error;
-  logic [RNG_DATA_W-1:0] raw;
-  logic [CHECK_W-1:0]    raw_syndrome;
-  logic                  raw_parity_error;
+  logic [RNG_CODE_W-1:0] raw;
   logic [RNG_DATA_W-1:0] decoded;
   logic                  decoded_corrected;
   logic                  decoded_uncorrectable;
@@ -43,31 +39,19 @@ module mfw_bank_lane
   logic                  hit;
 
   // Raw data beside the bank
-  // The syndrome is formed ahead of the raw register, where the bank read
-  // leaves time, so that the decode stage only corrects.
-  mfw_secded_syndrome #(
-    .DATA_WIDTH (RNG_DATA_W)
-  ) u_syndrome (
-    .codeword     (bank_data),
-    .syndrome     (bank_syndrome),
-    .parity_error (bank_parity_error)
-  );
-
+  // The bank's read leaves no time for the syndrome at the far lanes, so the
+  // whole codeword is registered and decoded in the next stage.
   always_ff @(posedge gated_clk) begin
     if (raw_load) begin
-      raw              <= bank_data[RNG_DATA_W-1:0];
-      raw_syndrome     <= bank_syndrome;
-      raw_parity_error <= bank_parity_error;
+      raw <= bank_data;
     end
   end
 
   // Decode
-  mfw_secded_correct #(
+  mfw_secded_decoder #(
     .DATA_WIDTH (RNG_DATA_W)
-  ) u_correct (
-    .stored_data   (raw),
-    .syndrome      (raw_syndrome),
-    .parity_error  (raw_parity_error),
+  ) u_decoder (
+    .codeword      (raw),
     .data          (decoded),
     .corrected     (decoded_corrected),
     .uncorrectable (decoded_uncorrectable)
