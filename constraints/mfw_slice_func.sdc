@@ -21,6 +21,13 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # against the root gate, which the tree clocks far ahead of the registers.
 set_case_analysis 0 [get_ports test_mode]
 
+# Scan enable is low in the functional mode and is timed at 10 ns in the
+# shift mode. The flow's own constraints leave it free, so that placement and
+# the tree's repair see the chains and fix their hold.
+if {![info exists ::scan_enable_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # ----------------------------------------------------------------------------
 # Electrical limits
 # ----------------------------------------------------------------------------

@@ -14,7 +14,8 @@ export PLATFORM        = asap7
 # ----------------------------------------------------------------------------
 
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/mfw_slice/synth.v
-export SDC_FILE            = $(PROJECT_DIR)/constraints/mfw_slice_func.sdc
+export FUNC_SDC_FILE       = $(PROJECT_DIR)/constraints/mfw_slice_func.sdc
+export SDC_FILE            = $(SLICE_DIR)/flow.sdc
 
 export ASAP7_USE_VT    = RVT LVT SLVT
 export CORNER          = WC
