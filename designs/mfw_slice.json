@@ -33,25 +33,29 @@
   "bench": {
     "top": "mfw_tb",
     "files": [
-      "rtl/mfw_secded_encoder.sv",
       "rtl/mfw_addr_map.sv",
-      "rtl/mfw_fab_ingress.sv",
-      "rtl/mfw_xbar_arbiter.sv",
-      "rtl/mfw_xbar.sv",
-      "rtl/mfw_rsp_merge.sv",
-      "rtl/mfw_vlog.sv",
-      "rtl/mfw_regfile.sv",
-      "rtl/mfw_tbl_ctl.sv",
-      "rtl/mfw_clock_mux.sv",
       "rtl/mfw_clk_rst.sv",
+      "rtl/mfw_clock_mux.sv",
+      "rtl/mfw_fab_ingress.sv",
+      "rtl/mfw_regfile.sv",
+      "rtl/mfw_rsp_merge.sv",
+      "rtl/mfw_secded_encoder.sv",
+      "rtl/mfw_tbl_ctl.sv",
       "rtl/mfw_top.sv",
+      "rtl/mfw_vlog.sv",
+      "rtl/mfw_xbar.sv",
+      "rtl/mfw_xbar_arbiter.sv",
       "tb/mfw_tb_pkg.sv",
       "tb/mfw_tb.sv"
     ],
     "inc": [
       "tb"
     ],
-    "instance": "dut.u_slice0",
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=idle",
@@ -63,12 +67,17 @@
       "+test=addrmap",
       "+test=log",
       "+test=basic",
-      "+test=random +seed=1"
-    ]
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "instance": "dut.u_slice0"
   },
   "spec": "doc/specification.rst",
   "model": "model/mfw_model.py",
-  "macros": [],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/mfw_slice/config.mk",
