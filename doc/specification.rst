@@ -381,7 +381,7 @@ Edge  Level  Register
 8     slice  raw bank data beside each bank
 9     slice  SEC-DED decode
 10    slice  base, limit, owner and access compare
-11    slice  hit reduction and verdict, poison queue entry if denied
+11    slice  hit reduction and verdict
 12    slice  home-agent output register at the east edge
 ====  =====  ==========================================================
 
@@ -389,9 +389,10 @@ The ingress FIFO lies between the ingress register and the steering
 register, and it is bypassed while it is empty. The slice queue entry is the
 slice's input register. The crossbar adds the 2-bit fabric port to the header, and the
 home agent receives the 96 header bits unchanged. A denied header is written
-into the poison queue at its verdict (edge 11 for one bucket). Its record is
-launched from the slice's west edge at the next edge, written into the landing buffer one edge later, and launched
-onto the response pin one edge after that.
+into the poison queue one edge after its verdict (edge 12 for one bucket), so
+that the queue's write stays off the verdict's path. Its record is launched
+from the slice's west edge at the next edge, written into the landing buffer
+one edge later, and launched onto the response pin one edge after that.
 
 The pipeline never stalls after a grant. Without contention (no other traffic
 in the block, and all credits available) the edges of a lone header are as
@@ -401,9 +402,9 @@ given here.
 Bucket       Bank slots  Verdict   Home-agent   Response pin
 count k                            pin          (if denied)
 ===========  ==========  ========  ===========  ==================
-1            7           11        12           14
-2            7, 8        12        13           15
-3            7, 8, 9     13        14           16
+1            7           11        12           15
+2            7, 8        12        13           16
+3            7, 8, 9     13        14           17
 ===========  ==========  ========  ===========  ==================
 
 A header whose segment entry denies takes one pass and the timing of k = 1.
