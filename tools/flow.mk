@@ -14,3 +14,22 @@ SYNTH = gatesyn tools/synth.tcl
 PNR_EXE = /usr/local/bin/laypnr
 PNR     = $(PNR_EXE) -threads $(THREADS) -exit
 ORFS    = $(MAKE) -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+
+# Equivalence with the RTL
+# These targets depend on nothing, so they prove whatever netlist the flow
+# left last, and CI runs them after the flow.
+EQCHECK = python3 tools/eqcheck.py --threads 4
+
+.PHONY: slice-eqcheck slice-eqcheck-synth top-eqcheck top-eqcheck-synth
+
+slice-eqcheck:
+	$(EQCHECK) mfw_slice place
+
+slice-eqcheck-synth:
+	$(EQCHECK) mfw_slice synth
+
+top-eqcheck:
+	$(EQCHECK) mfw_top place
+
+top-eqcheck-synth:
+	$(EQCHECK) mfw_top synth

@@ -1,17 +1,20 @@
 # ============================================================================
 # synth.tcl : gatesyn synthesis of one level
 # ============================================================================
-# gatesyn tools/synth.tcl TOP OUT_DIR SDC [-blackbox MODULE ..] RTL_FILES..
+# gatesyn tools/synth.tcl TOP OUT_DIR SDC [-blackbox MODULE ..] [-liberty FILE ..] RTL_FILES..
 
 set top     [lindex $argv 0]
 set out_dir [lindex $argv 1]
 set sdc     [lindex $argv 2]
 set blackboxes {}
+set block_views {}
 set sources {}
 set words [lrange $argv 3 end]
 for {set i 0} {$i < [llength $words]} {incr i} {
   if {[lindex $words $i] eq "-blackbox"} {
     lappend blackboxes [lindex $words [incr i]]
+  } elseif {[lindex $words $i] eq "-liberty"} {
+    lappend block_views [lindex $words [incr i]]
   } else {
     lappend sources [lindex $words $i]
   }
@@ -38,6 +41,11 @@ foreach vt {R L} {
 }
 read_liberty $lib_dir/fakeram7_256x32.lib
 read_liberty $lib_dir/fakeram7_128x64.lib
+
+# Timing views of hardened blocks, which stay black boxes
+foreach view $block_views {
+  read_liberty $view
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
