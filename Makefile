@@ -3,6 +3,7 @@
 # ============================================================================
 
 SHELL   = /bin/bash
+.DEFAULT_GOAL := all
 PYTHON ?= python3
 SIGNOFF = signoff
 
