@@ -30,14 +30,37 @@
     "rtl/mfw_xbar_arbiter.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.714, "target_ns": 0.714}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "axi_aresetn", "active": "low", "sync": true}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "mfw_tb",
-    "files": ["tb/mfw_tb_pkg.sv", "tb/mfw_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/mfw_tb_pkg.sv",
+      "tb/mfw_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -57,9 +80,20 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/mfw_model.py",
-  "macros": ["fakeram7_256x32", "fakeram7_128x64"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/mfw_top/config.mk",
+    "sdc": [
+      "constraints/mfw_top_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -20,6 +20,12 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # clock gate open and keeps the memories disabled.
 set_case_analysis 1 [get_ports test_mode]
 
+# Case analysis leaves the divider's leg of the AXI clock mux in place as a
+# data pin beside the clk leg. That leg serves only the functional mode, so
+# its arc is cut here.
+set axi_clock_mux [get_cells -hierarchical *u_axi_clock_mux*u_cell]
+set_disable_timing -from B1 -to Y $axi_clock_mux
+
 # Shift holds the scan enable on, so every scan flop loads from its chain.
 set_case_analysis 1 [get_ports scan_en]
 
@@ -38,11 +44,6 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
-
-# The memories come with one typical view only, so they carry twice the
-# derate of the library cells.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram7_128x64}]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram7_128x64}]
 
 # ----------------------------------------------------------------------------
 # Port drive and load

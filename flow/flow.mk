@@ -71,3 +71,49 @@ $(SLICE_VIEWS)/mfw_slice_%.lib: $(SLICE_RESULTS)/3_place.odb $(SLICE_VIEWS)/mfw_
 	  $(PNR) flow/write_views.tcl > $(SLICE_VIEWS)/views_$*.log 2>&1 || (tail -20 $(SLICE_VIEWS)/views_$*.log; exit 1)
 
 $(SLICE_VIEWS)/mfw_slice.lef: $(SLICE_VIEWS)/mfw_slice_slow.lib
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+# The slices stay black boxes, timed by their slow view. Their RTL is read
+# only for the module's ports.
+
+TOP_BUILD   = build/mfw_top
+TOP_ORFS    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mfw_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_BUILD)
+TOP_RESULTS = $(TOP_BUILD)/results/asap7/mfw_top/base
+
+.PHONY: top-synth top-floorplan top-place
+
+top-synth: $(TOP_BUILD)/synth.v
+
+$(TOP_BUILD)/synth.v: tools/synth.tcl constraints/mfw_top_func.sdc $(RTL_FILES) $(SLICE_VIEWS)/mfw_slice_slow.lib
+	mkdir -p $(TOP_BUILD)
+	$(SYNTH) mfw_top $(TOP_BUILD) constraints/mfw_top_func.sdc \
+	  -blackbox mfw_slice -liberty $(SLICE_VIEWS)/mfw_slice_slow.lib $(RTL_FILES) \
+	  > $(TOP_BUILD)/synth.log 2>&1 || (tail -20 $(TOP_BUILD)/synth.log; exit 1)
+	cat $(TOP_BUILD)/synth_counts.txt
+
+top-floorplan: $(TOP_BUILD)/synth.v slice-views
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
+	$(TOP_ORFS) 2_floorplan.odb.def
+	cp $(TOP_RESULTS)/2_floorplan.odb.def $(TOP_BUILD)/floorplan.def
+
+top-place: top-floorplan
+	$(TOP_ORFS) do-place
+	$(TOP_ORFS) 3_place.odb.def
+	cp $(TOP_RESULTS)/3_place.odb.def $(TOP_BUILD)/place.def
+	LEVEL_DIR=flow/mfw_top ODB_FILE=$(TOP_RESULTS)/3_place.odb REPORT_DIR=$(TOP_BUILD)/reports \
+	  SDC_FILE=constraints/mfw_top_func.sdc BLOCK_LIBS=$(SLICE_VIEWS)/mfw_slice_slow.lib \
+	  $(PNR) flow/report_timing.tcl
+	mkdir -p runs
+	DEF_FILE=$(TOP_BUILD)/place.def IMAGE_FILE=runs/mfw_top_place.png BLOCK_LEFS=$(SLICE_VIEWS)/mfw_slice.lef \
+	  $(PICTURE) flow/picture.tcl
+
+.PHONY: top-congestion
+
+top-congestion:
+	ODB_FILE=$(TOP_RESULTS)/3_place.odb REPORT_DIR=$(TOP_BUILD)/reports \
+	  $(PNR) flow/mfw_top/congestion.tcl > $(TOP_BUILD)/reports/congestion.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/reports/congestion.log; exit 1)
+	grep -E "Total|overflow|M[2-7] " $(TOP_BUILD)/reports/congestion.log | tail -12
+	cat $(TOP_BUILD)/reports/band_cut.txt

@@ -10,6 +10,9 @@ foreach vt {R L SL} {
 }
 read_lef $platform/lef/fakeram7_256x32.lef
 read_lef $platform/lef/fakeram7_128x64.lef
+foreach lef [split [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}]] {
+  read_lef $lef
+}
 read_def $::env(DEF_FILE)
 
 # Cells, memories and pins, without the supply straps

@@ -17,6 +17,9 @@ foreach vt {R L SL} {
 }
 read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
+foreach lib [split [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]] {
+  read_liberty $lib
+}
 
 read_db $::env(ODB_FILE)
 read_sdc $::env(SDC_FILE)
@@ -31,6 +34,13 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+
+# Rows are where the level's own cells may stand.
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
+}
 
 set cell_area  0.0
 set macro_area 0.0
@@ -61,6 +71,8 @@ puts $summary [format "%-24s %10.1f um2" "cell area" $cell_area]
 puts $summary [format "%-24s %10.1f um2" "memory area" $macro_area]
 puts $summary [format "%-24s %10.1f um2" "core area" $core_area]
 puts $summary [format "%-24s %10.1f %%" "utilization" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $summary [format "%-24s %10.1f um2" "row area" $row_area]
+puts $summary [format "%-24s %10.1f %%" "cells over rows" [expr {100.0 * $cell_area / $row_area}]]
 close $summary
 
 # ----------------------------------------------------------------------------
@@ -71,7 +83,7 @@ close $summary
 
 proc unit_of {pin} {
   set name [string map {\\ {}} [get_full_name $pin]]
-  if {[regexp {^([^./]+(\[\d+\])?)\.} $name -> unit]} {
+  if {[regexp {^([^./]+(\[\d+\])?)[./]} $name -> unit]} {
     return $unit
   }
   return "(level)"

@@ -111,3 +111,45 @@ and 24.9% SLVT. Routing, extraction and the full sign-off run have not been
 done. The early sign-off run passes lock, placement, exceptions and
 constrained, and fails sdc until the slice's configuration lists its port
 budgets.
+
+5. Second and third runs, on the finished RTL
+=============================================
+
+The finished slice RTL (commit 496ecc5) gave 13,591 cells with 5,533 flops
+at synthesis. The outline now counts every flop as the scan flop it becomes,
+so the slice grew to 223.344 by 46.170 um and starts at 60.0% with scan,
+against 64.3% before. Its placement missed by 42.3 ps, with 37.5 ns of total
+negative slack. The worst endpoints were again the scan enables, and the
+worst path between registers came from a bank.
+
+::
+
+  -42.3  13  scan_en -> u_verdict.ha_hdr[90]$_DFFE_PP_/SE
+  -30.7  10  g_bank[1].u_bank_ram.u_ram/rd_out[43] -> g_lane[1].u_lane.raw_parity_error$_DFFE_PP_/D
+  -14.8  10  g_bank[0].u_bank_ram.u_ram/rd_out[36] -> g_lane[0].u_lane.raw_parity_error$_DFFE_PP_/D
+
+Scan enable is low in the functional mode and only shifts at 10 ns, so the
+functional constraints now hold it at 0, and the flow's own constraints leave
+it free with no setup check, so that the chains still get hold repair
+(commit 0eaf164). The range syndrome and parity were formed ahead of the raw
+register, behind a 218 ps memory read and its 10% derate. The raw register now
+holds the whole codeword beside its bank and the decode stage forms the
+syndrome (commit c5e283a). Latency is unchanged.
+
+The third run (commit 0eaf164) meets the period with margin.
+
+==============================  ==========  ==========
+Figure                          Run 2       Run 3
+==============================  ==========  ==========
+Worst setup slack (ps)          -42.3       +32.1
+Total negative slack (ps)       -37,507     0
+Worst hold slack (ps)           +24.2       +21.9
+Logic cells after placement     18,262      17,928
+Utilization at floorplan        60.0%       60.0%
+Utilization after placement     64.3%       64.4%
+SLVT share                      0%          0%
+==============================  ==========  ==========
+
+The worst paths of run 3 are the range decode stages (``g_lane[7].u_lane.raw``
+to ``g_lane[7].u_lane.entry``, +32.1 ps, 14 cells). The floorplan check passes
+on this placement with four chains of 1,383 and 1,384 flops.
