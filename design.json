@@ -82,7 +82,8 @@
   "model": "model/mfw_model.py",
   "macros": [
     "fakeram7_256x32",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "mfw_slice"
   ],
   "platform": "asap7",
   "flow": {

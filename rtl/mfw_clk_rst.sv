@@ -110,15 +110,19 @@ module mfw_clk_rst
 
   assign axi_rst_n = ~axi_reset_q;
 
-  // Output force: cleared at once, set again at the rising edge that takes
-  // the AXI flops out of reset
+  // Output force: cleared when the divider stops, and otherwise changed only
+  // at a rising edge of axi_clk, so that its paths to the AXI outputs may take
+  // two clk cycles
   always_ff @(posedge clk) begin
-    if (stop_q | ~axi_pin_q) begin
+    if (stop_q) begin
       outputs_on_q <= 1'b0;
     end else if (phase_q) begin
-      outputs_on_q <= ~axi_reset_q;
+      outputs_on_q <= ~axi_reset_q & axi_pin_q;
     end
   end
+
+  // The constraints' two-cycle path from outputs_on_q rests on this
+  assert property (@(posedge clk) (outputs_on_q != $past(outputs_on_q)) |-> $past(phase_q | stop_q));
 
   assign axi_outputs_on = outputs_on_q;
 

@@ -40,3 +40,10 @@ sdc  = ["constraints/mfw_top_shift.sdc"]
 workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
+
+# Scan, stitched after the first global placement
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added in layout; the RTL ties scan_out low and leaves scan_in unread"
