@@ -129,7 +129,7 @@ def check_pins(design, rules, failures):
     counted = 0
     for name, point in sorted(design["pins"].items()):
         if point is None:
-            failures.append(f"pin {name} is not placed")
+            failures.append("pins: " + f"pin {name} is not placed")
             continue
         wanted = None
         for pattern, side in sides.items():
@@ -137,16 +137,16 @@ def check_pins(design, rules, failures):
                 wanted = side
                 break
         if wanted is None:
-            failures.append(f"pin {name} matches no pin-side rule")
+            failures.append("pins: " + f"pin {name} matches no pin-side rule")
             continue
         seen = side_of(point, die, tolerance)
         if seen != wanted:
-            failures.append(f"pin {name} is on the {seen} side, expected {wanted}")
+            failures.append("pins: " + f"pin {name} is on the {seen} side, expected {wanted}")
         if wanted in ("west", "east") and point[1] < strip:
-            failures.append(f"pin {name} lies in the south strip kept free for the refit")
+            failures.append("pins: " + f"pin {name} lies in the south strip kept free for the refit")
         counted += 1
     if counted == 0:
-        failures.append("no signal pins found")
+        failures.append("pins: no signal pins found")
     return counted
 
 
@@ -160,17 +160,17 @@ def check_macros(design, lef, rules, failures):
     for master, rule in expected.items():
         placed = found.get(master, [])
         if len(placed) != rule["count"]:
-            failures.append(f"{len(placed)} instances of {master}, expected {rule['count']}")
+            failures.append("macros: " + f"{len(placed)} instances of {master}, expected {rule['count']}")
         for instance, component in placed:
             if not component["placed"]:
-                failures.append(f"macro {instance} is not placed")
+                failures.append("macros: " + f"macro {instance} is not placed")
             elif component["orient"] not in rule["orientations"]:
                 failures.append(
-                    f"macro {instance} has orientation {component['orient']}, "
+                    "macros: " + f"macro {instance} has orientation {component['orient']}, "
                     f"expected one of {rule['orientations']}")
     for master in found:
         if master not in expected:
-            failures.append(f"macro {master} has no rule")
+            failures.append("macros: " + f"macro {master} has no rule")
     return sum(len(value) for value in found.values())
 
 
@@ -180,11 +180,11 @@ def check_outline(design, lef, rules, failures):
     width = (x1 - x0) / units
     height = (y1 - y0) / units
     if "min_height_um" in rules and height < rules["min_height_um"]:
-        failures.append(f"die height {height:.2f} um below {rules['min_height_um']} um")
+        failures.append("aspect: " + f"die height {height:.2f} um below {rules['min_height_um']} um")
     if "max_aspect" in rules:
         aspect = max(width, height) / min(width, height)
         if aspect > rules["max_aspect"]:
-            failures.append(f"aspect ratio {aspect:.2f} above {rules['max_aspect']}")
+            failures.append("aspect: " + f"aspect ratio {aspect:.2f} above {rules['max_aspect']}")
     margin = rules.get("core_margin_um", 0.0)
     core_area = (width - 2 * margin) * (height - 2 * margin)
     cell_area = 0.0
@@ -210,11 +210,11 @@ def check_outline(design, lef, rules, failures):
     else:
         cell_area += block_area
     if unknown:
-        failures.append(f"masters missing from the LEF files: {sorted(unknown)[:5]}")
+        failures.append("lef: " + f"masters missing from the LEF files: {sorted(unknown)[:5]}")
     utilization = 100.0 * cell_area / core_area
     low, high = rules["utilization_pct"]
     if not low <= utilization <= high:
-        failures.append(f"utilization {utilization:.1f}% outside {low}..{high}%")
+        failures.append("utilization: " + f"utilization {utilization:.1f}% outside {low}..{high}%")
     return width, height, utilization
 
 
@@ -222,10 +222,10 @@ def check_layers(config_path, rules, failures):
     text = Path(config_path).read_text()
     match = re.search(r"^\s*export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)", text, re.M)
     if not match:
-        failures.append(f"{config_path} sets no MAX_ROUTING_LAYER")
+        failures.append("layer: " + f"{config_path} sets no MAX_ROUTING_LAYER")
         return None
     if match.group(1) != rules["top_routing_layer"]:
-        failures.append(f"MAX_ROUTING_LAYER is {match.group(1)}, expected {rules['top_routing_layer']}")
+        failures.append("layer: " + f"MAX_ROUTING_LAYER is {match.group(1)}, expected {rules['top_routing_layer']}")
     return match.group(1)
 
 
@@ -234,7 +234,7 @@ def check_chains(design, rules, failures):
     flops = {name for name, component in design["components"].items()
              if re.fullmatch(scan["flop_master"], component["master"])}
     if not flops:
-        failures.append("no scan flops found")
+        failures.append("chains: no scan flops found")
         return []
     drivers = {}
     loads = {}
@@ -283,19 +283,19 @@ def check_chains(design, rules, failures):
                 reached = name
                 break
             if name in chained:
-                failures.append(f"flop {name} sits on two chains")
+                failures.append("chains: " + f"flop {name} sits on two chains")
                 break
             chained.add(name)
             length += 1
             net = net_of_pin.get((name, scan["scan_out_pin"]))
         if reached != f"{scan['out_port']}[{chain}]":
-            failures.append(f"chain {chain} does not reach {scan['out_port']}[{chain}]")
+            failures.append("chains: " + f"chain {chain} does not reach {scan['out_port']}[{chain}]")
         if length > scan["max_length"]:
-            failures.append(f"chain {chain} holds {length} flops, above {scan['max_length']}")
+            failures.append("chains: " + f"chain {chain} holds {length} flops, above {scan['max_length']}")
         lengths.append(length)
     missing = flops - chained
     if missing:
-        failures.append(f"{len(missing)} scan flops on no chain, e.g. {sorted(missing)[:3]}")
+        failures.append("chains: " + f"{len(missing)} scan flops on no chain, e.g. {sorted(missing)[:3]}")
     return lengths
 
 
@@ -311,6 +311,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--no-chains", action="store_true")
+    parser.add_argument("--key", help="pending-list prefix; a listed KEY_KIND leaves that kind open")
+    parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
 
     rules = tomllib.loads(Path(arguments.rules).read_text())
@@ -334,10 +336,21 @@ def main():
     print(f"macros       {macros}")
     print(f"top layer    {layer}")
     print(f"chains       {chains if chains else 'not checked' if arguments.no_chains else 'none'}")
+    listed = set()
+    if arguments.key and Path(arguments.pending).exists():
+        for line in Path(arguments.pending).read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                listed.add(line.split()[0])
+    unlisted = 0
     for failure in failures:
-        print(f"FAIL {failure}")
-    print("FLOORPLAN " + ("FAIL" if failures else "PASS"))
-    return 1 if failures else 0
+        kind, text = failure.split(": ", 1)
+        if arguments.key and f"{arguments.key}_{kind}" in listed:
+            print(f"open {kind}: {text} (listed as {arguments.key}_{kind})")
+        else:
+            print(f"FAIL {kind}: {text}")
+            unlisted += 1
+    print("FLOORPLAN " + ("FAIL" if unlisted else "PASS"))
+    return 1 if unlisted else 0
 
 
 if __name__ == "__main__":

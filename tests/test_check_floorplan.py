@@ -25,9 +25,9 @@ def run_check(def_file, config_file):
 def test_wrong_pin_side_fails():
     result = run_check(CASES / "pin_on_wrong_side.def", CASES / "config.mk")
     assert result.returncode == 1
-    assert "FAIL pin ha_valid is on the west side, expected east" in result.stdout
-    assert "FAIL macro u_seg/u_ram has orientation N" in result.stdout
-    assert "FAIL MAX_ROUTING_LAYER is M7, expected M6" in result.stdout
+    assert "FAIL pins: pin ha_valid is on the west side, expected east" in result.stdout
+    assert "FAIL macros: macro u_seg/u_ram has orientation N" in result.stdout
+    assert "FAIL layer: MAX_ROUTING_LAYER is M7, expected M6" in result.stdout
     assert result.stdout.rstrip().endswith("FLOORPLAN FAIL")
 
 
