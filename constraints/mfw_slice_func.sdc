@@ -89,7 +89,7 @@ set_input_delay  {*}$outside -min 0   $west_inputs
 set_output_delay {*}$outside -max 360 $west_outputs
 set_output_delay {*}$outside -min 0   $west_outputs
 
-# South edge
+# Test ports, west edge
 set_input_delay  {*}$outside -max 360 $test_inputs
 set_input_delay  {*}$outside -min 0   $test_inputs
 set_output_delay {*}$outside -max 360 $test_outputs

@@ -5,11 +5,16 @@ Penzance-MFW design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below gives the failing case, its
 severity, the fix now in the specification or the reason for none, and the
-testbench run, model or script that covers it. Testbench runs are named by
-their ``test=`` argument, and the Murphi models are run by ``make model``.
-Rows DR-17 to DR-21 come from a second review of the plan, made after the
-first fixes. Checks that need a layout are marked "not yet run", because no
-layout exists yet, and no row has a run record yet.
+run, model or script that covers it. Testbench runs are named by their
+``test=`` argument, and the Murphi models are run by ``make model``. Rows
+DR-17 to DR-21 come from a second review of the plan, made after the first
+fixes, and rows DR-22 to DR-26 from the integration of both levels.
+
+All twelve testbench runs pass, in the two-state and the four-state
+simulator, and both Murphi models pass. Both levels have been synthesized and
+placed with ideal clocks, and their records are kept in ``runs/``. The clock
+trees, routing, IR drop, power and scan shift simulation are not yet run, and
+the rows that rest on them say so.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +33,7 @@ layout exists yet, and no row has a run record yet.
      - Credit registers and counters, the poison queues' read side, the reset
        registers and the edge-4 input stage run ahead of the root gate. Every
        gate is forced on in reset and test mode.
-     - ``test=idle``, ``test=credits``, ``test=resets``
+     - ``test=idle``, ``test=credits``, ``test=resets``, pass
    * - DR-02
      - Multi-bucket requests keep a writeback waiting up to 90 cycles, and
        denied requests behind a stalled response port fill a shared poison
@@ -36,71 +41,75 @@ layout exists yet, and no row has a run record yet.
      - serious
      - Writeback passes and the writeback queue rank above requests, each
        class has 8 poison entries, and ``rsp_merge`` serves writebacks first.
-     - ``test=multibucket``, ``test=credits``, ``messages.m``
+     - ``test=credits``, ``messages.m``, pass
    * - DR-03
      - A bucket rewritten between two passes of one header lets the header be
        permitted by an entry that belongs to another segment.
      - serious
      - A table operation waits for an empty pipeline and pass buffer, and no
        new header is granted while it is pending.
-     - ``pipeline.m``, ``test=tables``, ``test=multibucket``
+     - ``test=multibucket``, ``test=random`` seeds 1 and 2, ``pipeline.m``,
+       pass
    * - DR-04
      - A lone 2-bucket header recirculated from the east edge reaches the
        home agent at edge 17.
      - serious
      - Further passes enter at the bank stage, so k buckets take 11 + k
        edges.
-     - ``test=multibucket`` (lone headers of 1, 2 and 3 buckets)
+     - ``test=multibucket`` (lone headers of 1, 2 and 3 buckets),
+       ``pipeline.m``, pass
    * - DR-05
      - A core reset stops ``axi_clk``. Map writes during it are lost, and a
        table write just after it is overwritten by the clearing walk.
      - serious
      - The divider stops only while both resets are asserted, and core-domain
        accesses are held until the slices have cleared.
-     - ``test=resets``, four-state reset simulation
+     - ``test=resets`` in both simulators, pass
    * - DR-06
      - Credit pulses sent just after ``rst_n`` rises are cleared by a late
        reset, and writebacks hang.
      - serious
      - Pulse registers have no reset, and with two reset stages every counter
        counts a pulse sampled at edge R+1.
-     - ``test=resets``, ``test=credits``
+     - ``test=resets``, ``test=credits``, pass
    * - DR-07
      - Segment read, correction and a 190 um row wire need about 830 ps in
        one stage.
      - serious
      - The corrected entry is registered at edge 6 near the middle of the
-       bank row, and the banks capture their rows at edge 7.
-     - slice timing at the slow corner after placement, not yet run
+       banks, and the banks capture their rows at edge 7.
+     - slice placement at the slow corner, +32.1 ps (an estimate on the
+       typical-only SRAM model). Timing after the clock tree not yet run.
    * - DR-08
      - The 42 um segment SRAM does not fit a 38 um slice.
      - serious
-     - Slices are at least 171 rows (46.17 um) tall, 161 in the refit.
-     - floorplan check in CI, not yet run
+     - Slices are 171 rows (46.17 um) tall, 164 in the refit.
+     - floorplan check of the placed slice, pass. Refit not yet built.
    * - DR-09
      - The middle of a 30 um west band must carry up to 1,500 wires across
        about 1,330 tracks.
      - serious
      - The band is 60 um wide, and about half of it stays free of cells.
-     - top-level global route (overflow, congestion), not yet run
+     - global route of the placed top, 2,400 nets against 3,857 tracks and no
+       area beyond what detailed routing can fill. Routing not yet run.
    * - DR-10
      - A 3-bucket header returns three queue credits, and a ninth header
        overruns its queue.
      - minor
      - Credits and the poison reservation belong to the first pass only.
-     - ``test=multibucket``, ``test=credits``, ``messages.m``
+     - ``test=multibucket``, ``test=credits``, ``messages.m``, pass
    * - DR-11
      - One bank per lane wastes banks or macros for any W other than 8.
      - minor
      - Entry e lies in bank e mod 8 at row e div 8, and bucket b holds
        entries bW to bW+W-1.
-     - reference model test for W = 2 to 8, macro count at first synthesis
-       (not yet run)
+     - reference model tests for W = 2 to 8, pass, and 9 macros per slice at
+       synthesis
    * - DR-12
      - A map change while a writeback is queued gives its line two homes.
      - minor
      - CTRL can be written only while the block is idle, else SLVERR.
-     - ``test=addrmap``
+     - ``test=addrmap``, pass
    * - DR-13
      - Scan shift writes the SRAMs at random.
      - minor
@@ -111,42 +120,43 @@ layout exists yet, and no row has a run record yet.
      - Channels kept at full width push the refit slices to 65%
        utilization.
      - minor
-     - The strip is taken from slices and channels alike, and the refit slice
-       is at least 0.9375 of the base height.
-     - utilization script on the refit layout, not yet run
+     - The strip is taken from slices, channels and the south margin, and
+       the refit slice is 0.959 of the base height (62.6%).
+     - utilization check on the refit layout, not yet run
    * - DR-15
      - The clock phase output held to the 600 ps AXI4-Lite budget leaves
        93 ps for its register and buffer.
      - minor
      - ``clk_div_phase`` is timed on ``clk`` with the general port budget.
-     - sign-off port budgets in ``func``, not yet run
+     - early sign-off of the placed top, constraint checks pass. Port timing
+       after the clock tree not yet run.
    * - DR-16
      - No room is left for the 800 home-agent port buffers, and a top
        register there would add a 13th edge.
      - minor
-     - A 3 to 5 um east strip holds the buffers, and the ports are
-       registered inside the slice only.
-     - sign-off electrical check of the top, not yet run
+     - A 4.32 um east strip is fenced for the buffers alone, and the ports
+       are registered inside the slice only.
+     - top placement, +5.1 ps. Electrical sign-off not yet run.
    * - DR-17
      - A header that will be denied first waits for a home-agent credit, so a
        denial depends on a credit that permitted headers hold.
      - serious
      - Without a credit the class is served by probes. A permitted probed
        header stays queued, marked checked, and is checked again when it is
-       granted with a credit.
-     - ``test=credits``, ``messages.m``, ``pipeline.m``
+       granted with a credit. This holds from the slice queue on.
+     - ``test=credits``, ``messages.m``, ``pipeline.m``, pass
    * - DR-18
      - A further pass and the next header need the range banks on the same
        edge.
      - serious
      - Bank read slots are booked. A pass takes the next free slot and blocks
        lower grants while it waits.
-     - ``pipeline.m``, ``test=multibucket``
+     - ``pipeline.m``, ``test=multibucket``, pass
    * - DR-19
      - Segments of 4 to 16 buckets break the 14-edge limit.
      - serious
      - The bucket count holds 1 to 3, and 0 is denied with reason SEGMENT.
-     - ``test=multibucket``, ``test=tables``
+     - ``test=multibucket``, ``test=tables``, pass
    * - DR-20
      - A reset of one domain during a table access hangs the bus or returns
        stale data.
@@ -154,11 +164,49 @@ layout exists yet, and no row has a run record yet.
      - A core reset ends an accepted core-domain access with SLVERR. After an
        AXI reset, core-domain accesses wait until the earlier operation has
        finished in every slice, and its result is discarded.
-     - ``test=resets``
+     - ``test=resets``, pass
    * - DR-21
      - The AXI4-Lite outputs are not reset while both resets are asserted
        and ``axi_clk`` is stopped.
      - serious
      - A ``clk``-domain register forces the AXI valid and ready outputs and
        ``irq_violation`` low until the AXI domain's internal reset has ended.
-     - ``test=resets``, four-state reset simulation
+     - ``test=resets`` in both simulators, pass
+   * - DR-22
+     - The measured cell counts make the die 287.7 by 388.0 um (aspect
+       1.35), and the top's own cells fill 31% of its rows.
+     - serious
+     - Open. A narrower band would crowd the crossbar's wiring and make the
+       die taller still.
+     - floorplan check of the placed top, both listed as open
+   * - DR-23
+     - ``scan_en`` timed at speed in the functional mode misses by 42 ps in
+       the slice and 348 ps in the top, on a path that stays at 0 there.
+     - minor
+     - The functional constraints hold ``scan_en`` at 0, and the shift mode
+       times it at 10 ns.
+     - both placements. Shift timing after the clock tree not yet run.
+   * - DR-24
+     - The range syndrome formed ahead of the raw bank register misses by
+       30.7 ps.
+     - serious
+     - The raw register holds the whole codeword beside its bank, and the
+       next stage forms the syndrome. The latency is unchanged.
+     - slice placement, +32.1 ps, and ``test=ecc``, pass
+   * - DR-25
+     - A table write between two verdicts puts the poisoned completions of
+       one class and segment out of order (found by the message model).
+     - minor
+     - The specification keeps that order only when no table write falls
+       between the two verdicts.
+     - ``messages.m``, pass, and its strict-order variant, failing as
+       expected
+   * - DR-26
+     - The path from the AXI output-force register to the AXI outputs misses
+       by 18 ps in one ``clk`` cycle.
+     - serious
+     - The register changes only at rising edges of ``axi_clk`` or while the
+       divider is stopped, which an RTL assertion checks, and the path has
+       two cycles.
+     - top placement and ``test=resets``, pass. Timing after the clock tree
+       not yet run.

@@ -10,15 +10,18 @@ Delivery
 ========
 
 Penzance-MFW is delivered as one hard block, ``mfw_top``, built in ASAP7
-from one frozen netlist in two outlines. The base outline is about 336 um by
-390 um. The refit outline is the same block with a strip of 6% of the height
-removed along the south edge, for the growth of the coherence directory to the
-south. Both outlines keep the west, north and east pins at the same
-coordinates in the parent's frame, and the south pins in the same order.
+from one frozen netlist in two outlines. The base outline is 287.712 um by
+387.99 um. The refit outline is the same block with a strip of 6% of the
+height removed along the south edge, for the growth of the coherence
+directory to the south. Both outlines keep the west, north and east pins at
+the same coordinates in the parent's frame, and the south pins in the same
+order.
 
-The top-level owner receives the items below for each outline. None of them
-is built yet. The RTL, its package and the testbench are under way, and the
-sizes above are estimates until the first synthesis.
+The top-level owner receives the items below for each outline. The RTL and
+the testbench are complete, and both levels have been synthesized and placed
+in the base outline. The clock trees, routing and the refit outline are not
+built yet, so the block's timing so far is an estimate from placement with
+ideal clocks.
 
 ================  ====================================  ==================
 Item              Form                                  Status
@@ -26,16 +29,45 @@ Item              Form                                  Status
 layout            GDS                                   not built yet
 abstract          LEF with pins and blockages           not built yet
 timing views      Liberty, slow and fast corners        not built yet
-netlist           Verilog, scan chains stitched         not built yet
+netlist           Verilog, scan chains stitched         placed, not routed
 parasitics        SPEF for each corner                  not built yet
-constraints       SDC for the ``func`` and ``shift``    written, not yet
-                  modes                                 run on a layout
-pin order         one list for each edge                not built yet
+constraints       SDC for the ``func`` and ``shift``    written, run on
+                  modes                                 the placed layouts
+pin order         one list for each edge                placed, base
+                                                        outline
 closure summary   one page, targets against results     not built yet
 ================  ====================================  ==================
 
 The ports, the credit protocols and the registers are specified in the
 interface description, and the function in the specification.
+
+=======
+Outline
+=======
+
+The outline follows from the measured cell counts, 13,591 cells in each
+slice and 41,016 in the top's own logic at synthesis. The eight slices stand
+in one column between a west band that holds the top's logic and an east
+strip that holds the home-agent port buffers. The sizes of both outlines are
+listed below.
+
+========================  ========================  ========================
+Quantity                  Base                      Refit
+========================  ========================  ========================
+die                       287.712 um by 387.99 um   287.712 um by 364.5 um
+rows of 0.27 um           1,437                     1,350
+slice                     223.344 um by 171 rows    223.344 um by 164 rows
+channels between slices   5 rows (1.35 um)          4 rows (1.08 um)
+north and south margins   10 and 24 rows            10 and 0 rows
+aspect ratio              1.35                      1.27
+========================  ========================  ========================
+
+Each slice starts on a multiple of 8 rows, where its M4 pins meet the top's
+M4 tracks. The base width is 60.048 um of band, 223.344 um of slice and
+4.320 um of strip. The aspect ratio of the base outline is above the
+near-square target, and the top's own cells fill about 31% of its rows
+against the 60% target. Both stay open, because a narrower band would leave
+too little room for the crossbar's wiring and make the die taller still.
 
 ======
 Clocks
@@ -124,8 +156,8 @@ south  90      ``scan_en``, ``test_mode``, then            M5, M7
 No west or east pin lies in the south strip that the refit removes. The
 pins of home agent s lie in the rows that slice s covers in both outlines, so
 each home agent keeps a short, straight connection. The block routes signals
-up to M7. The placement of the supply pins follows the top's power grid,
-which is not built yet.
+up to M7. Its supply pins are M7 straps 10.8 um apart across the whole die,
+which the parent feeds from M8 and M9.
 
 ==============
 Power and test
@@ -137,6 +169,8 @@ standard-cell power is at most 15% of the sustained workload's. The power
 figures themselves are measured on the routed databases and are not yet
 available.
 
-The block has 44 scan chains of at most 2,000 flops each, shifted at 100 MHz
-with ``scan_en`` and ``test_mode`` high. While ``test_mode`` is high the
-tables are never written.
+The block has 44 scan chains, shifted at 100 MHz with ``scan_en`` and
+``test_mode`` high. The top's 12 chains hold 1,451 or 1,452 flops each and
+the four chains of each slice 1,383 or 1,384. In functional use ``scan_en``
+and ``test_mode`` must be held at 0. While ``test_mode`` is high the tables
+are never written.

@@ -141,8 +141,10 @@ Port                       Dir   Width  Clock  Meaning
 ``scan_out``               out   44     clk    chain outputs, numbered as ``scan_in``
 =========================  ====  =====  =====  ==========================================
 
-The RTL drives ``scan_out`` to 0. The chains are stitched after the first
-global placement. A reset of both domains is needed after test mode.
+The RTL drives ``scan_out`` to 0, and the chains are stitched in the layout
+after the first global placement. The top's 12 chains hold 1,451 or 1,452
+flops each and every slice's four chains 1,383 or 1,384. A reset of both
+domains is needed after test mode.
 
 ================
 Credit protocols
@@ -483,6 +485,12 @@ specification, sections 8 to 11.
    * - A checked header and a table write
      - The mark is cleared, and the header is probed or granted again under
        the new tables.
+   * - A home agent that stops returning credits
+     - Headers of its class in the slice queue are probed. Denied ones leave
+       as completions, and permitted ones stay queued, marked checked. Once
+       the queue holds only checked headers, headers of that slice and class
+       wait in the ingress FIFOs whatever their verdict, and the later
+       headers of their fabric channels wait behind them.
    * - CTRL write with traffic in flight
      - The write answers SLVERR and has no effect unless the block is idle
        at the edge where it would take effect (no header held, and none in

@@ -376,7 +376,7 @@ Edge  Level  Register
 3     top    crossbar output register beside the slice's west edge
 4     slice  queue entry, written straight from the port
 5     slice  grant, the segment SRAM captures PA[43:36]
-6     slice  corrected segment entry, near the middle of the bank row
+6     slice  corrected segment entry, near the middle of the banks
 7     slice  each bank captures its row
 8     slice  raw bank data beside each bank
 9     slice  SEC-DED decode
@@ -493,9 +493,15 @@ Verdicts and reservations
 A permitted header goes to the home agent, using its credit and releasing its
 poison reservation. A denied header enters the poison queue, using its
 reservation, and returns its home-agent credit to the counter if its grant
-took one. A denied transaction therefore never waits on a credit that a
-permitted one holds. Each class has PSN_DEPTH reservations, one per entry of
-its poison queue.
+took one. From the slice queue on, a denied header therefore never waits on
+a home-agent credit that a permitted one holds. Each class has PSN_DEPTH
+reservations, one per entry of its poison queue.
+
+The guarantee does not reach back into the top. While a home agent stalls,
+the permitted headers of its class stay in the slice queue, marked checked,
+and once the queue holds nothing else the crossbar has no credit for that
+slice and class. A header still in its ingress FIFO then waits behind them
+whatever its verdict, and so do the later headers of its fabric channel.
 
 Credit loops
 ------------
@@ -542,9 +548,10 @@ pulse. Each further cycle that a partner takes adds one credit to the need.
 |                           | and pulses t+2, top samples t+3, count   |        | by the   |
 |                           | t+4, top spends t+5                      |        | fabric   |
 +---------------------------+------------------------------------------+--------+----------+
-| poison reservation, per   | grant t, verdict t+6 (permitted: usable  | 7 or 8 | 8        |
-| slice and class           | at t+7), denied: record launched t+7,    |        |          |
-|                           | usable at t+8                            |        |          |
+| poison reservation, per   | grant t, verdict t+6. Permitted:         | 8 or 9 | 8        |
+| slice and class           | released t+7, spent t+8. Denied: queue   |        |          |
+|                           | write t+7, record launched and released  |        |          |
+|                           | t+8, spent t+9                           |        |          |
 +---------------------------+------------------------------------------+--------+----------+
 
 For one header per cycle in one class, the ingress FIFOs and the slice queues
@@ -552,11 +559,12 @@ cover their loops with three entries to spare, which absorb stalls behind the
 other class, a missing home-agent credit or a probe. A home agent must return
 at least 13 credits per class, and a fabric port at least 5 response credits,
 plus one for each further cycle that it holds a buffer. The counters hold up
-to 63. The poison reservations cover a class in which all headers are
-denied. The landing loop needs 6 credits and LANDING_DEPTH gives 4, so one
+to 63. The landing loop needs 6 credits and LANDING_DEPTH gives 4, so one
 slice and class sends at most four completions in six cycles. A slice whose
 headers of one class are all denied therefore checks about 0.67 headers per
-cycle of that class. Permitted traffic is not affected.
+cycle of that class, a rate at which the 9-cycle reservation loop of a denied
+header needs only 6 of the PSN_DEPTH reservations. Permitted traffic is not
+affected.
 
 After a core reset the crossbar counters start at QUEUE_DEPTH and the slice's
 landing counters at LANDING_DEPTH. The home-agent and response counters start
@@ -675,10 +683,19 @@ while the divider is stopped. A master outside can run its AXI4-Lite logic on
 ``axi_aresetn`` is sampled for the divider and the forcing register by one
 ``clk`` register placed beside its pin. That path keeps the AXI4-Lite input
 delay of 600 ps within one ``clk`` cycle, leaving about 90 ps for the pin
-buffer and the register. The forcing register is released only at a ``clk``
-edge that is also a rising edge of ``axi_clk``, so its path through the
-output gates to the AXI4-Lite pins is timed over two ``clk`` cycles, like any
-``axi_clk`` path.
+buffer and the register.
+
+The forcing register is cleared, which forces the AXI outputs low, in every
+cycle in which the divider is stopped. Otherwise it loads only at a ``clk``
+edge that is also a rising edge of ``axi_clk``, and it then takes 1 when the
+AXI domain's internal reset has ended and ``axi_aresetn`` is sampled high.
+The outputs are therefore released at the first rising edge of ``axi_clk``
+after the internal reset, and forced low again at the first rising edge
+after ``axi_aresetn`` is sampled low. Because the register changes only at
+those edges or while the divider is stopped, its path through the output
+gates to the AXI4-Lite pins is timed over two ``clk`` cycles, like any
+``axi_clk`` path. An assertion in the RTL checks that rule at every ``clk``
+edge.
 
 =====================
 Scan and clock gating
@@ -687,13 +704,27 @@ Scan and clock gating
 Scan
 ----
 
-All flops are scan flops. The top's flops form 12 chains on scan ports
-0 to 11, and slice s has four chains on its own scan ports, which connect to
-top-level bits 12+4s to 15+4s. No chain holds more than 2,000 flops. In the
-``shift`` mode ``scan_en`` is 1, ``test_mode`` is 1, and ``clk`` runs at
-10 ns. ``test_mode`` selects ``clk`` for the AXI domain, forces every clock
-gate on through its SE pin and holds every SRAM's ``ce_in`` and ``we_in``
-low, so shifting never writes a table. Chains are stitched by location after
+All flops are scan flops. The chains are listed below. Slice s's chains
+connect to top-level bits 12+4s to 15+4s, and no chain may hold more than
+2,000 flops.
+
+==========  ======  ======  ==================  ==========================
+Level       Flops   Chains  Flops per chain     Scan ports
+==========  ======  ======  ==================  ==========================
+top         17,415  12      1,451 or 1,452      bits 0 to 11, south edge
+each slice  5,533   4       1,383 or 1,384      own ports, west edge
+==========  ======  ======  ==================  ==========================
+
+A slice's ``scan_en``, ``test_mode``, ``scan_in[3:0]`` and ``scan_out[3:0]``
+are on its west edge beside its other inputs, and the top's test pins are on
+the south edge. In the ``shift`` mode ``scan_en`` is 1, ``test_mode`` is 1,
+and ``clk`` runs at 10 ns. ``test_mode`` selects ``clk`` for the AXI domain,
+forces every clock gate on through its SE pin and holds every SRAM's
+``ce_in`` and ``we_in`` low, so shifting never writes a table.
+
+``scan_en`` reaches every flop and clock gate of the die and is 0 in
+functional use, so the ``func`` mode's constraints hold it at 0, and it is
+timed in the ``shift`` mode at 10 ns. Chains are stitched by location after
 the first global placement. The RTL ties ``scan_out`` to 0 until then.
 
 Clock gating
@@ -719,51 +750,57 @@ enables in the same way.
 Floorplan
 =========
 
-The sizes in this section are estimates derived from the planned cell counts.
-They will be replaced by figures from the first synthesis, whose cell counts
-are not yet measured.
+The outline is derived from the cell counts of the first synthesis of the
+finished RTL. The slice came out far below the plan's estimate and the top's
+logic above it, as the table shows.
 
 =========================  ===================  ==============================
-Quantity                   Estimate             Measured
+Quantity                   Plan                 Measured at synthesis
 =========================  ===================  ==============================
-cells per slice            35,000 (W = 8)       measured at first synthesis
-cells of the top's logic   30,000               measured at first synthesis
-SRAM macros                72 (9 per slice)     72 by construction
-cells as placed            about 310,000        measured at first synthesis
+cells per slice (W = 8)    35,000               13,591, of which 5,533 flops
+cells of the top's logic   30,000               41,016, of which 17,415 flops
+SRAM macros                72 (9 per slice)     72
+cells in all               about 310,000        about 150,000
 =========================  ===================  ==============================
+
+W is already at its largest value of 8, so the estimate for the design is
+now about 13,600 cells a slice and 41,000 for the top's logic. Nothing was
+added to the logic or taken from it to approach the plan's figures.
 
 Slice
 -----
 
 The slice height is set by the segment SRAM (``fakeram7_256x32``), which is
 8.36 um by 42.0 um with its pins on one 42 um edge, so it stands upright. With
-ASAP7 rows of 0.27 um, a slice is at least 171 rows (46.17 um) tall. The
-slice is a linear pipeline from west to east. The queues and the arbiter lie
-at the west edge, and the segment SRAM stands about a tenth of the way along,
-mirrored so that its pins face east toward the segment check and the banks.
-The eight banks (``fakeram7_128x64``, 16.72 um by 21.6 um, pins on a 21.6 um
-edge) stand in one row across the middle of the slice, from about 22% to 88%
-of its width, in four pairs. The two banks of a pair face each other, and
-the channel between them holds the decoders and comparators of their two
-lanes. The verdict, the poison queues and the home-agent register lie at the
-east edge. Each macro has a keep-out of 1.08 um to the east and west and
-0.54 um to the north and south. The slice's core and die are one box, so
-slices stack without margins.
+ASAP7 rows of 0.27 um, a slice is at least 171 rows (46.17 um) tall, and it
+is exactly that. The slice is a linear pipeline from west to east. The queues
+and the arbiter lie at the west edge, and the segment SRAM stands at 16% of
+the width, mirrored so that its pins face east toward the segment check and
+the banks. The eight banks (``fakeram7_128x64``, 16.72 um by 21.6 um, pins on
+a 21.6 um edge) fill 26% to 80% of the width in two rows of four, as four
+columns of two. Columns 0 and 1 face each other across one channel and
+columns 2 and 3 across another, and each channel (25.8 um wide) holds the
+decoders and comparators of the four lanes beside it. The two pairs of
+columns stand back to back with only their keep-outs between them. The
+verdict, the poison queues and the home-agent register lie at the east edge.
+Each macro has a keep-out of 1.08 um to the east and west and 0.54 um to the
+north and south. The slice's core and die are one box, so slices stack
+without margins.
 
 The width follows from 60% starting utilization (standard cells and macros
-over the core), at an assumed mean of about 0.12 um² per cell:
+over the core), with every flop counted as the scan flop it becomes:
 
 * macros: 8.36 x 42.0 + 8 x 16.72 x 21.6 = 351 + 2,889 = 3,240 um²
-* cells: 35,000 x 0.12 = about 4,300 um²
-* core: (3,240 + 4,300) / 0.60 = about 12,570 um²
-* width: 12,570 / 46.17 = about 272 um
+* cells: 13,591 cells with scan flops = 2,935 um²
+* core: (3,240 + 2,935) / 0.60 = 10,292 um²
+* width: 10,292 / 46.17 = 222.9 um, rounded up to 517 x 0.432 = 223.344 um
 
-The slice is therefore about 272 um by 46.2 um, and the flow rounds its
-width up to a multiple of 0.432 um. Its input, credit, poison, table, status,
-clock, reset and scan pins are on its west edge, and its home-agent pins on
-its east edge, on M4 and M6. No signal pin lies in the south 6% of either
-edge. The slice routes up to M6. Its grid has rails on M1 and M2 and straps
-on M5 and M6 at a 5.4 um pitch, and the M6 straps are its supply pins.
+The slice is therefore 223.344 um by 46.170 um, at 59.9% after the rounding.
+Its input, credit, poison, table, status, clock, reset and scan pins are on
+its west edge, and its home-agent pins on its east edge, all on M4. No signal
+pin lies in the south 6% of either edge. The slice routes up to M6. Its grid
+has rails on M1 and M2 and straps on M5 and M6 at a 5.4 um pitch, and the M6
+straps are its supply pins.
 
 Top
 ---
@@ -773,37 +810,61 @@ between the top's west band and a narrow east strip, slice 0 to the north.
 The regions of the base outline are listed below.
 
 =====================  =============================================  ===================
-Region                 Contents                                       Size (estimate)
+Region                 Contents                                       Size
 =====================  =============================================  ===================
-west band              ``fab_ingress``, ``addr_map``, ``xbar``,        60 um wide, full
-                       ``rsp_merge``, clock and reset entry            height
-north end of the band  ``regfile``, ``vlog``, ``clk_rst``, under the   60 um by 40 um
-                       AXI4-Lite pins
-slice column           eight slices, 8-row (2.16 um) channels          272 um wide
-east strip             port buffers of the 800 home-agent pins         4 um wide
+west band              ``fab_ingress``, ``addr_map``, ``xbar``,       60.048 um wide,
+                       ``rsp_merge``, ``clk_rst``, clock and          full height
+                       reset entry
+north end of the band  ``regfile`` and ``vlog`` under the             60.048 um by 40 um
+                       AXI4-Lite pins, the ``axi_aresetn``
+                       sampling register under its pin
+slice column           eight slices, 5-row (1.35 um) channels         223.344 um wide
+east strip             port buffers of the 800 home-agent pins        4.320 um wide
+                       only
 =====================  =============================================  ===================
+
+The top's rows are cut at the column's west and east edges, so its cells
+stand only in the band and the strip, and the margins and channels hold
+none. The band and strip widths lie on a grid of 0.432 um, a whole number of
+sites and of M5 tracks. Each slice starts on a multiple of 8 rows (2.16 um)
+from the die's south edge, where its M4 pins meet the top's M4 tracks, so the
+slice pitch is 176 rows and the channels are 5 rows. The die follows in rows
+of 0.27 um:
+
+* width: 60.048 (band) + 223.344 (slice) + 4.320 (strip) = 287.712 um
+* height: 10 (north margin) + 8 x 171 (slices) + 7 x 5 (channels) + 24
+  (south margin) = 1,437 rows = 387.99 um
+
+The die is therefore 287.712 um by 387.99 um, with an aspect ratio (height
+over width) of 1.35.
 
 The top's logic is mostly storage (ingress FIFOs, landing buffers, log and
-crossbar registers, about 15,000 flops), so its 30,000 cells take about
-5,600 um² at a mean of about 0.19 um². At 60% they need about 9,300 um², a
-placement region about 24 um wide over the full height. The rest of the
-band's width is kept free of cells for the crossbar's vertical wiring. The cut
-between slices 3 and 4 must carry 1,230 to 1,500 wires besides the local
-wiring, and the 60 um band gives about 2,660 usable vertical tracks, twice the
-1,330 of a 30 um band. The crossbar output registers, the landing buffers and the credit
-and table registers of each slice stand at the band's east side beside that
-slice's west edge. The top routes signals up to M7, which runs vertically, so
-nothing of the top crosses a slice horizontally. Its M7 straps cross the
-slices' M6 supply pins, and M8 and M9 carry the feed.
+crossbar registers). The crossbar output registers, the landing buffers and
+the credit and table registers of each slice stand at the band's east side
+beside that slice's west edge. About half of the band's width is kept free of
+cells for the crossbar's vertical wiring. In a global route of the placed
+top, 2,400 of the band's nets cross the cut between slices 3 and 4, against
+3,857 vertical tracks on M3, M5 and M7. The top routes signals up to M7, which runs vertically, so nothing of the top
+crosses a slice horizontally. Its M7 straps cross the slices' M6 supply pins
+and are the block's supply pins, which the parent feeds from M8 and M9.
+Plain channels between slices may be at most 12 um wide, and they carry no
+signals of the top.
 
-The die follows in rows of 0.27 um:
+Two targets of the requirements are not met by this outline and stay open.
 
-* width: 60 (band) + 272 (slice) + 4 (strip) = 336 um
-* height: 8 x 171 (slices) + 7 x 8 (channels) + 2 x 10 (north and south
-  margins) = 1,444 rows = 389.9 um.
+=====================================  ===================  ========
+Quantity                               Target               Outline
+=====================================  ===================  ========
+aspect ratio, height over width        near-square (1.3)    1.35
+top's own cells over its rows          60%                  31%
+=====================================  ===================  ========
 
-The die is therefore about 336 um by 390 um. Plain channels between slices
-may be at most 12 um wide. The 8-row channels carry no signals of the top.
+The eight slices stand in one column at 171 rows each, and at 13,600 cells a
+slice is 223 um wide where the plan expected 272 um, so the die is taller
+than wide. The top's 41,016 cells fill the band and the strip only thinly,
+because the band keeps about half its width for the crossbar's wiring. A
+narrower band would raise the utilization but make the die taller than wide
+still further.
 
 Pins
 ----
@@ -821,7 +882,8 @@ east        home-agent ports, slice s's pins beside     M4, M6
             slice s
 south       ``scan_en``, ``test_mode``, then            M5, M7
             ``scan_in[c]`` and ``scan_out[c]`` for
-            c = 0 to 43, from west to east
+            c = 0 to 43, from west to east, under the
+            band
 ==========  ==========================================  ==================
 
 No west or east pin lies in the south 6% of the base height (the lowest 87
@@ -834,22 +896,23 @@ Refit
 The refit removes a strip of 6% of the height along the south edge from the
 same netlist. West, north and east pins keep their coordinates in the
 parent's frame, and the south pins keep their order. The strip is taken from
-the slices and the channels alike:
+the slices, the channels and the south margin, and the refit keeps the
+8-row grid with a slice pitch of 168 rows:
 
-* height: 0.94 x 1,444 = 1,357.4, so 1,357 rows (366.4 um), a strip of 87
-  rows (6.0%)
-* slices: 161 rows (43.47 um) each, 161/171 = 0.942 of the base height
-* channels: 7 rows each, at most 0.94 of the base 8 rows
-* margins: 10 rows north and 10 rows south, since 8 x 161 + 7 x 7 + 20 =
-  1,357.
+* height: 10 + 8 x 164 (slices) + 7 x 4 (channels) = 1,350 rows (364.5 um),
+  94% of 1,437, a strip of 87 rows (6.05%)
+* slices: 164 rows (44.28 um) each, 164/171 = 0.959 of the base height
+* channels: 4 rows each, 0.8 of the base 5 rows
+* margins: 10 rows north and no south margin, since the 87 rows are 8 x 7
+  from the slices, 7 x 1 from the channels and the 24 of the south margin
 
-The refit slice is at least 0.9375 of the base slice's height, so its
-utilization rises from 60% to at most 60 / 0.9375 = 64%. The segment SRAM
-(42.0 um) still fits within 43.47 um. The north edge stays where it is, so
-slice s's top edge moves from row 10 + 179s to row 10 + 168s below it. The
-rows that slice s covers in both outlines are the 161 - 11s rows below its
-base top edge, 84 rows (22.7 um) for slice 7, which hold its 100 home-agent
-pins.
+The refit slice is 0.959 of the base slice's height, so its utilization
+rises from 60% to 60 / 0.959 = 62.6%. The segment SRAM (42.0 um) and the two
+rows of banks with their keep-outs (44.28 um) still fit. The north edge stays
+where it is, so slice s's top edge moves from row 10 + 176s to row
+10 + 168s below it. The rows that slice s covers in both outlines are the
+164 - 8s rows below its base top edge, 108 rows (29.2 um) for slice 7, which
+hold its 100 home-agent pins.
 
 =======
 Budgets
@@ -976,13 +1039,22 @@ Protocol models
 
 The credit, ordering and pass rules are model-checked in two small Murphi
 models that ``make model`` runs. ``model/murphi/messages.m`` holds the
-messages between fabric, slice and home agent at the smallest sizes at which
-requests collide: two fabric ports, one slice, one ingress entry per channel,
-two queue entries and two poison entries per class, one home-agent buffer,
-one landing entry and one response buffer. Its home agents either never stall
-or may stall for good. It checks that each kind of credit is conserved, that
-a probe has one flight, the order rules of section 10, writeback progress and
-deadlock. ``model/murphi/pipeline.m`` follows the slice pipeline cycle by
-cycle with its slot booking, pass buffer, probes and table operations, and
-checks one table version per header. Neither model had been run when this
-revision was written.
+messages between one fabric port, one slice and its home agents at the
+smallest sizes at which two headers of a class meet: two request and one
+writeback queue entries, one home-agent buffer per class, two request and one
+writeback poison entries, one landing entry per class and one response
+buffer. Its home agents either never stall or one of them stops returning
+credits for good. It checks that each kind of credit is conserved, that a
+probe has one flight, the order rules of section 10, that denied headers
+leave, that writebacks drain, and deadlock. It leaves out the ingress FIFO,
+so the wait of section 9.2 before the slice queue lies outside it.
+``model/murphi/pipeline.m`` follows the slice pipeline cycle by cycle with
+its slot booking, pass buffer, probes and table operations, and checks one
+bank read per slot, one table version per header, the home-agent order and
+the lone-header latencies of section 8.1.
+
+Both models pass, with 3,377,160 states for ``messages.m`` and 3,863,298 for
+``pipeline.m``. Five variants, each with one constant of a model changed,
+fail as expected and keep their counterexamples. One of them, which demands
+strict poison order, shows why section 10 keeps the order of poisoned
+completions only when no table write falls between the two verdicts.
