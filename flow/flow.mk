@@ -108,6 +108,8 @@ top-place: top-floorplan
 	mkdir -p runs
 	DEF_FILE=$(TOP_BUILD)/place.def IMAGE_FILE=runs/mfw_top_place.png BLOCK_LEFS=$(SLICE_VIEWS)/mfw_slice.lef \
 	  $(PICTURE) flow/picture.tcl
+	DEF_FILE=$(TOP_BUILD)/place.def IMAGE_FILE=runs/mfw_top_small.png IMAGE_WIDTH=360 \
+	  BLOCK_LEFS=$(SLICE_VIEWS)/mfw_slice.lef $(PICTURE) flow/picture.tcl
 
 .PHONY: top-congestion
 
