@@ -32,7 +32,7 @@ LEVELS = {
         "budget":       900,
     },
     "mfw_top": {
-        "design":       "designs/mfw_top.json",
+        "design":       "design.json",
         "blackboxes":   ["mfw_slice"],
         "control_rule": "off",
         "golden_x":     "free",
