@@ -11,6 +11,8 @@ module mfw_tb;
   import mfw_pkg::NUM_PORTS;
   import mfw_pkg::NUM_SEGMENTS;
   import mfw_pkg::NUM_ENTRIES;
+  import mfw_pkg::SEG_CODE_W;
+  import mfw_pkg::RNG_CODE_W;
   import mfw_pkg::MAX_BUCKETS;
   import mfw_pkg::HDR_W;
   import mfw_pkg::RSP_W;
@@ -316,6 +318,7 @@ module mfw_tb;
   int      waiting [logic [63:0]][$];
   int      outcome_of [int];
   int      latency_of [int];
+  longint  sent_of [int];
   int      order_last [int];
   int      next_id = 1;
   int      outstanding = 0;
@@ -380,6 +383,7 @@ module mfw_tb;
     logic [63:0] key;
     entry.order = chan_sequence[channel]++;
     entry.sent_cycle = cycle;
+    sent_of[id] = cycle;
     if (!entry.forced) begin
       entry.slice = map_slice(header_address(entry.header), ctrl_gran, ctrl_fold);
       entry.accept = verdict_mask(entry.header, entry.writeback, entry.slice);
@@ -835,6 +839,8 @@ module mfw_tb;
   int          read_issued = 0;
   int          read_done = 0;
   logic [1:0]  write_response;
+  longint      write_accept_cycle;
+  longint      write_answer_cycle;
   logic [31:0] read_data;
   logic [1:0]  read_response;
 
@@ -891,6 +897,7 @@ module mfw_tb;
           finish_run();
         end
       end
+      write_accept_cycle = cycle;
       if (job.on_accept == ON_ACCEPT_CORE_RESET) begin
         core_reset_hold = 1'b1;
       end
@@ -908,6 +915,7 @@ module mfw_tb;
           end
         end while (!seen_bvalid);
         write_response = seen_bresp;
+        write_answer_cycle = cycle;
         axi_bready = 1'b0;
         if (rst_n && waited > (job.address == REG_TBL_CMD ? TABLE_ANSWER : OTHER_ANSWER)) begin
           fail($sformatf("AXI write %h answered %0d axi_clk cycles after acceptance", job.address, waited));

@@ -307,6 +307,90 @@
   // ecc: corrected and uncorrectable entries
   // ==========================================================================
 
+  // Single-error sweeps
+  // Bucket r of the range sweep holds the same eight entries with one error
+  // at codeword bit r in every lane. The lanes tile the page space with
+  // read-write ranges, so a wrong corrected bit in any field moves a range
+  // edge, the valid bit, a permission or the owner, and one of the probes
+  // at the edges of every range changes its verdict.
+  localparam int SWEEP_SEGMENT      = 8'h80;
+  localparam int SWEEP_OWNER        = 8'h20;
+  localparam int SWEEP_ERROR_SEG    = 8'hC0;
+  localparam int SWEEP_TARGET       = 9'h05B;
+  localparam int SWEEP_TARGET_OWNER = 8'h3C;
+
+  function automatic logic [23:0] sweep_base(int lane);
+    return 24'((longint'(lane) << 24) / W);
+  endfunction
+
+  function automatic logic [23:0] sweep_limit(int lane);
+    return 24'(((longint'(lane + 1) << 24) / W) - 1);
+  endfunction
+
+  task automatic sweep_range_errors();
+    int ids [$];
+
+    for (int r = 0; r < RNG_CODE_W; r++) begin
+      write_segment(SWEEP_SEGMENT + r, 1'b1, 1, r);
+    end
+    for (int lane = 0; lane < W; lane++) begin
+      for (int r = 0; r < RNG_CODE_W; r++) begin
+        write_range(r, lane, 1'b1, 1'b1, 1'b1, SWEEP_OWNER + lane, sweep_base(lane), sweep_limit(lane),
+                    64'(1) << r);
+      end
+    end
+
+    // Read at the base and write at the limit of every range, in every slice
+    for (int r = 0; r < RNG_CODE_W; r++) begin
+      for (int lane = 0; lane < W; lane++) begin
+        for (int s = 0; s < NUM_SLICES; s++) begin
+          ids.push_back(push_to((r + lane + s) % NUM_PORTS, 1'b0, s, SWEEP_SEGMENT + r, sweep_base(lane),
+                                SWEEP_OWNER + lane));
+          ids.push_back(push_to((r + lane + s + 1) % NUM_PORTS, 1'b1, s, SWEEP_SEGMENT + r, sweep_limit(lane),
+                                SWEEP_OWNER + lane));
+        end
+      end
+    end
+    expect_all(ids, REASON_PERMIT);
+    wait_drain();
+
+    // Read-back of one entry per error position, raw and corrected from every slice
+    for (int r = 0; r < RNG_CODE_W; r++) begin
+      int lane = r % W;
+      check_entry(r % NUM_SLICES, 1'b1, (r * W + lane) % NUM_ENTRIES,
+                  range_encode(range_payload(1'b1, 1'b1, 1'b1, SWEEP_OWNER + lane, sweep_base(lane),
+                                             sweep_limit(lane))) ^ (64'(1) << r), (r / NUM_SLICES) % 2);
+    end
+  endtask
+
+  // Segment entries with one error each, all pointing at one bucket whose
+  // single-bit neighbours hold other owners or nothing; one more bucket
+  // after it turns a wrong bucket count of 3 into a multiple hit.
+  task automatic sweep_segment_errors();
+    int          ids [$];
+    logic [13:0] reserved = 14'h2A5C;
+
+    write_range(SWEEP_TARGET, 0, 1'b1, 1'b1, 1'b1, SWEEP_TARGET_OWNER, 24'h000000, 24'hFFFFFF);
+    write_range(SWEEP_TARGET + 1, 0, 1'b1, 1'b1, 1'b1, SWEEP_TARGET_OWNER, 24'h000000, 24'hFFFFFF);
+    for (int j = 0; j < SEG_CODE_W; j++) begin
+      write_segment(SWEEP_ERROR_SEG + j, 1'b1, 1, SWEEP_TARGET, 64'(1) << j, reserved);
+    end
+    for (int j = 0; j < SEG_CODE_W; j++) begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        ids.push_back(push_to((j + s) % NUM_PORTS, s % 2, s, SWEEP_ERROR_SEG + j, 24'h5A5A5A, SWEEP_TARGET_OWNER,
+                              1'b1));
+      end
+    end
+    expect_all(ids, REASON_PERMIT);
+    wait_drain();
+
+    for (int j = 0; j < SEG_CODE_W; j++) begin
+      check_entry((j + 2) % NUM_SLICES, 1'b0, SWEEP_ERROR_SEG + j,
+                  64'(segment_encode(segment_payload(1'b1, 1, SWEEP_TARGET, reserved))) ^ (64'(1) << j),
+                  (j / NUM_SLICES) % 2);
+    end
+  endtask
+
   task automatic test_ecc();
     int permit [$];
     int seg_ue [$];
@@ -363,6 +447,10 @@
     expect_all(range_ue, REASON_RANGE_UE);
     wait_drain();
     check_counters("error counts");
+
+    sweep_range_errors();
+    sweep_segment_errors();
+    check_counters("after the single-error sweeps");
   endtask
 
   // ==========================================================================
@@ -469,6 +557,53 @@
   // ==========================================================================
   // credits: stalls on every channel and the credit rules
   // ==========================================================================
+
+  localparam int CHURN_CREDITS = 24;
+  localparam int CHURN_HEADERS = 300;
+  localparam int CHURN_BURST   = 128;
+  localparam int CHURN_SLACK   = 24;
+
+  // Denied probes churning while the home agent returns one credit at a
+  // time, so that a normal grant and a denied verdict often free two queue
+  // slots in one cycle. A queue credit lost there would first throttle and
+  // then stop the class, so a full-rate burst follows.
+  task automatic probe_churn(input int slice, input bit writeback);
+    int     ids [$];
+    longint start;
+    int     elapsed;
+    string  name = writeback ? "writeback" : "request";
+
+    // Use up the credits, then mostly denied headers
+    ha_hold[slice][writeback] = 1'b1;
+    repeat (CHURN_CREDITS) ids.push_back(push_to(ids.size() % NUM_PORTS, writeback, slice, SEG_ONE, PAGE_RW));
+    wait_drain();
+    ids.delete();
+    for (int i = 0; i < CHURN_HEADERS; i++) begin
+      ids.push_back(push_to(i % NUM_PORTS, writeback, slice, (i % 7 == 3) ? SEG_INVALID : SEG_ONE, PAGE_RW,
+                            traffic_random.chance(20) ? OWNER : 6));
+    end
+    for (int step = 0; step < 2 * CHURN_HEADERS && done_count(ids) < ids.size(); step++) begin
+      wait_cycles(traffic_random.between(4, 14));
+      ha_budget[slice][writeback]++;
+    end
+    ha_hold[slice][writeback] = 1'b0;
+    ha_budget[slice][writeback] = 0;
+    wait_drain();
+
+    // Full rate afterwards
+    ids.delete();
+    for (int i = 0; i < CHURN_BURST; i++) begin
+      ids.push_back(push_to(i % NUM_PORTS, writeback, slice, SEG_ONE, 24'(24'h002000 + i * 64)));
+    end
+    start = cycle;
+    wait_drain();
+    elapsed = int'(cycle - start) - 4;
+    if (elapsed > CHURN_BURST + CHURN_SLACK) begin
+      fail($sformatf("%s burst of %0d to slice %0d took %0d cycles after the probe churn, bound %0d", name,
+                     CHURN_BURST, slice, elapsed, CHURN_BURST + CHURN_SLACK));
+    end
+    expect_all(ids, REASON_PERMIT);
+  endtask
 
   task automatic test_credits();
     int ids [$];
@@ -684,6 +819,20 @@
     rsp_hold[0] = 1'b0;
     wait_drain();
     expect_all(ids, REASON_SEGMENT);
+
+    // Probe churn in every slice, with enough home-agent credits for full rate
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      ha_init[s][0] = CHURN_CREDITS;
+      ha_init[s][1] = CHURN_CREDITS;
+    end
+    rsp_init[0] = 4;
+    core_reset(12);
+    wait_core_ready();
+    program_standard();
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      probe_churn(s, 1'b0);
+      probe_churn(s, 1'b1);
+    end
   endtask
 
   // ==========================================================================
@@ -842,6 +991,20 @@
     ids.push_back(push_to(2, 1'b1, 0, SEG_THREE, PAGE_RW));
     expect_all(ids, REASON_SEGMENT);
     wait_drain();
+
+    // Range entries written before the reset must not survive it
+    write_segment(SEG_ONE, 1'b1, 1, 16);
+    write_segment(SEG_TWO, 1'b1, 2, 40);
+    write_segment(SEG_THREE, 1'b1, 3, 60);
+    write_segment(SEG_OVERLAP, 1'b1, 1, 82);
+    ids.delete();
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      ids.push_back(push_to(s % NUM_PORTS, s % 2, s, SEG_ONE, (s % 3 == 0) ? PAGE_RO : PAGE_RW));
+      ids.push_back(push_to((s + 1) % NUM_PORTS, 1'b0, s, (s % 2) ? SEG_TWO : SEG_THREE, PAGE_RW));
+      ids.push_back(push_to((s + 2) % NUM_PORTS, 1'b1, s, SEG_OVERLAP, 24'h000100));
+    end
+    expect_all(ids, REASON_NO_HIT);
+    wait_drain();
   endtask
 
   // ==========================================================================
@@ -886,6 +1049,46 @@
       ids.push_back(push_to(i % NUM_PORTS, i % 2, i % NUM_SLICES, SEG_ONE, 24'(24'h003000 + i * 24'h1040)));
     end
     expect_all(ids, REASON_PERMIT);
+    wait_drain();
+
+    // CTRL writes around a lone header. Until the slices' idle flags show
+    // the header, only the top's ingress and crossbar registers hold it,
+    // so a write that takes effect within eight cycles of the header must be
+    // refused. The effect lies between acceptance and answer, so a write is
+    // judged only when the header was sampled before its acceptance and the
+    // answer came within eight cycles of the header.
+    begin
+      int judged = 0;
+      for (int early = -6; early < 4; early++) begin
+        int     id;
+        longint sampled;
+        wait_cycles(24);
+        axi_sync();
+        fork
+          begin
+            wait_cycles(early > 0 ? early : 0);
+            axi_write(REG_CTRL, 32'hD, 4'hF, response, ON_ACCEPT_NONE, 1'b1);
+          end
+          begin
+            wait_cycles(early < 0 ? -early : 0);
+            id = push_to((early + 6) % NUM_PORTS, early < 0, (early + 6) % NUM_SLICES, SEG_ONE, PAGE_RW);
+            wait_done(id);
+          end
+        join
+        expect_outcome(id, REASON_PERMIT);
+        sampled = sent_of[id] + 1;
+        if (sampled + 2 <= write_accept_cycle && write_answer_cycle <= sampled + 8) begin
+          judged++;
+          if (response != RESP_SLVERR) begin
+            fail($sformatf("CTRL write answered %b with a header sampled %0d cycles before its acceptance",
+                           response, write_accept_cycle - sampled));
+          end
+        end
+      end
+      if (judged == 0) begin
+        fail("no CTRL write met a header in the top's registers");
+      end
+    end
     wait_drain();
   endtask
 
