@@ -1,6 +1,6 @@
-########################################
-Testbench, mutants and equivalence, first
-########################################
+##################################
+Testbench, mutants and equivalence
+##################################
 
 .. sectnum::
    :suffix: .
@@ -39,7 +39,7 @@ Figure                      Value
 Runs                        12 of 12 pass, in both simulators
 Checks per cycle            8.0 over 2,048 cycles (``test=workload``)
 Lone permitted latency      12, 13 and 14 edges for 1, 2 and 3 buckets
-Bench time                  about 60 s a configuration, 5 s of it simulation
+Bench time                  about 70 s a configuration, 8.4 s of it simulation
 ==========================  ===============================================
 
 The assertion behind the AXI output force's two-cycle path is evaluated by
@@ -81,6 +81,31 @@ groups.
 * Memory enables stuck at 1, a clock-gate enable term, the test-mode clock
   select, and a saturating 16-bit counter change no output that a functional
   run can see.
+
+The bench then gained a single error at every codeword bit of every lane and
+of the segment entry, with raw and corrected read-back from every slice
+(``test=ecc``), segment entries alone after a core reset (``test=resets``),
+long probe traffic with random credit returns followed by a full-rate burst
+(``test=credits``), and CTRL writes at ten timings around a lone header
+(``test=addrmap``). Each new test was seen to fail on its mutant and to pass
+on the design. The same draw then gave these results.
+
+=============  ================  ===================  =============================
+Configuration  All (bar 85%)     Control (bar 70%)    Time
+=============  ================  ===================  =============================
+slice          29 of 30, 97%     17 of 20, 85%        4 min 32 s
+top            26 of 30, 87%     18 of 20, 90%        16 min 8 s
+=============  ================  ===================  =============================
+
+The survivors left change no output that a run within the specification can
+see. A memory's chip enable stuck at 1 only reads words that nothing uses,
+``tbl_done`` in the slice's busy term only holds its clock gate open, the
+test-mode clock select and the memories' test-mode enables act only in test
+mode, which the scan shift simulation is to cover, the crossbar's empty term
+is covered by the ingress's eight-cycle history, a held table field reloads
+the same value, a pipeline valid that follows its upstream stage is cleared by
+any legal reset, and the uncorrectable-error counter saturates only after
+65,535 errors in one slice.
 
 ===========
 Equivalence
