@@ -39,10 +39,72 @@ slice-place: slice-floorplan
 	mkdir -p runs
 	DEF_FILE=$(SLICE_BUILD)/place.def IMAGE_FILE=runs/mfw_slice_place.png $(PICTURE) flow/picture.tcl
 
-slice-cts: slice-place
+# The stages below start from the placed database as it stands, and never
+# place the slice again.
+
+slice-cts:
+	test -f $(SLICE_RESULTS)/3_place.odb
 	$(SLICE_ORFS) do-cts
 	$(SLICE_ORFS) 4_cts.odb.def
 	cp $(SLICE_RESULTS)/4_cts.odb.def $(SLICE_BUILD)/cts.def
+
+# ----------------------------------------------------------------------------
+# Slice routing and final files
+# ----------------------------------------------------------------------------
+# The placement above does not route (see its settings), so the routed slice
+# is floorplanned and placed again in a variant of its own with the lane
+# channels open. Global route repairs with SLVT let in, as the repair after
+# the tree does. The final stage writes the DEF, GDS and netlist that
+# sign-off reads, then times the extracted layout in one session for each mode
+# and corner.
+
+SLICE_ROUTE_ORFS    = $(SLICE_ORFS) FLOW_VARIANT=routed SLICE_OPEN_CHANNELS=1
+SLICE_ROUTE_RESULTS = $(SLICE_BUILD)/results/asap7/mfw_slice/routed
+SLICE_MODES         = func shift
+SLICE_TIME_CORNERS  = slow fast
+
+.PHONY: slice-route-place slice-route-cts slice-grt slice-route slice-final slice-final-timing
+
+slice-route-place:
+	test -f $(SLICE_BUILD)/synth.v
+	$(SLICE_ROUTE_ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan do-place
+	mkdir -p $(SLICE_BUILD)/reports/routed
+	LEVEL_DIR=flow/mfw_slice ODB_FILE=$(SLICE_ROUTE_RESULTS)/3_place.odb REPORT_DIR=$(SLICE_BUILD)/reports/routed \
+	  SDC_FILE=constraints/mfw_slice_func.sdc $(PNR) flow/report_timing.tcl
+
+slice-route-cts:
+	test -f $(SLICE_ROUTE_RESULTS)/3_place.odb
+	$(SLICE_ROUTE_ORFS) do-cts
+	$(SLICE_ROUTE_ORFS) 4_cts.odb.def
+	cp $(SLICE_ROUTE_RESULTS)/4_cts.odb.def $(SLICE_BUILD)/route_cts.def
+
+slice-grt:
+	test -f $(SLICE_ROUTE_RESULTS)/4_cts.odb
+	$(SLICE_ROUTE_ORFS) SLICE_LATE_REPAIR=1 do-grt
+
+slice-route:
+	test -f $(SLICE_ROUTE_RESULTS)/5_1_grt.odb
+	$(SLICE_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+slice-final:
+	test -f $(SLICE_ROUTE_RESULTS)/5_route.odb
+	$(SLICE_ROUTE_ORFS) do-finish
+	$(SLICE_ROUTE_ORFS) do-gds
+	cp $(SLICE_ROUTE_RESULTS)/6_final.def $(SLICE_BUILD)/final.def
+	cp $(SLICE_ROUTE_RESULTS)/6_final.gds $(SLICE_BUILD)/final.gds
+	cp $(SLICE_ROUTE_RESULTS)/6_final.v $(SLICE_BUILD)/final.v
+	$(MAKE) $(addprefix -f ,$(MAKEFILE_LIST)) slice-final-timing
+	DEF_FILE=$(SLICE_BUILD)/final.def IMAGE_FILE=runs/mfw_slice_route.png $(PICTURE) flow/picture.tcl
+
+slice-final-timing:
+	mkdir -p $(SLICE_BUILD)/reports/final
+	$(foreach mode,$(SLICE_MODES),$(foreach corner,$(SLICE_TIME_CORNERS), \
+	  REPORT_MODE=$(mode) REPORT_CORNER=$(corner) ODB_FILE=$(SLICE_ROUTE_RESULTS)/6_final.odb \
+	  SPEF_FILE=$(SLICE_ROUTE_RESULTS)/6_final.spef SDC_FILE=constraints/mfw_slice_$(mode).sdc \
+	  REPORT_FILE=$(SLICE_BUILD)/reports/final/$(mode)_$(corner).txt \
+	  $(PNR) flow/report_routed.tcl > $(SLICE_BUILD)/reports/final/$(mode)_$(corner).log 2>&1 \
+	  || (tail -20 $(SLICE_BUILD)/reports/final/$(mode)_$(corner).log; exit 1);))
+	head -14 $(SLICE_BUILD)/reports/final/*.txt
 
 # ----------------------------------------------------------------------------
 # Slice views for the top

@@ -29,9 +29,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # The platform sets its own list after this file, so this one overrides it.
 # DFFHQx4 has no scan twin, and SLVT is kept for timing repair after the
-# clock tree.
+# clock tree. The routing targets set SLICE_LATE_REPAIR, since the global
+# route stage bars this list again before its own repair.
+SLICE_SLVT_BARRED = $(if $(SLICE_LATE_REPAIR),,*_ASAP7_75t_SL)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* \
-                                 SDFL* DHL* DLL* ICGx*DC_* *_ASAP7_75t_SL
+                                 SDFL* DHL* DLL* ICGx*DC_* $(SLICE_SLVT_BARRED)
 
 export LAYER_PARASITICS_FILE = $(SLICE_DIR)/parasitics.tcl
 
@@ -50,6 +52,15 @@ export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macro_place.tcl
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 0.54
 export PDN_TCL             = $(SLICE_DIR)/pdn.tcl
+
+# The platform soft-blocks 9.5 um around each memory during global placement
+# (MACRO_PLACE_HALO of 10 um), which leaves 6.9 of the 25.8 um of each lane
+# channel. The lane logic then goes east of the banks, and 1,047 wires cross
+# a bank column, where only M6 runs east to west. The routed variant keeps
+# cells off the memories by the rows' halos alone.
+ifdef SLICE_OPEN_CHANNELS
+export MACRO_PLACE_HALO    = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+endif
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -89,3 +100,13 @@ export HOLD_SLACK_MARGIN      = 10
 # ----------------------------------------------------------------------------
 
 export MAX_ROUTING_LAYER = M6
+
+# The flow times both corners in one session, and its port budgets then
+# count from another register than sign-off's one-corner sessions pick,
+# which read the east outputs up to 10 ps worse after the tree.
+ifdef SLICE_LATE_REPAIR
+export SETUP_SLACK_MARGIN = 10
+endif
+
+# The technology LEF has no antenna rules.
+export SKIP_ANTENNA_REPAIR = 1
