@@ -12,21 +12,24 @@ Table of runs
 Each layout run that decided something is listed below, in the order in
 which it ran, with the commit of its scripts and RTL. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates and ideal clocks, and area is the
-standard-cell area after placement. Overflow and DRC count stay empty until a
-run reaches global and detailed routing.
+standard-cell area after placement. Overflow is counted in gcell edges over
+capacity where a global route ran, and the DRC count waits for detailed
+routing.
 
-=========  =====  ===============  =========  ========  ==========  ========  ========  =====  ===========
-Run        Level  Commit           Stage      WNS (ps)  TNS (ps)    Hold      Overflow  DRC    Area (um2)
-=========  =====  ===============  =========  ========  ==========  ========  ========  =====  ===========
-slice-1    slice  before 496ecc5   placement  -0.7      -1.3        +23.3     not run   none   3,386.6
-slice-2    slice  496ecc5          placement  -42.3     -37,507     +24.2     not run   none   3,404.2
-slice-3    slice  0eaf164          placement  +32.1     0           +21.9     not run   none   3,400.9
-top-1      top    before 292acb3   placement  -348.5    -885,300    n/a       not run   none   n/a
-top-5      top    before 292acb3   placement  -322.6    -21,750     +19.8     12,237    none   10,953
-top-10     top    292acb3          placement  +5.1      0           +19.2     2,771     none   10,789
-slice-4    slice  78adef6          placement  +32.1     0           +21.9     not run   none   3,400.9
-top-11     top    78adef6          placement  +6.6      0           +18.6     not run   none   10,848
-=========  =====  ===============  =========  ========  ==========  ========  ========  =====  ===========
+=======  =====  ==============  =========  ========  ========  =========  ========  =======  ==========
+Run      Level  Commit          Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um2)
+=======  =====  ==============  =========  ========  ========  =========  ========  =======  ==========
+slice-1  slice  before 496ecc5  placement  -0.7      -1.3      +23.3      not run   not run  3,386.6
+slice-2  slice  496ecc5         placement  -42.3     -37,507   +24.2      not run   not run  3,404.2
+slice-3  slice  0eaf164         placement  +32.1     0         +21.9      not run   not run  3,400.9
+top-1    top    before 292acb3  placement  -348.5    -885,300  n/a        not run   not run  n/a
+top-5    top    before 292acb3  placement  -322.6    -21,750   +19.8      12,237    not run  10,953
+top-10   top    292acb3         placement  +5.1      0         +19.2      2,771     not run  10,789
+slice-4  slice  78adef6         placement  +32.1     0         +21.9      not run   not run  3,400.9
+top-11   top    78adef6         placement  +6.6      0         +18.6      not run   not run  10,848
+slice-5  slice  see record      CTS        -4.6      -25.7     met        59,975    not run  n/a
+slice-6  slice  see record      CTS        +24.4     0         +16.3      42,993    not run  3,339
+=======  =====  ==============  =========  ========  ========  =========  ========  =======  ==========
 
 The top's overflow figures are gcell edges over the derated capacity in a
 global route estimate without timing, all of which still had free tracks in
@@ -34,8 +37,11 @@ top-10. Slice-1 ran on the RTL before its last revision, which was not
 committed, and the top's runs 1 to 8 ran on scripts that changed between
 them. Their records explain each step. Slice-4 and top-11 are the clean
 build of ``make ci`` in a fresh clone of commit 78adef6, which also passed the
-early sign-off, floorplan, slack and equivalence checks; the pictures in this
-folder come from it.
+early sign-off, floorplan, slack and equivalence checks; the placement
+pictures in this folder come from it. Slice-5 is the clock tree on the
+placement of slice-4, and slice-6 the clock tree of a variant placed with the
+lane channels open. Their overflow is that of the global route that stopped
+them (gcell edges over capacity).
 
 =======
 Records
@@ -53,4 +59,6 @@ Record                       Subject
                              port-buffer strip, scan enable at speed, congestion at the
                              band's middle
 ``function.rst``             testbench, mutants and equivalence of both levels
+``mfw_slice_route.rst``      slice clock tree and global route: memories hung on the
+                             register tree, overflow across the bank columns
 ===========================  ==============================================================
