@@ -35,6 +35,7 @@ module mfw_clk_rst
   logic                   first_edge_done_q;
   logic                   axi_reset_q;
   logic                   outputs_on_q;
+  logic                   outputs_on_next;
   logic                   test_mode_n;
   logic [NUM_SLICES-1:0]  slice_rst_n_q;
   logic [2*NUM_PORTS-1:0] ingress_rst_n_q;
@@ -113,16 +114,23 @@ module mfw_clk_rst
   // Output force: cleared when the divider stops, and otherwise changed only
   // at a rising edge of axi_clk, so that its paths to the AXI outputs may take
   // two clk cycles
-  always_ff @(posedge clk) begin
+  always_comb begin
+    outputs_on_next = outputs_on_q;
     if (stop_q) begin
-      outputs_on_q <= 1'b0;
+      outputs_on_next = 1'b0;
     end else if (phase_q) begin
-      outputs_on_q <= ~axi_reset_q & axi_pin_q;
+      outputs_on_next = ~axi_reset_q & axi_pin_q;
     end
   end
 
+  always_ff @(posedge clk) begin
+    outputs_on_q <= outputs_on_next;
+  end
+
   // The constraints' two-cycle path from outputs_on_q rests on this
-  assert property (@(posedge clk) (outputs_on_q != $past(outputs_on_q)) |-> $past(phase_q | stop_q));
+  always_ff @(posedge clk) begin
+    assert (outputs_on_next == outputs_on_q || phase_q || stop_q);
+  end
 
   assign axi_outputs_on = outputs_on_q;
 
