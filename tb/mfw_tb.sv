@@ -572,6 +572,7 @@ module mfw_tb;
     logic  [NUM_CHANNELS-1:0] send_valid;
     logic  [HDR_W-1:0]        send_header [NUM_CHANNELS];
     bit                       quiet;
+    bit                       grace;
 
     // Core reset
     if (rst_n && core_reset_hold) begin
@@ -597,6 +598,7 @@ module mfw_tb;
       reset_age++;
     end
     quiet = !rst_n && reset_age > RESET_GRACE;
+    grace = !rst_n && !quiet;
     if (!rst_n && reset_age == RESET_GRACE) begin
       drop_outstanding();
       foreach (fab_credits[c]) begin
@@ -675,7 +677,8 @@ module mfw_tb;
 
     // Home agents
     for (int s = 0; s < NUM_SLICES; s++) begin
-      if (ha_valid[s]) begin
+      // Outputs are judged once the reset has reached every register
+      if (ha_valid[s] && !grace) begin
         automatic int k = ha_wb[s] ? 1 : 0;
         if (quiet) begin
           fail($sformatf("home agent %0d got a header during core reset", s));
@@ -714,7 +717,7 @@ module mfw_tb;
     // Response ports, in port order as the log takes them
     for (int p = 0; p < NUM_PORTS; p++) begin
       automatic bit pulse = 1'b0;
-      if (fab_rsp_valid[p]) begin
+      if (fab_rsp_valid[p] && !grace) begin
         if (quiet) begin
           fail($sformatf("response port %0d sent a completion during core reset", p));
         end else begin
