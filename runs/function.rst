@@ -107,6 +107,28 @@ the same value, a pipeline valid that follows its upstream stage is cleared by
 any legal reset, and the uncorrectable-error counter saturates only after
 65,535 errors in one slice.
 
+=========================
+Gate-level simulation
+=========================
+
+The sign-off command's gate-level check ran every run on the synthesized
+slice from three random start states and from all ones. It first failed
+every run, for two reasons of the bench and the assertion, not of the design.
+
+::
+
+  ERROR cycle 1: home agent 0 got a writeback header with no credit
+  %Error: mfw_clk_rst.sv:125: Assertion failed in mfw_tb.dut.u_clk_rst
+
+The bench judged the home-agent and response pins from the first cycle of the
+opening reset, before the reset had reached their registers, and the
+concurrent form of the output-force assertion compared against a history
+that the first cycle does not have. The bench now judges those pins once the
+reset has reached every register, and the assertion checks the register's
+next value. All twelve runs then pass on the synthesized slice from all four
+starts. The routed netlist does not exist yet, so that half of the check
+still fails.
+
 ===========
 Equivalence
 ===========

@@ -20,8 +20,9 @@ in the narrow east strip.
 
 The design is **not signed off**. It is synthesized and placed at both levels
 at the real clock, with scan, clock gates and 5% OCV in, and the testbench,
-mutants and equivalence checks pass. The clock trees, routing, GDS and the
-whole sign-off run have not been done yet. The figures below come from the
+mutants and equivalence checks pass. The slice's clock tree meets the period,
+but its global route overflows, so routing, GDS and a whole sign-off run have
+not been reached at either level. The figures below come from the
 runs recorded in `runs/`, from a clean `make ci` build of commit `78adef6`.
 
 | Target | Limit | Measured | Source | State |
@@ -49,11 +50,15 @@ self-checking testbench of twelve runs that passes in both simulators,
 mutants at both levels, equivalence of the placed netlists with the RTL, and
 placement of both levels within the period.
 
-Open, in order: clock trees of both levels (the slice's own below its root
-gate, and the top's balancing the slices), routing, GDS and the whole
-sign-off run, the scan shift and four-state simulations, idle power, IR drop,
-coverage, and the refit outline. The outline items stand in
-`signoff/pending`. Surviving mutants are listed in `runs/`.
+Open, in order: routing of the slice, whose global route overflows because
+897 nets must cross a bank column where only M6 runs east to west (256 of
+them are the table read-back of all eight banks, which the RTL should take
+from the lanes' raw registers instead, see `runs/mfw_slice_route.rst`); the
+top's clock tree and routing; GDS and the whole sign-off run; the scan shift
+and four-state simulations; idle power, IR drop, coverage and the refit
+outline. The outline items stand in `signoff/pending`. The surviving mutants
+and why no run within the specification can show them are in
+`runs/function.rst`.
 
 ## Use
 
