@@ -29,16 +29,21 @@ slice-4  slice  78adef6         placement  +32.1     0         +21.9      not ru
 top-11   top    78adef6         placement  +6.6      0         +18.6      not run   not run  10,848
 slice-5  slice  see record      CTS        -4.6      -25.7     met        59,975    not run  n/a
 slice-6  slice  see record      CTS        +24.4     0         +16.3      42,993    not run  3,339
+slice-7  slice  f367b78         placement  +32.1     0         +21.9      not run   not run  3,400.9
+top-12   top    f367b78         placement  +6.5      0         +18.3      not run   not run  10,815
 =======  =====  ==============  =========  ========  ========  =========  ========  =======  ==========
 
 The top's overflow figures are gcell edges over the derated capacity in a
 global route estimate without timing, all of which still had free tracks in
 top-10. Slice-1 ran on the RTL before its last revision, which was not
 committed, and the top's runs 1 to 8 ran on scripts that changed between
-them. Their records explain each step. Slice-4 and top-11 are the clean
-build of ``make ci`` in a fresh clone of commit 78adef6, which also passed the
-early sign-off, floorplan, slack and equivalence checks; the placement
-pictures in this folder come from it. Slice-5 is the clock tree on the
+them. Their records explain each step.
+
+Slice-4 and top-11 are the clean build of ``make ci`` in a fresh clone of
+commit 78adef6, and slice-7 and top-12 that of commit f367b78, which changed
+only the AXI output force's assertion and the bench. Both passed the early
+sign-off, floorplan, slack and equivalence checks, and the placement pictures
+in this folder come from the second. Slice-5 is the clock tree on the
 placement of slice-4, and slice-6 the clock tree of a variant placed with the
 lane channels open. Their overflow is that of the global route that stopped
 them (gcell edges over capacity).

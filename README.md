@@ -23,13 +23,13 @@ at the real clock, with scan, clock gates and 5% OCV in, and the testbench,
 mutants and equivalence checks pass. The slice's clock tree meets the period,
 but its global route overflows, so routing, GDS and a whole sign-off run have
 not been reached at either level. The figures below come from the
-runs recorded in `runs/`, from a clean `make ci` build of commit `78adef6`.
+runs recorded in `runs/`, from a clean `make ci` build of commit `f367b78`, which passed in 34 minutes.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Setup, slow corner, slice | met | +32.1 ps WNS, 0 TNS after placement, ideal clock | `runs/mfw_slice_place.rst` | open until routed sign-off |
-| Setup, slow corner, top | met | +6.6 ps WNS, 0 TNS after placement, ideal clock, trial slice views | `runs/mfw_top_place.rst` | open until routed sign-off |
-| Hold, slow corner | met | +21.9 ps (slice), +18.6 ps (top) after placement | same | fast corner not run |
+| Setup, slow corner, top | met | +6.5 ps WNS, 0 TNS after placement, ideal clock, trial slice views | `runs/mfw_top_place.rst` | open until routed sign-off |
+| Hold, slow corner | met | +21.9 ps (slice), +18.3 ps (top) after placement | same | fast corner not run |
 | Port budgets | fabric 300/320, home agent 360/370, AXI4-Lite 600/600 ps | constrained; early sign-off passes sdc and constrained | `signoff --early` | open until routed sign-off |
 | Skew, insertion delay | 120 ps; 650 ps (765 through the divider) | not measured, no clock tree yet | | open |
 | Idle power | 15% of full load | not measured | | open |
