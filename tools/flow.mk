@@ -20,16 +20,16 @@ ORFS    = $(MAKE) -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(T
 # left last, and CI runs them after the flow.
 EQCHECK = python3 tools/eqcheck.py --threads 4
 
-.PHONY: slice-eqcheck slice-eqcheck-synth top-eqcheck top-eqcheck-synth
+.PHONY: slice-equiv slice-equiv-synth top-equiv top-equiv-synth
 
-slice-eqcheck:
+slice-equiv:
 	$(EQCHECK) mfw_slice place
 
-slice-eqcheck-synth:
+slice-equiv-synth:
 	$(EQCHECK) mfw_slice synth
 
-top-eqcheck:
+top-equiv:
 	$(EQCHECK) mfw_top place
 
-top-eqcheck-synth:
+top-equiv-synth:
 	$(EQCHECK) mfw_top synth
