@@ -83,4 +83,4 @@ ci: test
 	$(MAKE) bench bench-slice
 	$(MAKE) layout
 	$(MAKE) early-slice early-top floorplan-slice floorplan-top slack-slice slack-top
-	$(MAKE) slice-eqcheck top-eqcheck
+	$(MAKE) slice-equiv top-equiv

@@ -13,7 +13,7 @@ The sign-off command ran the testbench's twelve runs on the RTL of both
 levels (``--only lock,design,bench``), then the mutant check
 (``--only mutants -j 4``), first on the slice's configuration and then on the
 top's. The same twelve runs ran in the four-state simulator through
-``tools/poppy_bench.sh``. The equivalence check proved the synthesized and the
+the simulator's script in ``tools/``. The equivalence check proved the synthesized and the
 placed netlist of each level against the RTL.
 
 ============
@@ -133,7 +133,7 @@ still fails.
 Equivalence
 ===========
 
-``tools/eqcheck.py`` proved each netlist equal to the RTL, with scan enable
+The equivalence script in ``tools/`` proved each netlist equal to the RTL, with scan enable
 and test mode held at 0 and the scan outputs left out.
 
 ====================  ===========  ========
