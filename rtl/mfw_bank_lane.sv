@@ -11,6 +11,12 @@ module mfw_bank_lane
   input  logic                  raw_load,
   input  logic [RNG_CODE_W-1:0] bank_data,
 
+  // Table read-back
+  input  logic                  table_load,
+  input  logic                  readback_select,
+  input  logic [RNG_CODE_W-1:0] readback_in,
+  output logic [RNG_CODE_W-1:0] readback_out,
+
   // Decode stage
   input  logic                  decode_load,
 
@@ -40,12 +46,18 @@ module mfw_bank_lane
 
   // Raw data beside the bank
   // The bank's read leaves no time for the syndrome at the far lanes, so the
-  // whole codeword is registered and decoded in the next stage.
+  // whole codeword is registered and decoded in the next stage. A table read
+  // of the bank loads the same register while the pipeline is empty.
   always_ff @(posedge gated_clk) begin
-    if (raw_load) begin
+    if (raw_load || table_load) begin
       raw <= bank_data;
     end
   end
+
+  // Read-back chain
+  // Each lane adds its codeword when selected, so only one codeword's width
+  // runs along the banks.
+  assign readback_out = readback_in | (raw & {RNG_CODE_W{readback_select}});
 
   // Decode
   mfw_secded_decoder #(

@@ -138,6 +138,9 @@ module mfw_slice
   logic [RNG_CODE_W-1:0]    table_bank_data;
   logic [SEG_CODE_W-1:0]    segment_codeword;
   logic [RNG_CODE_W-1:0]    bank_codeword [NUM_BANKS];
+  logic [NUM_BANKS-1:0]     table_capture;
+  logic [NUM_BANKS-1:0]     readback_select;
+  logic [RNG_CODE_W-1:0]    readback_chain [W+1];
 
   // ------------------------------------------------------------------------
   // Reset, control input and root clock gate (ungated)
@@ -314,18 +317,34 @@ module mfw_slice
   // Lanes (edges 8 to 10)
   // ------------------------------------------------------------------------
 
+  // The table read-back runs from the last lane down to lane 0, next to the
+  // table port. It takes bank i from lane i, which holds while W equals the
+  // bank count.
+  assign readback_chain[W] = '0;
+
   for (genvar i = 0; i < W; i++) begin : g_lane
     mfw_bank_lane u_lane (
-      .gated_clk    (gated_clk),
-      .raw_load     (raw_load),
-      .bank_data    (bank_codeword[3'(rotation + 3'(i))]),
-      .decode_load  (decode_load),
-      .compare_load (compare_load),
-      .page         (page),
-      .partition    (partition),
-      .need_write   (need_write),
-      .result       (lane_result[i])
+      .gated_clk       (gated_clk),
+      .raw_load        (raw_load),
+      .bank_data       (bank_codeword[3'(rotation + 3'(i))]),
+      .table_load      (table_capture[i]),
+      .readback_select (readback_select[i]),
+      .readback_in     (readback_chain[i+1]),
+      .readback_out    (readback_chain[i]),
+      .decode_load     (decode_load),
+      .compare_load    (compare_load),
+      .page            (page),
+      .partition       (partition),
+      .need_write      (need_write),
+      .result          (lane_result[i])
     );
+  end
+
+  // Invariants
+  always_ff @(posedge gated_clk) begin
+    if (reset_n) begin
+      assert (!(raw_load && table_capture != '0));
+    end
   end
 
   // ------------------------------------------------------------------------
@@ -421,7 +440,9 @@ module mfw_slice
     .bank_write         (table_bank_write),
     .bank_address       (table_bank_address),
     .bank_data          (table_bank_data),
-    .bank_codeword      (bank_codeword),
+    .bank_capture       (table_capture),
+    .readback_select    (readback_select),
+    .bank_readback      (readback_chain[0]),
     .busy               (table_busy)
   );
 

@@ -41,7 +41,9 @@ module mfw_tbl_port
   output logic                  bank_write,
   output logic [BANK_ROW_W-1:0] bank_address,
   output logic [RNG_CODE_W-1:0] bank_data,
-  input  logic [RNG_CODE_W-1:0] bank_codeword [NUM_BANKS],
+  output logic [NUM_BANKS-1:0]  bank_capture,
+  output logic [NUM_BANKS-1:0]  readback_select,
+  input  logic [RNG_CODE_W-1:0] bank_readback,
 
   output logic                  busy
 );
@@ -60,8 +62,11 @@ module mfw_tbl_port
   logic                   access_valid;
   logic [2:0]             access_op;
   logic [2:0]             access_bank;
+  logic                   access_range;
   logic                   capture_valid;
   logic [2:0]             capture_op;
+  logic                   capture_segment_op;
+  logic [SEG_CODE_W-1:0]  capture_segment;
   logic [RNG_CODE_W-1:0]  capture_codeword;
   logic                   check_valid;
   logic [2:0]             check_op;
@@ -187,16 +192,29 @@ module mfw_tbl_port
     end
   end
 
+  // A range read is captured in its lane's raw register, beside the bank,
+  // and read back along the lanes' chain.
+  assign access_range = (access_op == TBL_READ_RANGE) | (access_op == TBL_READ_RANGE_RAW);
+
+  for (genvar j = 0; j < NUM_BANKS; j++) begin : g_capture
+    assign bank_capture[j] = access_valid & access_range & (access_bank == 3'(j));
+  end
+
   always_ff @(posedge gated_clk) begin
     if (access_valid) begin
-      capture_op <= access_op;
-      if (access_op == TBL_READ_SEG || access_op == TBL_READ_SEG_RAW) begin
-        capture_codeword <= RNG_CODE_W'(segment_codeword);
-      end else begin
-        capture_codeword <= bank_codeword[access_bank];
-      end
+      capture_op         <= access_op;
+      capture_segment_op <= (access_op == TBL_READ_SEG) | (access_op == TBL_READ_SEG_RAW);
+      readback_select    <= bank_capture;
     end
   end
+
+  always_ff @(posedge gated_clk) begin
+    if (access_valid) begin
+      capture_segment <= segment_codeword;
+    end
+  end
+
+  assign capture_codeword = capture_segment_op ? RNG_CODE_W'(capture_segment) : bank_readback;
 
   mfw_secded_syndrome #(
     .DATA_WIDTH (SEG_DATA_W)
