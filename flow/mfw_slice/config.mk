@@ -43,9 +43,9 @@ export LAYER_PARASITICS_FILE = $(SLICE_DIR)/parasitics.tcl
 
 export SLICE_ROWS        = 171
 export SLICE_UTILIZATION = 60
-export SLICE_SEGMENT_AT  = 0.16
-export SLICE_BANKS_FROM  = 0.26
-export SLICE_BANKS_TO    = 0.80
+export SLICE_SEGMENT_AT  = 0.14
+export SLICE_BANKS_FROM  = 0.185
+export SLICE_BANKS_TO    = 0.97
 
 export PRE_FLOORPLAN_TCL   = $(SLICE_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macro_place.tcl
@@ -54,13 +54,10 @@ export MACRO_ROWS_HALO_Y   = 0.54
 export PDN_TCL             = $(SLICE_DIR)/pdn.tcl
 
 # The platform soft-blocks 9.5 um around each memory during global placement
-# (MACRO_PLACE_HALO of 10 um), which leaves 6.9 of the 25.8 um of each lane
-# channel. The lane logic then goes east of the banks, and 1,047 wires cross
-# a bank column, where only M6 runs east to west. The routed variant keeps
-# cells off the memories by the rows' halos alone.
-ifdef SLICE_OPEN_CHANNELS
+# (MACRO_PLACE_HALO of 10 um), which would leave no room in the bank
+# channels, where the lanes' raw registers belong. Cells keep off the
+# memories by the rows' halos alone.
 export MACRO_PLACE_HALO    = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
-endif
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -58,31 +58,38 @@ place_macro -macro_name [$segment_memory getName] -location [list $segment_x $se
 # ----------------------------------------------------------------------------
 # Range banks
 # ----------------------------------------------------------------------------
-# Two rows of four: four columns of two banks, bank 2c below bank 2c + 1 in
-# column c. Columns 0 and 2 are mirrored and columns 1 and 3 are not, so each
-# pair of columns faces one channel, where the decode and compare logic of
-# its four lanes sits beside the banks' pins. The two pairs stand back to back
-# with only the row keep-out between them.
+# One row of eight along the north edge, in four facing pairs: bank 2p is
+# mirrored with its pins east and bank 2p + 1 faces it with its pins west, so
+# each pair shares a channel where its two lanes' raw registers sit beside the
+# pins. The pairs stand back to back with only the row keep-out between them.
+# The band south of the row stays free of memories, so that M2 and M4 run
+# east to west over the whole slice beside M6. The refit takes its strip from
+# the south edge and leaves the row in place.
 
 lassign [macro_size [lindex $bank_memories 0]] bank_width bank_height
 set row_start [expr {$::env(SLICE_BANKS_FROM) * $width}]
 set row_end   [expr {$::env(SLICE_BANKS_TO) * $width}]
 set back_gap  [expr {2.0 * $::env(MACRO_ROWS_HALO_X)}]
-set channel   [expr {($row_end - $row_start - $back_gap) / 2 - 2 * $bank_width}]
-if {$channel < 2.0 * $::env(MACRO_ROWS_HALO_X)} {
-  utl::error FLW 902 [format "Bank block of %.1f um leaves no channel beside the banks" [expr {$row_end - $row_start}]]
+set channel   [expr {($row_end - $row_start - 3 * $back_gap) / 4 - 2 * $bank_width}]
+if {$channel < 4.0 * $::env(MACRO_ROWS_HALO_X)} {
+  utl::error FLW 902 [format "Bank row of %.1f um leaves no channel between facing banks" [expr {$row_end - $row_start}]]
 }
 utl::report [format "Bank channels %.3f um wide" $channel]
 
-set bottom_y [snap [expr {($height - 2 * $bank_height) / 2}] 2.16]
-set top_y    [expr {$bottom_y + $bank_height}]
-set column_x [list $row_start \
-                   [expr {$row_start + $bank_width + $channel}] \
-                   [expr {$row_start + 2 * $bank_width + $channel + $back_gap}] \
-                   [expr {$row_start + 3 * $bank_width + 2 * $channel + $back_gap}]]
+set row_y [expr {floor(($height - $bank_height) / 2.16) * 2.16}]
+set pair_width [expr {2 * $bank_width + $channel + $back_gap}]
 
-foreach {lower upper} $bank_memories x $column_x orientation {MY R0 MY R0} {
+set index 0
+foreach bank $bank_memories {
+  set pair [expr {$index / 2}]
+  set x [expr {$row_start + $pair * $pair_width}]
+  if {$index % 2 == 0} {
+    set orientation MY
+  } else {
+    set x [expr {$x + $bank_width + $channel}]
+    set orientation R0
+  }
   set x [snap $x 0.054]
-  place_macro -macro_name [$lower getName] -location [list $x $bottom_y] -orientation $orientation -exact
-  place_macro -macro_name [$upper getName] -location [list $x $top_y] -orientation $orientation -exact
+  place_macro -macro_name [$bank getName] -location [list $x $row_y] -orientation $orientation -exact
+  incr index
 }

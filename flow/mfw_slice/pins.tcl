@@ -20,7 +20,15 @@ set west_pins  [port_names {rst_n cfg_enable in_* psn_* tbl_* slice_* scan_en te
 set east_pins  [port_names {ha_*}]
 
 set_io_pin_constraint -pin_names $west_pins  -region [format "left:%.3f-%.3f" $low $height]
-set_io_pin_constraint -pin_names $east_pins  -region [format "right:%.3f-%.3f" $low $height]
+# The bank row stands along the north edge up to the east edge's column of
+# logic, so the home-agent pins stay south of it.
+set bank_bottom $height
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
+    set bank_bottom [expr {min($bank_bottom, double([[$inst getBBox] yMin]) / $dbu)}]
+  }
+}
+set_io_pin_constraint -pin_names $east_pins  -region [format "right:%.3f-%.3f" $low $bank_bottom]
 
 # The clock enters at the middle of the west edge.
 set middle [expr {($low + $height) / 2}]
