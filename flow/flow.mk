@@ -51,32 +51,17 @@ slice-cts:
 # ----------------------------------------------------------------------------
 # Slice routing and final files
 # ----------------------------------------------------------------------------
-# The placement above does not route (see its settings), so the routed slice
-# is floorplanned and placed again in a variant of its own with the lane
-# channels open. Global route repairs with SLVT let in, as the repair after
-# the tree does. The final stage writes the DEF, GDS and netlist that
-# sign-off reads, then times the extracted layout in one session for each mode
-# and corner.
+# Routing continues from the placement above. Global route repairs with SLVT
+# let in, as the repair after the tree does. The final stage writes the DEF,
+# GDS and netlist that sign-off reads, then times the extracted layout in one
+# session for each mode and corner.
 
-SLICE_ROUTE_ORFS    = $(SLICE_ORFS) FLOW_VARIANT=routed SLICE_OPEN_CHANNELS=1
-SLICE_ROUTE_RESULTS = $(SLICE_BUILD)/results/asap7/mfw_slice/routed
+SLICE_ROUTE_ORFS    = $(SLICE_ORFS)
+SLICE_ROUTE_RESULTS = $(SLICE_RESULTS)
 SLICE_MODES         = func shift
 SLICE_TIME_CORNERS  = slow fast
 
-.PHONY: slice-route-place slice-route-cts slice-grt slice-route slice-final slice-final-timing
-
-slice-route-place:
-	test -f $(SLICE_BUILD)/synth.v
-	$(SLICE_ROUTE_ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan do-place
-	mkdir -p $(SLICE_BUILD)/reports/routed
-	LEVEL_DIR=flow/mfw_slice ODB_FILE=$(SLICE_ROUTE_RESULTS)/3_place.odb REPORT_DIR=$(SLICE_BUILD)/reports/routed \
-	  SDC_FILE=constraints/mfw_slice_func.sdc $(PNR) flow/report_timing.tcl
-
-slice-route-cts:
-	test -f $(SLICE_ROUTE_RESULTS)/3_place.odb
-	$(SLICE_ROUTE_ORFS) do-cts
-	$(SLICE_ROUTE_ORFS) 4_cts.odb.def
-	cp $(SLICE_ROUTE_RESULTS)/4_cts.odb.def $(SLICE_BUILD)/route_cts.def
+.PHONY: slice-grt slice-route slice-final slice-final-timing
 
 slice-grt:
 	test -f $(SLICE_ROUTE_RESULTS)/4_cts.odb
@@ -84,7 +69,7 @@ slice-grt:
 
 slice-route:
 	test -f $(SLICE_ROUTE_RESULTS)/5_1_grt.odb
-	$(SLICE_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(SLICE_ROUTE_ORFS) SLICE_LATE_REPAIR=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 slice-final:
 	test -f $(SLICE_ROUTE_RESULTS)/5_route.odb
@@ -134,6 +119,21 @@ $(SLICE_VIEWS)/mfw_slice_%.lib: $(SLICE_RESULTS)/3_place.odb $(SLICE_VIEWS)/mfw_
 
 $(SLICE_VIEWS)/mfw_slice.lef: $(SLICE_VIEWS)/mfw_slice_slow.lib
 
+# Final views from the routed slice, with its parasitics and its tree. They
+# replace the trial views, so the top is built again on them.
+
+.PHONY: slice-final-views
+
+slice-final-views: $(SLICE_VIEWS)/mfw_slice_views.sdc
+	test -f $(SLICE_RESULTS)/6_final.odb
+	$(foreach corner,$(SLICE_CORNERS), \
+	  VIEW_CORNER=$(corner) VIEW_DIR=$(SLICE_VIEWS) LEVEL_DIR=flow/mfw_slice ODB_FILE=$(SLICE_RESULTS)/6_final.odb \
+	  SPEF_FILE=$(SLICE_RESULTS)/6_final.spef SDC_FILE=$(SLICE_VIEWS)/mfw_slice_views.sdc \
+	  WRITE_LEF=$(if $(filter slow,$(corner)),1,0) \
+	  $(PNR) flow/write_views.tcl > $(SLICE_VIEWS)/views_$(corner).log 2>&1 \
+	  || (tail -20 $(SLICE_VIEWS)/views_$(corner).log; exit 1);)
+	grep -A3 "max_clock_tree_path" $(SLICE_VIEWS)/mfw_slice_slow.lib | grep values | head -2
+
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
@@ -181,3 +181,52 @@ top-congestion:
 	  || (tail -20 $(TOP_BUILD)/reports/congestion.log; exit 1)
 	grep -E "Total|overflow|M[2-7] " $(TOP_BUILD)/reports/congestion.log | tail -12
 	cat $(TOP_BUILD)/reports/band_cut.txt
+
+# ----------------------------------------------------------------------------
+# Top clock tree, routing and final files
+# ----------------------------------------------------------------------------
+# The top is built on the final slice views, so its tree balances each
+# slice's clock pin against the slice's own latency. Global route repairs
+# with SLVT let in, as the repair after the tree does.
+
+TOP_MODES        = func shift
+TOP_TIME_CORNERS = slow fast
+TOP_BLOCK_VIEWS  = $(CURDIR)/$(SLICE_VIEWS)/mfw_slice_CORNER.lib
+
+.PHONY: top-cts top-grt top-route top-final top-final-timing
+
+top-cts:
+	test -f $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) do-cts
+	$(TOP_ORFS) 4_cts.odb.def
+	cp $(TOP_RESULTS)/4_cts.odb.def $(TOP_BUILD)/cts.def
+
+top-grt:
+	test -f $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) TOP_LATE_REPAIR=1 do-grt
+
+top-route:
+	test -f $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) TOP_LATE_REPAIR=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final:
+	test -f $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	$(MAKE) $(addprefix -f ,$(MAKEFILE_LIST)) top-final-timing
+	DEF_FILE=$(TOP_BUILD)/final.def IMAGE_FILE=runs/mfw_top_route.png BLOCK_LEFS=$(SLICE_VIEWS)/mfw_slice.lef \
+	  $(PICTURE) flow/picture.tcl
+
+top-final-timing:
+	mkdir -p $(TOP_BUILD)/reports/final
+	$(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_TIME_CORNERS), \
+	  REPORT_MODE=$(mode) REPORT_CORNER=$(corner) ODB_FILE=$(TOP_RESULTS)/6_final.odb \
+	  SPEF_FILE=$(TOP_RESULTS)/6_final.spef SDC_FILE=constraints/mfw_top_$(mode).sdc \
+	  BLOCK_VIEWS=$(TOP_BLOCK_VIEWS) REPORT_FILE=$(TOP_BUILD)/reports/final/$(mode)_$(corner).txt \
+	  $(PNR) flow/report_routed.tcl > $(TOP_BUILD)/reports/final/$(mode)_$(corner).log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/reports/final/$(mode)_$(corner).log; exit 1);))
+	head -14 $(TOP_BUILD)/reports/final/*.txt
+

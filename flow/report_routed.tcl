@@ -19,6 +19,9 @@ foreach vt {R L SL} {
 }
 read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
+foreach pattern [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS) : ""}] {
+  read_liberty [string map [list CORNER $corner] $pattern]
+}
 
 read_db $::env(ODB_FILE)
 read_spef $::env(SPEF_FILE)
@@ -88,8 +91,8 @@ line $summary "register latency, mean" [format %.1f [expr {[tcl::mathop::+ {*}$r
 line $summary "register latency, most" [format %.1f [tcl::mathfunc::max {*}$register_arrivals]] ps
 line $summary "register skew" [format %.1f [expr {[tcl::mathfunc::max {*}$register_arrivals] - [tcl::mathfunc::min {*}$register_arrivals]}]] ps
 if {[llength $memory_arrivals]} {
-  line $summary "memory latency, least" [format %.1f [tcl::mathfunc::min {*}$memory_arrivals]] ps
-  line $summary "memory latency, most" [format %.1f [tcl::mathfunc::max {*}$memory_arrivals]] ps
+  line $summary "macro clock pin, least" [format %.1f [tcl::mathfunc::min {*}$memory_arrivals]] ps
+  line $summary "macro clock pin, most" [format %.1f [tcl::mathfunc::max {*}$memory_arrivals]] ps
 }
 line $summary "logic cells" $cells ""
 line $summary "SLVT share" [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]] %

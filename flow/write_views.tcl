@@ -28,10 +28,19 @@ read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
 # Layout and constraints
 # ----------------------------------------------------------------------------
 
+# A routed level is read with its extracted parasitics and its built tree,
+# so that each clock pin's arcs and latency are the layout's own. A placed
+# level is estimated with ideal clocks.
 read_db $::env(ODB_FILE)
-read_sdc $::env(SDC_FILE)
-source $::env(LEVEL_DIR)/parasitics.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+  read_spef $::env(SPEF_FILE)
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+} else {
+  read_sdc $::env(SDC_FILE)
+  source $::env(LEVEL_DIR)/parasitics.tcl
+  estimate_parasitics -placement
+}
 
 # The parent's tree supplies the latency up to the clock pin.
 set_clock_latency -source 0 [all_clocks]
