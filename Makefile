@@ -76,6 +76,113 @@ slack-top:
 	$(PYTHON) scripts/check_slack.py build/mfw_top/reports/summary.txt --key top_place
 
 # ----------------------------------------------------------------------------
+# Routed levels and sign-off
+# ----------------------------------------------------------------------------
+# Each level's whole sign-off keeps its outputs (final netlist, parasitics,
+# reports) in its own folder, which the checks below read.
+
+SIGNOFF_SLICE = build/signoff_slice
+SIGNOFF_TOP   = build/signoff_top
+
+.PHONY: slice-routed top-routed signoff-slice signoff-top signoff
+
+slice-routed:
+	$(MAKE) slice-place
+	$(MAKE) slice-cts slice-grt slice-route slice-final slice-final-views
+
+top-routed: slice-routed
+	$(MAKE) top-place
+	$(MAKE) top-cts top-grt top-route top-final
+
+signoff-slice:
+	$(SIGNOFF) run signoff/mfw_slice.toml -j 6 --record --out $(SIGNOFF_SLICE)
+
+signoff-top:
+	$(SIGNOFF) run signoff/mfw_top.toml -j 6 --record --out $(SIGNOFF_TOP)
+
+signoff: signoff-slice signoff-top
+
+# ----------------------------------------------------------------------------
+# Own checks on the routed levels
+# ----------------------------------------------------------------------------
+
+SLICE_NETLIST = $(SIGNOFF_SLICE)/layout/final.v
+TOP_NETLIST   = $(SIGNOFF_TOP)/layout/final.v
+SLICE_LEF     = build/mfw_slice/views/mfw_slice.lef
+
+.PHONY: scan-slice scan-top xcheck-slice xcheck-top flat-timing slvt-slice slvt-top \
+        utilization-slice utilization-top channels-top throughput-top idle-power-slice \
+        idle-power-top own-checks
+
+scan-slice:
+	sh tools/scan_shift.sh --level slice --netlist $(SLICE_NETLIST) --work build/scan_shift/slice
+
+scan-top:
+	sh tools/scan_shift.sh --level top --netlist $(TOP_NETLIST) --block $(SLICE_NETLIST) --work build/scan_shift/top
+
+xcheck-slice:
+	sh tools/xcheck.sh --level slice --netlist $(SLICE_NETLIST) --work build/xcheck/slice
+
+xcheck-top:
+	sh tools/xcheck.sh --level top --netlist $(TOP_NETLIST) --block $(SLICE_NETLIST) --work build/xcheck/top
+
+# Flat timing: both levels' netlists and parasitics, every slice copy, one
+# session for each mode and corner.
+FLAT_BUILD   = build/flat
+FLAT_MODES   = func shift
+FLAT_CORNERS = slow fast
+FLAT_SPEF    = $(if $(filter slow,$(1)),SS,FF)
+
+flat-timing:
+	$(foreach corner,$(FLAT_CORNERS),test -f $(SIGNOFF_TOP)/parasitics/$(call FLAT_SPEF,$(corner)).spef && \
+	  test -f $(SIGNOFF_SLICE)/parasitics/$(call FLAT_SPEF,$(corner)).spef && ) true
+	mkdir -p $(FLAT_BUILD)
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	  REPORT_MODE=$(mode) REPORT_CORNER=$(corner) SDC_FILE=constraints/mfw_top_$(mode).sdc \
+	  TOP_NETLIST=$(TOP_NETLIST) SLICE_NETLIST=$(SLICE_NETLIST) \
+	  TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$(call FLAT_SPEF,$(corner)).spef \
+	  SLICE_SPEF=$(SIGNOFF_SLICE)/parasitics/$(call FLAT_SPEF,$(corner)).spef \
+	  REPORT_FILE=$(FLAT_BUILD)/$(mode)_$(corner).txt \
+	  $(PNR) flow/flat_timing.tcl > $(FLAT_BUILD)/$(mode)_$(corner).log 2>&1 && )) true
+	$(PYTHON) scripts/check_flat.py $(FLAT_BUILD)
+
+slvt-slice:
+	$(PYTHON) scripts/check_slvt.py build/mfw_slice/final.def --key slice_final $(addprefix --lef ,$(CELL_LEFS))
+
+slvt-top:
+	$(PYTHON) scripts/check_slvt.py build/mfw_top/final.def --key top_final $(addprefix --lef ,$(CELL_LEFS) $(SLICE_LEF))
+
+utilization-slice:
+	$(PYTHON) scripts/check_utilization.py build/mfw_slice/floorplan.def --basis core --min-percent 59 \
+	  --max-percent 61 --key slice_start $(addprefix --lef ,$(CELL_LEFS))
+
+utilization-top:
+	$(PYTHON) scripts/check_utilization.py build/mfw_top/floorplan.def --basis own --min-percent 59 \
+	  --max-percent 61 --key top_start $(addprefix --lef ,$(CELL_LEFS) $(SLICE_LEF))
+
+channels-top:
+	$(PYTHON) scripts/check_channels.py build/mfw_top/place.def --lef $(SLICE_LEF) --key top_place
+
+throughput-top:
+	$(PYTHON) scripts/check_throughput.py build/signoff_function_top/report.json --key top_bench
+
+idle-power-slice:
+	$(SIGNOFF) run signoff/mfw_slice.toml --only power -D power_run=idle -j 4 --out build/signoff_power_idle_slice
+	$(SIGNOFF) run signoff/mfw_slice.toml --only power -j 4 --out build/signoff_power_workload_slice
+	$(PYTHON) scripts/check_idle_power.py build/signoff_power_idle_slice/report.json \
+	  build/signoff_power_workload_slice/report.json --key slice_final
+
+idle-power-top:
+	$(SIGNOFF) run signoff/mfw_top.toml --only power -D power_run=idle -j 4 --out build/signoff_power_idle_top
+	$(SIGNOFF) run signoff/mfw_top.toml --only power -j 4 --out build/signoff_power_workload_top
+	$(PYTHON) scripts/check_idle_power.py build/signoff_power_idle_top/report.json \
+	  build/signoff_power_workload_top/report.json --key top_final
+
+own-checks:
+	$(MAKE) -k scan-slice scan-top xcheck-slice xcheck-top flat-timing slvt-slice slvt-top \
+	  utilization-slice utilization-top channels-top throughput-top idle-power-slice idle-power-top
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

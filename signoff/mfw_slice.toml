@@ -5,6 +5,11 @@
 include = "signoff/mfw_slice.limits.toml"
 design  = "designs/mfw_slice.json"
 
+# Power comes from the sustained workload; the idle comparison runs the
+# power check again with -D power_run=idle.
+[vars]
+power_run = "workload"
+
 [files]
 synth = "build/mfw_slice/synth.v"
 def   = "build/mfw_slice/final.def"
@@ -61,9 +66,9 @@ sdc  = ["constraints/mfw_slice_shift.sdc"]
 
 # Power from the top's sustained workload
 [power]
-workload = "test=workload"
-from_ns  = "workload_start_ns"
-to_ns    = "workload_end_ns"
+workload = "test=$power_run"
+from_ns  = "${power_run}_start_ns"
+to_ns    = "${power_run}_end_ns"
 
 # Scan, stitched after the first global placement
 [[inserted]]

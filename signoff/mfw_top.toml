@@ -6,6 +6,11 @@ include = "signoff/mfw_top.limits.toml"
 design  = "design.json"
 patience = 4
 
+# Power comes from the sustained workload; the idle comparison runs the
+# power check again with -D power_run=idle.
+[vars]
+power_run = "workload"
+
 [files]
 synth = "build/mfw_top/synth.v"
 def   = "build/mfw_top/final.def"
@@ -37,9 +42,9 @@ sdc  = ["constraints/mfw_top_shift.sdc"]
 
 # Power from the sustained workload
 [power]
-workload = "test=workload"
-from_ns  = "workload_start_ns"
-to_ns    = "workload_end_ns"
+workload = "test=$power_run"
+from_ns  = "${power_run}_start_ns"
+to_ns    = "${power_run}_end_ns"
 
 # Scan, stitched after the first global placement
 [[inserted]]
