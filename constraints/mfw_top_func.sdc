@@ -41,12 +41,16 @@ set_disable_timing -from A1 -to Y $axi_clock_mux
 
 # The functional mode runs with the scan enable off. It reaches every flop,
 # clock gate and slice over the whole die, and is timed in the shift mode.
-set_case_analysis 0 [get_ports scan_en]
+# The flow's own constraints leave it free, so that placement and the tree's
+# repair see the chains and fix their hold.
+if {![info exists ::scan_enable_free]} {
+  set_case_analysis 0 [get_ports scan_en]
 
-# The scan inputs reach only the scan inputs of flops, which the scan enable
-# deselects in this mode. The slices' abstract views cannot see that, so the
-# inputs are held here.
-set_case_analysis 0 [get_ports scan_in*]
+  # The scan inputs reach only the scan inputs of flops, which the scan
+  # enable deselects in this mode. The slices' abstract views cannot see
+  # that, so the inputs are held here.
+  set_case_analysis 0 [get_ports scan_in*]
+}
 
 # ----------------------------------------------------------------------------
 # Electrical limits
@@ -101,6 +105,13 @@ set_input_delay  {*}$axi_outside -max 600 $axi_inputs
 set_input_delay  {*}$axi_outside -min 0   $axi_inputs
 set_output_delay {*}$axi_outside -max 600 $axi_outputs
 set_output_delay {*}$axi_outside -min 0   $axi_outputs
+
+# axi_aresetn is also read in the clk domain, where the divider and the
+# output force need it while axi_clk is stopped. One clk cycle left no
+# window after its 600 ps input delay once both clock paths were derated,
+# so it enters through a two-register synchronizer whose first stage is not
+# timed.
+set_false_path -from [get_ports axi_aresetn] -to [get_cells {u_clk_rst.axi_pin_sync_q*}]
 
 # The output force loads only at a clk edge that is also a rising edge of
 # axi_clk, and is cleared elsewhere only while the divider is stopped or

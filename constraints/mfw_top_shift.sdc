@@ -62,3 +62,7 @@ set_input_delay  {*}$outside -max 2000 [all_inputs -no_clocks]
 set_input_delay  {*}$outside -min 0    [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0    [all_outputs]
+
+# axi_aresetn enters through a two-register synchronizer, whose first stage
+# is not timed in either mode.
+set_false_path -from [get_ports axi_aresetn] -to [get_cells {u_clk_rst.axi_pin_sync_q*}]

@@ -8,7 +8,7 @@ severity, the fix now in the specification or the reason for none, and the
 run, model or script that covers it. Testbench runs are named by their
 ``test=`` argument, and the Murphi models are run by ``make model``. Rows
 DR-17 to DR-21 come from a second review of the plan, made after the first
-fixes, and rows DR-22 to DR-26 from the integration of both levels.
+fixes, and rows DR-22 to DR-28 from the integration of both levels.
 
 All twelve testbench runs pass, in the two-state and the four-state
 simulator, and both Murphi models pass. Both levels have been synthesized and
@@ -210,3 +210,24 @@ the rows that rest on them say so.
        two cycles.
      - top placement and ``test=resets``, pass. Timing after the clock tree
        not yet run.
+   * - DR-27
+     - With the banks in two rows of four, only M6 crossed the slice over a
+       bank column, where up to 1,047 nets met 493 tracks. Global routing
+       overflowed at 42,993 gcell edges, and 256 of those nets were the read
+       data of all eight banks going to the table read-back multiplexer.
+     - serious
+     - A range read loads its lane's raw register, and a chain from the last
+       lane to lane 0 reads it back. The banks stand in one row along the
+       north edge, with a memory-free band to the south.
+     - slice global and detailed route, no overflow and no violation;
+       ``test=tables``, pass
+   * - DR-28
+     - ``axi_aresetn`` sampled by one ``clk`` register 600 ps after an
+       ``axi_clk`` edge misses setup by 36.6 ps and hold by 54.1 ps at the
+       slow corner of the routed top, with both clock paths derated.
+     - serious
+     - A two-register synchronizer takes the pin, and its first stage is not
+       timed. The outputs are forced low one ``axi_clk`` cycle later than
+       before, from the fourth ``clk`` edge of the reset.
+     - routed top, and ``test=resets`` with its bound moved to the fourth
+       edge, pass

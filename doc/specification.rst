@@ -680,10 +680,14 @@ edge of ``axi_clk``, including the first after the divider starts, and low
 while the divider is stopped. A master outside can run its AXI4-Lite logic on
 ``clk`` with ``clk_div_phase`` as its enable.
 
-``axi_aresetn`` is sampled for the divider and the forcing register by one
-``clk`` register placed beside its pin. That path keeps the AXI4-Lite input
-delay of 600 ps within one ``clk`` cycle, leaving about 90 ps for the pin
-buffer and the register.
+``axi_aresetn`` is sampled for the divider and the forcing register by a
+two-register synchronizer in the ``clk`` domain, placed beside its pin. A
+single register there would have to take the pin 600 ps after the
+``axi_clk`` edge and one ``clk`` cycle later. With 5% derates on both clock
+paths, whose common part ends at the root, the routed top left that register
+91 ps short of a window for setup and hold at the slow corner, so the first
+stage is not timed. "Sampled" below means the output of the second stage,
+two ``clk`` edges after the pin.
 
 The forcing register is cleared, which forces the AXI outputs low, in every
 cycle in which the divider is stopped. Otherwise it loads only at a ``clk``

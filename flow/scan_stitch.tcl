@@ -79,6 +79,12 @@ for {set k 0} {$k < $chains} {incr k} {
   }
   set band [lmap flop [lsort -integer -index 0 [lsort -integer -index 1 $band]] {lindex $flop 2}]
 
+  # A synchronizer's first stage must feed only its second stage in the
+  # functional mode, so it never ends a chain at the scan_out port.
+  if {[llength $band] > 1 && [string match {*_sync_q*} [[lindex $band end] getName]]} {
+    set band [lreplace $band end-1 end [lindex $band end] [lindex $band end-1]]
+  }
+
   # Links
   set previous [port_net $block "scan_in\[$k\]"]
   foreach inst $band {

@@ -25,6 +25,7 @@ module mfw_clk_rst
 );
 
   logic                   core_pin_q;
+  logic                   axi_pin_sync_q;
   logic                   axi_pin_q;
   logic                   stop_q;
   logic                   stop_next;
@@ -48,9 +49,13 @@ module mfw_clk_rst
   // Reset pin samples
   // ---------------------------------------------------------------------------
 
+  // axi_aresetn comes up to 600 ps after an axi_clk edge, and one clk
+  // register left it no window for setup and hold once the derates of both
+  // clock paths were counted. It passes two registers instead.
   always_ff @(posedge clk) begin
-    core_pin_q <= rst_n;
-    axi_pin_q  <= axi_aresetn;
+    core_pin_q     <= rst_n;
+    axi_pin_sync_q <= axi_aresetn;
+    axi_pin_q      <= axi_pin_sync_q;
   end
 
   // ---------------------------------------------------------------------------

@@ -767,9 +767,12 @@ module mfw_tb;
     end
 
     // Bus outputs held low in reset
+    // axi_aresetn passes a two-register synchronizer, and the force then
+    // acts at the next rising edge of axi_clk, so the outputs are low from
+    // the fourth clk edge of the reset.
     axi_reset_age = axi_aresetn ? 0 : axi_reset_age + 1;
     both_reset_age = (!axi_aresetn && !rst_n) ? both_reset_age + 1 : 0;
-    if (axi_reset_age > 2) begin
+    if (axi_reset_age > 4) begin
       if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid || irq_violation) begin
         fail($sformatf("bus outputs not low in AXI reset: awready %b wready %b arready %b bvalid %b rvalid %b irq %b",
                        axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, irq_violation));

@@ -48,15 +48,16 @@ place_in_region control [list 0 [expr {$height - $::env(TOP_CONTROL_HEIGHT)}] $b
   {u_regfile.* u_vlog.*}
 
 # ----------------------------------------------------------------------------
-# AXI reset sampler
+# AXI reset synchronizer
 # ----------------------------------------------------------------------------
-# axi_aresetn has about 90 ps after its 600 ps input delay to reach this clk
-# register, so it stands right under its pin (see pins.tcl).
+# Both stages stand right under the axi_aresetn pin (see pins.tcl), so that
+# the first stage has a short wire from the pin and a short one to the
+# second.
 
 set reset_pin_x [expr {$band / 2}]
-set sampled [place_in_region axi_reset_sampler \
+set sampled [place_in_region axi_reset_synchronizer \
   [list [expr {$reset_pin_x - 1.728}] [expr {$height - 2.7}] [expr {$reset_pin_x + 1.728}] $height] \
-  {u_clk_rst.axi_pin_q*}]
-if {$sampled != 1} {
-  utl::error FLW 934 "Found $sampled samplers of axi_aresetn, expected one"
+  {u_clk_rst.axi_pin_sync_q* u_clk_rst.axi_pin_q*}]
+if {$sampled != 2} {
+  utl::error FLW 934 "Found $sampled stages of the axi_aresetn synchronizer, expected two"
 }
