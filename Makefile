@@ -57,7 +57,8 @@ early-slice:
 	$(SIGNOFF) run signoff/mfw_slice.toml --early build/mfw_slice/place.def --out build/signoff_early_slice
 
 early-top:
-	$(SIGNOFF) run signoff/mfw_top.toml --early build/mfw_top/place.def --out build/signoff_early_top
+	$(SIGNOFF) run signoff/mfw_top.toml --early build/mfw_top/place.def -D slice_views=$(notdir $(TOP_SLICE_VIEWS)) \
+	  --out build/signoff_early_top
 
 floorplan-slice:
 	$(PYTHON) scripts/check_floorplan.py --rules scripts/floorplan_rules/mfw_slice.toml \
@@ -67,7 +68,7 @@ floorplan-slice:
 floorplan-top:
 	$(PYTHON) scripts/check_floorplan.py --rules scripts/floorplan_rules/mfw_top.toml \
 	  --def build/mfw_top/place.def --floorplan-def build/mfw_top/floorplan.def \
-	  --config flow/mfw_top/config.mk --key top_floorplan $(addprefix --lef ,$(CELL_LEFS) build/mfw_slice/views/mfw_slice.lef)
+	  --config flow/mfw_top/config.mk --key top_floorplan $(addprefix --lef ,$(CELL_LEFS) $(TOP_SLICE_VIEWS)/mfw_slice.lef)
 
 slack-slice:
 	$(PYTHON) scripts/check_slack.py build/mfw_slice/reports/summary.txt --key slice_place
@@ -108,7 +109,7 @@ signoff: signoff-slice signoff-top
 
 SLICE_NETLIST = $(SIGNOFF_SLICE)/layout/final.v
 TOP_NETLIST   = $(SIGNOFF_TOP)/layout/final.v
-SLICE_LEF     = build/mfw_slice/views/mfw_slice.lef
+SLICE_LEF     = $(TOP_SLICE_VIEWS)/mfw_slice.lef
 
 .PHONY: scan-slice scan-top xcheck-slice xcheck-top flat-timing slvt-slice slvt-top \
         utilization-slice utilization-top channels-top throughput-top idle-power-slice \

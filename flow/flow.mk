@@ -7,6 +7,9 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 RTL_FILES = rtl/mfw_pkg.sv $(filter-out rtl/mfw_pkg.sv,$(wildcard rtl/*.sv))
 
+# The slice is built again only when its own sources change.
+SLICE_RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/mfw_slice.json'))['files']))")
+
 # ----------------------------------------------------------------------------
 # Slice
 # ----------------------------------------------------------------------------
@@ -19,9 +22,9 @@ SLICE_RESULTS = $(SLICE_BUILD)/results/asap7/mfw_slice/base
 
 slice-synth: $(SLICE_BUILD)/synth.v
 
-$(SLICE_BUILD)/synth.v: tools/synth.tcl constraints/mfw_slice_func.sdc $(RTL_FILES)
+$(SLICE_BUILD)/synth.v: tools/synth.tcl constraints/mfw_slice_func.sdc $(SLICE_RTL_FILES)
 	mkdir -p $(SLICE_BUILD)
-	$(SYNTH) mfw_slice $(SLICE_BUILD) constraints/mfw_slice_func.sdc $(RTL_FILES) \
+	$(SYNTH) mfw_slice $(SLICE_BUILD) constraints/mfw_slice_func.sdc $(SLICE_RTL_FILES) \
 	  > $(SLICE_BUILD)/synth.log 2>&1 || (tail -20 $(SLICE_BUILD)/synth.log; exit 1)
 	cat $(SLICE_BUILD)/synth_counts.txt
 
@@ -119,20 +122,28 @@ $(SLICE_VIEWS)/mfw_slice_%.lib: $(SLICE_RESULTS)/3_place.odb $(SLICE_VIEWS)/mfw_
 
 $(SLICE_VIEWS)/mfw_slice.lef: $(SLICE_VIEWS)/mfw_slice_slow.lib
 
-# Final views from the routed slice, with its parasitics and its tree. They
-# replace the trial views, so the top is built again on them.
+# Final views from the routed slice, with its parasitics and its tree, so
+# that each clock pin carries the slice's own latency and load. They stand in
+# a folder of their own, and the top takes them in place of the trial views
+# once they exist.
 
-.PHONY: slice-final-views
+SLICE_FINAL_VIEWS = $(SLICE_BUILD)/final_views
+TOP_SLICE_VIEWS   = $(if $(wildcard $(SLICE_FINAL_VIEWS)/mfw_slice.lef),$(SLICE_FINAL_VIEWS),$(SLICE_VIEWS))
+
+.PHONY: slice-final-views top-slice-views
 
 slice-final-views: $(SLICE_VIEWS)/mfw_slice_views.sdc
 	test -f $(SLICE_RESULTS)/6_final.odb
+	mkdir -p $(SLICE_FINAL_VIEWS)
 	$(foreach corner,$(SLICE_CORNERS), \
-	  VIEW_CORNER=$(corner) VIEW_DIR=$(SLICE_VIEWS) LEVEL_DIR=flow/mfw_slice ODB_FILE=$(SLICE_RESULTS)/6_final.odb \
+	  VIEW_CORNER=$(corner) VIEW_DIR=$(SLICE_FINAL_VIEWS) LEVEL_DIR=flow/mfw_slice ODB_FILE=$(SLICE_RESULTS)/6_final.odb \
 	  SPEF_FILE=$(SLICE_RESULTS)/6_final.spef SDC_FILE=$(SLICE_VIEWS)/mfw_slice_views.sdc \
 	  WRITE_LEF=$(if $(filter slow,$(corner)),1,0) \
-	  $(PNR) flow/write_views.tcl > $(SLICE_VIEWS)/views_$(corner).log 2>&1 \
-	  || (tail -20 $(SLICE_VIEWS)/views_$(corner).log; exit 1);)
-	grep -A3 "max_clock_tree_path" $(SLICE_VIEWS)/mfw_slice_slow.lib | grep values | head -2
+	  $(PNR) flow/write_views.tcl > $(SLICE_FINAL_VIEWS)/views_$(corner).log 2>&1 \
+	  || (tail -20 $(SLICE_FINAL_VIEWS)/views_$(corner).log; exit 1);)
+	grep -A3 "max_clock_tree_path" $(SLICE_FINAL_VIEWS)/mfw_slice_slow.lib | grep values | head -2
+
+top-slice-views: $(if $(filter $(SLICE_FINAL_VIEWS),$(TOP_SLICE_VIEWS)),,slice-views)
 
 # ----------------------------------------------------------------------------
 # Top
@@ -148,14 +159,14 @@ TOP_RESULTS = $(TOP_BUILD)/results/asap7/mfw_top/base
 
 top-synth: $(TOP_BUILD)/synth.v
 
-$(TOP_BUILD)/synth.v: tools/synth.tcl constraints/mfw_top_func.sdc $(RTL_FILES) $(SLICE_VIEWS)/mfw_slice_slow.lib
+$(TOP_BUILD)/synth.v: tools/synth.tcl constraints/mfw_top_func.sdc $(RTL_FILES) $(TOP_SLICE_VIEWS)/mfw_slice_slow.lib
 	mkdir -p $(TOP_BUILD)
 	$(SYNTH) mfw_top $(TOP_BUILD) constraints/mfw_top_func.sdc \
-	  -blackbox mfw_slice -liberty $(SLICE_VIEWS)/mfw_slice_slow.lib $(RTL_FILES) \
+	  -blackbox mfw_slice -liberty $(TOP_SLICE_VIEWS)/mfw_slice_slow.lib $(RTL_FILES) \
 	  > $(TOP_BUILD)/synth.log 2>&1 || (tail -20 $(TOP_BUILD)/synth.log; exit 1)
 	cat $(TOP_BUILD)/synth_counts.txt
 
-top-floorplan: $(TOP_BUILD)/synth.v slice-views
+top-floorplan: $(TOP_BUILD)/synth.v top-slice-views
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
 	$(TOP_ORFS) 2_floorplan.odb.def
 	cp $(TOP_RESULTS)/2_floorplan.odb.def $(TOP_BUILD)/floorplan.def
@@ -165,13 +176,13 @@ top-place: top-floorplan
 	$(TOP_ORFS) 3_place.odb.def
 	cp $(TOP_RESULTS)/3_place.odb.def $(TOP_BUILD)/place.def
 	LEVEL_DIR=flow/mfw_top ODB_FILE=$(TOP_RESULTS)/3_place.odb REPORT_DIR=$(TOP_BUILD)/reports \
-	  SDC_FILE=constraints/mfw_top_func.sdc BLOCK_LIBS=$(SLICE_VIEWS)/mfw_slice_slow.lib \
+	  SDC_FILE=constraints/mfw_top_func.sdc BLOCK_LIBS=$(TOP_SLICE_VIEWS)/mfw_slice_slow.lib \
 	  $(PNR) flow/report_timing.tcl
 	mkdir -p runs
-	DEF_FILE=$(TOP_BUILD)/place.def IMAGE_FILE=runs/mfw_top_place.png BLOCK_LEFS=$(SLICE_VIEWS)/mfw_slice.lef \
+	DEF_FILE=$(TOP_BUILD)/place.def IMAGE_FILE=runs/mfw_top_place.png BLOCK_LEFS=$(TOP_SLICE_VIEWS)/mfw_slice.lef \
 	  $(PICTURE) flow/picture.tcl
 	DEF_FILE=$(TOP_BUILD)/place.def IMAGE_FILE=runs/mfw_top_small.png IMAGE_WIDTH=360 \
-	  BLOCK_LEFS=$(SLICE_VIEWS)/mfw_slice.lef $(PICTURE) flow/picture.tcl
+	  BLOCK_LEFS=$(TOP_SLICE_VIEWS)/mfw_slice.lef $(PICTURE) flow/picture.tcl
 
 .PHONY: top-congestion
 
@@ -191,7 +202,7 @@ top-congestion:
 
 TOP_MODES        = func shift
 TOP_TIME_CORNERS = slow fast
-TOP_BLOCK_VIEWS  = $(CURDIR)/$(SLICE_VIEWS)/mfw_slice_CORNER.lib
+TOP_BLOCK_VIEWS  = $(CURDIR)/$(TOP_SLICE_VIEWS)/mfw_slice_CORNER.lib
 
 .PHONY: top-cts top-grt top-route top-final top-final-timing
 
@@ -217,7 +228,7 @@ top-final:
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
 	$(MAKE) $(addprefix -f ,$(MAKEFILE_LIST)) top-final-timing
-	DEF_FILE=$(TOP_BUILD)/final.def IMAGE_FILE=runs/mfw_top_route.png BLOCK_LEFS=$(SLICE_VIEWS)/mfw_slice.lef \
+	DEF_FILE=$(TOP_BUILD)/final.def IMAGE_FILE=runs/mfw_top_route.png BLOCK_LEFS=$(TOP_SLICE_VIEWS)/mfw_slice.lef \
 	  $(PICTURE) flow/picture.tcl
 
 top-final-timing:

@@ -4,7 +4,9 @@
 
 TOP_DIR     := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
-SLICE_VIEWS := $(PROJECT_DIR)/build/mfw_slice/views
+# The routed slice's views once they exist, else the trial views of its
+# placement
+SLICE_VIEWS := $(if $(wildcard $(PROJECT_DIR)/build/mfw_slice/final_views/mfw_slice.lef),$(PROJECT_DIR)/build/mfw_slice/final_views,$(PROJECT_DIR)/build/mfw_slice/views)
 
 export DESIGN_NAME     = mfw_top
 export DESIGN_NICKNAME = mfw_top
@@ -15,7 +17,8 @@ export PLATFORM        = asap7
 # ----------------------------------------------------------------------------
 
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/mfw_top/synth.v
-export SDC_FILE            = $(PROJECT_DIR)/constraints/mfw_top_func.sdc
+export FUNC_SDC_FILE       = $(PROJECT_DIR)/constraints/mfw_top_func.sdc
+export SDC_FILE            = $(TOP_DIR)/flow.sdc
 export LEVEL_SDC_FILE      = $(SDC_FILE)
 
 export ASAP7_USE_VT    = RVT LVT SLVT
@@ -29,8 +32,12 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/mfw_slice_fast.lib
 # The platform sets its own list after this file, so this one overrides it.
 # DFFHQx4 has no scan twin, and SLVT is kept for timing repair after the
 # clock tree.
+# SLVT is kept for timing repair after the clock tree. The routing targets
+# set TOP_LATE_REPAIR, since the global route stage bars this list again
+# before its own repair.
+TOP_SLVT_BARRED = $(if $(TOP_LATE_REPAIR),,*_ASAP7_75t_SL)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASR* \
-                                 SDFL* DHL* DLL* ICGx*DC_* *_ASAP7_75t_SL
+                                 SDFL* DHL* DLL* ICGx*DC_* $(TOP_SLVT_BARRED)
 
 export LAYER_PARASITICS_FILE = $(TOP_DIR)/parasitics.tcl
 
@@ -88,3 +95,35 @@ export DONT_BUFFER_PORTS      = 1
 # ----------------------------------------------------------------------------
 
 export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_DIR)/clock_tree_pre.tcl
+export POST_CTS_TCL           = $(TOP_DIR)/clock_tree_post.tcl
+
+# Leaf clusters wider than about 15 um gave register clocks up to 106 ps of
+# slew on the platform's resistive wires.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter 15
+
+# Hold inside the top reads a few ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN      = 10
+
+# Global route's repair estimated the fabric input paths at -8 ps, and the
+# extracted layout read them at -37 ps, so it aims 40 ps above the period.
+# The top's cells fill well under half of its rows, so area is cheap there.
+ifdef TOP_LATE_REPAIR
+export SETUP_SLACK_MARGIN  = 40
+export PNR_AREA_PER_PERIOD = 20
+endif
+
+# ----------------------------------------------------------------------------
+# Routing and final files
+# ----------------------------------------------------------------------------
+
+# The technology LEF has no antenna rules.
+export SKIP_ANTENNA_REPAIR = 1
+
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/mfw_slice/final.gds

@@ -1,0 +1,11 @@
+# ============================================================================
+# flow.sdc : functional constraints with scan enable left free
+# ============================================================================
+
+set ::scan_enable_free 1
+source $::env(FUNC_SDC_FILE)
+
+# Scan enable only shifts at 10 ns, so its paths keep their hold check here
+# and drop the at-speed setup check that the functional mode never makes.
+set_false_path -setup -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_in*]
