@@ -231,13 +231,58 @@ top-final:
 	DEF_FILE=$(TOP_BUILD)/final.def IMAGE_FILE=runs/mfw_top_route.png BLOCK_LEFS=$(TOP_SLICE_VIEWS)/mfw_slice.lef \
 	  $(PICTURE) flow/picture.tcl
 
+TOP_TIMING_RESULTS ?= $(TOP_RESULTS)
+
 top-final-timing:
 	mkdir -p $(TOP_BUILD)/reports/final
 	$(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_TIME_CORNERS), \
-	  REPORT_MODE=$(mode) REPORT_CORNER=$(corner) ODB_FILE=$(TOP_RESULTS)/6_final.odb \
-	  SPEF_FILE=$(TOP_RESULTS)/6_final.spef SDC_FILE=constraints/mfw_top_$(mode).sdc \
+	  REPORT_MODE=$(mode) REPORT_CORNER=$(corner) ODB_FILE=$(TOP_TIMING_RESULTS)/6_final.odb \
+	  SPEF_FILE=$(TOP_TIMING_RESULTS)/6_final.spef SDC_FILE=constraints/mfw_top_$(mode).sdc \
 	  BLOCK_VIEWS=$(TOP_BLOCK_VIEWS) REPORT_FILE=$(TOP_BUILD)/reports/final/$(mode)_$(corner).txt \
 	  $(PNR) flow/report_routed.tcl > $(TOP_BUILD)/reports/final/$(mode)_$(corner).log 2>&1 \
 	  || (tail -20 $(TOP_BUILD)/reports/final/$(mode)_$(corner).log; exit 1);))
 	head -14 $(TOP_BUILD)/reports/final/*.txt
 
+# ----------------------------------------------------------------------------
+# Top ECO
+# ----------------------------------------------------------------------------
+# The last violations of the routed top are repaired on a copy of its final
+# database, with its extracted parasitics, in the flow's variant eco. The
+# final report and the GDS are then made again from that variant, and its
+# files replace the top's final ones.
+
+TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/mfw_top/eco
+TOP_ECO_ORFS    = $(TOP_ORFS) FLOW_VARIANT=eco TOP_LATE_REPAIR=1
+
+# Each round starts from the last final database and its own extraction.
+# Cells that the legalizer moves in one round get new wires, whose slew the
+# next round sees, so two rounds are run.
+define top_eco_round
+	cp $(1)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_start.odb.new
+	cp $(1)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_start.spef.new
+	mv $(TOP_ECO_RESULTS)/6_eco_start.odb.new $(TOP_ECO_RESULTS)/6_eco_start.odb
+	mv $(TOP_ECO_RESULTS)/6_eco_start.spef.new $(TOP_ECO_RESULTS)/6_eco_start.spef
+	$(TOP_ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_$(2) \
+	  ECO_SPEF=$(CURDIR)/$(TOP_ECO_RESULTS)/6_eco_start.spef ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=0 run
+	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report
+endef
+
+.PHONY: top-eco
+
+top-eco:
+	test -f $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(TOP_ECO_RESULTS)
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_start.sdc
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	$(call top_eco_round,$(TOP_RESULTS),1)
+	$(call top_eco_round,$(TOP_ECO_RESULTS),2)
+	$(TOP_ECO_ORFS) do-gds
+	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_BUILD)/final.def
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	$(MAKE) $(addprefix -f ,$(MAKEFILE_LIST)) top-final-timing TOP_TIMING_RESULTS=$(TOP_ECO_RESULTS)
+	DEF_FILE=$(TOP_BUILD)/final.def IMAGE_FILE=runs/mfw_top_route.png BLOCK_LEFS=$(TOP_SLICE_VIEWS)/mfw_slice.lef \
+	  $(PICTURE) flow/picture.tcl

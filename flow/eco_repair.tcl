@@ -1,0 +1,128 @@
+# ============================================================================
+# eco_repair.tcl : last timing and slew repair on a routed level
+# ============================================================================
+
+# Runs in the flow's environment on a copy of the routed database, with its
+# extracted parasitics at both corners. Only the cells that the repair adds,
+# resizes or moves get new wires; every other wire stays as routed.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_start.odb 6_eco_start.sdc
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Parasitics and constraints
+# ----------------------------------------------------------------------------
+
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC_FILE)
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 1
+
+# ----------------------------------------------------------------------------
+# State before the repair
+# ----------------------------------------------------------------------------
+
+remove_fillers
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# SLVT is let in, as in the repair after the tree. Hold is repaired only
+# where it fails: a margin here buffered thousands of paths that met.
+
+unset_dont_use *_ASAP7_75t_SL
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Slew last, since the setup repair also sizes cells down
+repair_design -slew_margin 10 -cap_margin 10
+
+# The resizer leaves registers, clock buffers and the slices' output pins as
+# they are. A register or a large clock buffer whose output net breaks the
+# slew limit is upsized, and a slice output gets a buffer beside its pin.
+with_output_to_variable violators {report_check_types -max_slew -violators}
+set drivers [dict create]
+foreach line [split $violators "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+  set pin [get_pins $pin_name]
+  set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  set driver [$db_net getFirstOutput]
+  if {$driver ne "NULL"} {
+    dict set drivers [$db_net getName] $driver
+  }
+}
+set upsized 0
+set buffered 0
+foreach {net_name driver} $drivers {
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^SDFHx[12]_(.*)$} $master -> library]} {
+    $inst swapMaster [[ord::get_db] findMaster SDFHx3_$library]
+    incr upsized
+  } elseif {[regexp {^BUFx(16f|12f|12|10)_(.*)$} $master -> size library]
+            && [[$driver getNet] getSigType] eq "CLOCK"} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx24_$library]
+    incr upsized
+  } elseif {[[$inst getMaster] isBlock]} {
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [get_nets $net_name] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_pin_buffer -net_name eco_pin_net
+    incr buffered
+  }
+}
+utl::report "ECO: $upsized registers and clock buffers upsized, $buffered slice outputs buffered for slew"
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Wires of the changed cells
+# ----------------------------------------------------------------------------
+# Nets at a new, resized or moved cell lose their wires and are routed
+# again. The router keeps all other wires.
+
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set changed_nets [$net getName] $net
+  }
+}
+foreach net [dict values $changed_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::report "ECO: [dict size $changed_nets] nets to route again"
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
