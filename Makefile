@@ -93,7 +93,7 @@ slice-routed:
 
 top-routed: slice-routed
 	$(MAKE) top-place
-	$(MAKE) top-cts top-grt top-route top-final
+	$(MAKE) top-cts top-grt top-route top-final top-eco
 
 signoff-slice:
 	$(SIGNOFF) run signoff/mfw_slice.toml -j 6 --record --out $(SIGNOFF_SLICE)
@@ -102,6 +102,15 @@ signoff-top:
 	$(SIGNOFF) run signoff/mfw_top.toml -j 6 --record --out $(SIGNOFF_TOP)
 
 signoff: signoff-slice signoff-top
+
+# Every result from the committed files: both levels to GDS, their whole
+# sign-off and the own checks.
+.PHONY: results
+
+results:
+	$(MAKE) top-routed
+	$(MAKE) signoff
+	$(MAKE) own-checks
 
 # ----------------------------------------------------------------------------
 # Own checks on the routed levels
