@@ -141,6 +141,7 @@ module mfw_slice
   logic [NUM_BANKS-1:0]     table_capture;
   logic [NUM_BANKS-1:0]     readback_select;
   logic [RNG_CODE_W-1:0]    readback_chain [W+1];
+  logic [RNG_CODE_W-1:0]    bank_readback;
 
   // ------------------------------------------------------------------------
   // Reset, control input and root clock gate (ungated)
@@ -319,16 +320,32 @@ module mfw_slice
 
   // The table read-back runs from the last lane down to lane 0, next to the
   // table port. It takes bank i from lane i, which holds while W equals the
-  // bank count.
+  // bank count. With fewer lanes the read-back takes the banks directly.
   assign readback_chain[W] = '0;
+
+  if (W == NUM_BANKS) begin : g_lane_readback
+    assign bank_readback = readback_chain[0];
+  end else begin : g_bank_readback
+    logic [RNG_CODE_W-1:0] captured;
+
+    always_ff @(posedge gated_clk) begin
+      for (int j = 0; j < NUM_BANKS; j++) begin
+        if (table_capture[j]) begin
+          captured <= bank_codeword[j];
+        end
+      end
+    end
+
+    assign bank_readback = captured;
+  end
 
   for (genvar i = 0; i < W; i++) begin : g_lane
     mfw_bank_lane u_lane (
       .gated_clk       (gated_clk),
       .raw_load        (raw_load),
       .bank_data       (bank_codeword[3'(rotation + 3'(i))]),
-      .table_load      (table_capture[i]),
-      .readback_select (readback_select[i]),
+      .table_load      (W == NUM_BANKS && table_capture[i]),
+      .readback_select (W == NUM_BANKS && readback_select[i]),
       .readback_in     (readback_chain[i+1]),
       .readback_out    (readback_chain[i]),
       .decode_load     (decode_load),
@@ -442,7 +459,7 @@ module mfw_slice
     .bank_data          (table_bank_data),
     .bank_capture       (table_capture),
     .readback_select    (readback_select),
-    .bank_readback      (readback_chain[0]),
+    .bank_readback      (bank_readback),
     .busy               (table_busy)
   );
 
