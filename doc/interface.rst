@@ -230,7 +230,9 @@ accesses are not held. Once accepted, a table operation is answered within
 Registers
 ---------
 
-The registers are 32 bits wide at word-aligned byte offsets. The domain gives
+The registers are 32 bits wide at word-aligned byte offsets. Address bits 1
+and 0 are ignored, so an unaligned address reaches the word that holds it.
+The domain gives
 the reset that clears a register, ``rst_n`` for the core domain and
 ``axi_aresetn`` for the AXI domain.
 

@@ -815,6 +815,7 @@ module mfw_tb;
   localparam int ON_ACCEPT_NONE       = 0;
   localparam int ON_ACCEPT_CORE_RESET = 1;
   localparam int ON_ACCEPT_AXI_RESET  = 2;
+  localparam int ON_OFFER_CORE_RESET  = 3;
 
   task automatic axi_sync();
     int guard = 0;
@@ -836,6 +837,7 @@ module mfw_tb;
     logic [3:0]  strobe;
     int          on_accept;
     bit          immediate;
+    int          ready_delay;
   } axi_job_t;
 
   axi_job_t    write_jobs [$];
@@ -849,20 +851,22 @@ module mfw_tb;
   longint      write_answer_cycle;
   logic [31:0] read_data;
   logic [1:0]  read_response;
+  longint      read_answer_cycle;
 
   task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            output logic [1:0] response, input int on_accept = ON_ACCEPT_NONE,
-                           input bit immediate = 1'b0);
+                           input bit immediate = 1'b0, input int ready_delay = 0);
     int ticket = ++write_issued;
-    write_jobs.push_back('{address, data, strobe, on_accept, immediate});
+    write_jobs.push_back('{address, data, strobe, on_accept, immediate, ready_delay});
     wait (write_done >= ticket);
     response = write_response;
   endtask
 
   task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
-                          input int on_accept = ON_ACCEPT_NONE, input bit immediate = 1'b0);
+                          input int on_accept = ON_ACCEPT_NONE, input bit immediate = 1'b0,
+                          input int ready_delay = 0);
     int ticket = ++read_issued;
-    read_jobs.push_back('{address, 32'b0, 4'b0, on_accept, immediate});
+    read_jobs.push_back('{address, 32'b0, 4'b0, on_accept, immediate, ready_delay});
     wait (read_done >= ticket);
     data = read_data;
     response = read_response;
@@ -884,7 +888,7 @@ module mfw_tb;
       axi_wvalid = 1'b1;
       axi_wdata = job.data;
       axi_wstrb = job.strobe;
-      axi_bready = 1'b1;
+      axi_bready = (job.ready_delay == 0);
       write_response = 2'bxx;
       while (axi_awvalid || axi_wvalid) begin
         axi_sync();
@@ -922,6 +926,19 @@ module mfw_tb;
         end while (!seen_bvalid);
         write_response = seen_bresp;
         write_answer_cycle = cycle;
+
+        // Response held by the master
+        if (job.ready_delay > 0) begin
+          for (int i = 0; i <= job.ready_delay; i++) begin
+            if (i == job.ready_delay) begin
+              axi_bready = 1'b1;
+            end
+            axi_sync();
+            if (!seen_bvalid || seen_bresp != write_response) begin
+              fail($sformatf("AXI write %h: B response changed while axi_bready was low", job.address));
+            end
+          end
+        end
         axi_bready = 1'b0;
         if (rst_n && waited > (job.address == REG_TBL_CMD ? TABLE_ANSWER : OTHER_ANSWER)) begin
           fail($sformatf("AXI write %h answered %0d axi_clk cycles after acceptance", job.address, waited));
@@ -944,7 +961,10 @@ module mfw_tb;
       end
       axi_arvalid = 1'b1;
       axi_araddr = job.address;
-      axi_rready = 1'b1;
+      axi_rready = (job.ready_delay == 0);
+      if (job.on_accept == ON_OFFER_CORE_RESET) begin
+        core_reset_hold = 1'b1;
+      end
       read_data = 'x;
       read_response = 2'bxx;
       while (axi_arvalid) begin
@@ -972,6 +992,20 @@ module mfw_tb;
       end while (!seen_rvalid);
       read_data = seen_rdata;
       read_response = seen_rresp;
+      read_answer_cycle = cycle;
+
+      // Response held by the master
+      if (job.ready_delay > 0) begin
+        for (int i = 0; i <= job.ready_delay; i++) begin
+          if (i == job.ready_delay) begin
+            axi_rready = 1'b1;
+          end
+          axi_sync();
+          if (!seen_rvalid || seen_rresp != read_response || seen_rdata != read_data) begin
+            fail($sformatf("AXI read %h: R response changed while axi_rready was low", job.address));
+          end
+        end
+      end
       axi_rready = 1'b0;
       if (waited > OTHER_ANSWER) begin
         fail($sformatf("AXI read %h answered %0d axi_clk cycles after acceptance", job.address, waited));

@@ -238,6 +238,55 @@
     reg_write(REG_TBL_SEL, 32'h0);
     reg_write(REG_TBL_WDATA0, 32'h0);
     reg_write(REG_TBL_WDATA1, 32'h0);
+
+    // Each byte strobe alone
+    reg_write(REG_IRQ_EN, 32'h1, 4'b1110);
+    reg_expect(REG_IRQ_EN, 32'h0);
+    reg_write(REG_TBL_SEL, 32'hFFFF_FFFF, 4'b1000);
+    reg_expect(REG_TBL_SEL, 32'h0);
+    reg_write(REG_TBL_SEL, 32'hFFFF_FFFF, 4'b0001);
+    reg_expect(REG_TBL_SEL, 32'h0000_00FF);
+    reg_write(REG_TBL_SEL, 32'hFFFF_FFFF, 4'b0010);
+    reg_expect(REG_TBL_SEL, 32'h0000_13FF);
+    reg_write(REG_TBL_SEL, 32'hFFFF_FFFF, 4'b0100);
+    reg_expect(REG_TBL_SEL, 32'h0017_13FF);
+    reg_write(REG_TBL_WDATA1, 32'hFFFF_FFFF, 4'b1000);
+    reg_expect(REG_TBL_WDATA1, 32'h0100_0000);
+    reg_write(REG_TBL_WDATA1, 32'hFFFF_FFFF, 4'b0101);
+    reg_expect(REG_TBL_WDATA1, 32'h01FF_00FF);
+    reg_write(REG_TBL_WDATA1, 32'h1234_5678, 4'b0111);
+    reg_expect(REG_TBL_WDATA1, 32'h0134_5678);
+    reg_write(REG_TBL_INJ0, 32'hFFFF_FFFF, 4'b1010);
+    reg_expect(REG_TBL_INJ0, 32'hFF00_FF00);
+    reg_write(REG_TBL_INJ1, 32'hFFFF_FFFF, 4'b0101);
+    reg_expect(REG_TBL_INJ1, 32'h00FF_00FF);
+    reg_write(REG_TBL_INJ0, 32'h0);
+    reg_write(REG_TBL_INJ1, 32'h0);
+    reg_write(REG_TBL_SEL, 32'h0);
+    reg_write(REG_TBL_WDATA1, 32'h0);
+
+    // Responses held by the master with its ready low
+    axi_write(REG_TBL_WDATA0, 32'hC0DE_0001, 4'hF, response, ON_ACCEPT_NONE, 1'b0, 3);
+    if (response != RESP_OKAY) begin
+      fail($sformatf("held write to TBL_WDATA0 answered %b", response));
+    end
+    axi_read(REG_TBL_WDATA0, data, response, ON_ACCEPT_NONE, 1'b0, 3);
+    if (response != RESP_OKAY || data != 32'hC0DE_0001) begin
+      fail($sformatf("held read of TBL_WDATA0: %h answered %b", data, response));
+    end
+    axi_read(REG_CTRL, data, response, ON_ACCEPT_NONE, 1'b0, 2);
+    if (response != RESP_OKAY || data[3:0] != 4'h1) begin
+      fail($sformatf("held read of CTRL: %h answered %b", data, response));
+    end
+    axi_write(16'h060, 32'h1, 4'hF, response, ON_ACCEPT_NONE, 1'b0, 2);
+    if (response != RESP_DECERR) begin
+      fail($sformatf("held write to unmapped 0060 answered %b", response));
+    end
+    axi_read(16'h060, data, response, ON_ACCEPT_NONE, 1'b0, 2);
+    if (response != RESP_DECERR) begin
+      fail($sformatf("held read of unmapped 0060 answered %b", response));
+    end
+    reg_write(REG_TBL_WDATA0, 32'h0);
     forget_staging();
 
     // Unmapped addresses
@@ -967,6 +1016,32 @@
     expect_all(ids, REASON_SEGMENT);
     reg_expect(REG_IRQ_EN, 32'h0);
     check_log_status("after both resets");
+
+    // Register read offered as a core reset starts. If the bus accepts it
+    // before the reset takes hold, it must end with SLVERR before the tables
+    // are cleared. Otherwise it is held and reads the reset value.
+    write_ctrl(1'b1, 2'd2, 1'b1);
+    fork
+      begin
+        longint asserted = cycle;
+        axi_read(REG_CTRL, data, response, ON_OFFER_CORE_RESET);
+        if (response == RESP_SLVERR) begin
+          $display("CTRL read offered at a core reset: SLVERR after %0d cycles", read_answer_cycle - asserted);
+          if (read_answer_cycle - asserted > CLEAR_CYCLES) begin
+            fail("CTRL read answered SLVERR after the tables were cleared");
+          end
+        end else if (response != RESP_OKAY || data[3:0] != 4'h1) begin
+          fail($sformatf("CTRL read offered at a core reset: %h answered %b", data, response));
+        end
+      end
+      begin
+        wait (core_reset_hold);
+        wait_cycles(12);
+        core_reset_hold = 1'b0;
+      end
+    join
+    wait_cycles(2);
+    wait_core_ready();
 
     // Core reset with a table read outstanding on the bus
     program_standard();
