@@ -277,16 +277,27 @@ module mfw_arbiter
 
   assign busy = grant_valid | entry_valid[0] | entry_valid[1];
 
-  // Invariants
+  // Invariants, checked once a reset has been seen
+  // The flag starts low in simulation, so that a random start state is
+  // never judged before the reset has reached these registers. It feeds
+  // only the assertions.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && reset_seen) begin
       assert (!(req_credit_sum < req_credits && !req_take));
       assert (!(wb_credit_sum < wb_credits && !wb_take));
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       assert (!(issue_multi && entry_valid[issue.grant.tag]));
       assert (!(new_grant && table_grant));
     end

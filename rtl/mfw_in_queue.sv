@@ -213,9 +213,20 @@ module mfw_in_queue
 
   assign occupied = |valid;
 
-  // Invariants
+  // Invariants, checked once a reset has been seen
+  // The flag starts low in simulation, so that a random start state is
+  // never judged before the reset has reached these registers. It feeds
+  // only the assertions.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && reset_seen) begin
       assert (!(grant && !candidate_valid));
       assert ((verdict_select & ~in_flight) == '0);
       assert (owed <= 4'(DEPTH));

@@ -104,9 +104,20 @@ module mfw_psn_queue
 
   assign reservation_free = reservations != '0;
 
-  // Invariants
+  // Invariants, checked once a reset has been seen
+  // The flag starts low in simulation, so that a random start state is
+  // never judged before the reset has reached these registers. It feeds
+  // only the assertions.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && reset_seen) begin
       assert (landing <= 3'(LANDING_DEPTH));
       assert (reservations <= (PSN_INDEX_W + 1)'(DEPTH));
       assert (!(reserve && !reservation_free));

@@ -357,9 +357,20 @@ module mfw_slice
     );
   end
 
-  // Invariants
+  // Invariants, checked once a reset has been seen
+  // The flag starts low in simulation, so that a random start state is
+  // never judged before the reset has reached these registers. It feeds
+  // only the assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       assert (!(raw_load && table_capture != '0));
     end
   end

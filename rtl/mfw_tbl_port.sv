@@ -328,9 +328,20 @@ module mfw_tbl_port
 
   assign busy = walking | access_valid | capture_valid | check_valid | tbl_done;
 
-  // Invariants
+  // Invariants, checked once a reset has been seen
+  // The flag starts low in simulation, so that a random start state is
+  // never judged before the reset has reached these registers. It feeds
+  // only the assertions.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && reset_seen) begin
       assert (!(tbl_valid && pending));
     end
   end
