@@ -46,7 +46,9 @@ unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# Slew last, since the setup repair also sizes cells down
+# Slew last, since the setup repair also sizes cells down. Aiming 20% under
+# the limits, for sign-off's extraction, which read slews up to 16% above
+# the flow's, only resized cells and cost 11 ps of setup, so the aim is 10%.
 repair_design -slew_margin 10 -cap_margin 10
 
 # The resizer leaves registers, clock buffers and the slices' output pins as
