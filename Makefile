@@ -95,11 +95,19 @@ top-routed: slice-routed
 	$(MAKE) top-place
 	$(MAKE) top-cts top-grt top-route top-final top-eco
 
+# Each run's verdict, with one line a group and the lines of failing items,
+# is kept in runs/ as signoff_LEVEL.txt.
+SIGNOFF_EXCERPT = grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF) |^ +(fail|error) '
+
 signoff-slice:
-	$(SIGNOFF) run signoff/mfw_slice.toml -j 6 --record --out $(SIGNOFF_SLICE)
+	set -o pipefail; $(SIGNOFF) run signoff/mfw_slice.toml -j 6 --record --out $(SIGNOFF_SLICE) \
+	  | tee $(SIGNOFF_SLICE).log; status=$$?; \
+	  $(SIGNOFF_EXCERPT) $(SIGNOFF_SLICE).log > runs/signoff_mfw_slice.txt; exit $$status
 
 signoff-top:
-	$(SIGNOFF) run signoff/mfw_top.toml -j 6 --record --out $(SIGNOFF_TOP)
+	set -o pipefail; $(SIGNOFF) run signoff/mfw_top.toml -j 6 --record --out $(SIGNOFF_TOP) \
+	  | tee $(SIGNOFF_TOP).log; status=$$?; \
+	  $(SIGNOFF_EXCERPT) $(SIGNOFF_TOP).log > runs/signoff_mfw_top.txt; exit $$status
 
 signoff: signoff-slice signoff-top
 

@@ -1,0 +1,19 @@
+name,figure,value
+mfw_slice,bench_checks_per_cycle,8
+mfw_slice,bench_cycles,3243
+mfw_slice,bench_idle_end_ns,2086
+mfw_slice,bench_idle_start_ns,658
+mfw_slice,bench_workload_end_ns,2303
+mfw_slice,bench_workload_start_ns,841
+mfw_slice,cell_area_um2,3501.23
+mfw_slice,core_area_um2,10291.8
+mfw_slice,die_area_um2,10291.8
+mfw_slice,excepted_endpoints,0
+mfw_slice,exceptions,4
+mfw_slice,hold_slack_ns,0.008085
+mfw_slice,period_ns,0.714
+mfw_slice,power_mw,56.033
+mfw_slice,setup_slack_ns,0.017358
+mfw_slice,synth_cells,13676
+mfw_slice,timed_endpoints,24340
+mfw_slice,wire_length_um,212548
