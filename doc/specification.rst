@@ -754,21 +754,21 @@ enables in the same way.
 Floorplan
 =========
 
-The outline is derived from the cell counts of the first synthesis of the
-finished RTL. The slice came out far below the plan's estimate and the top's
-logic above it, as the table shows.
+The outline is derived from the cell counts of the synthesis of the frozen
+RTL. The slice came out far below the plan's estimate and the top's logic
+above it, as the table shows.
 
 =========================  ===================  ==============================
 Quantity                   Plan                 Measured at synthesis
 =========================  ===================  ==============================
-cells per slice (W = 8)    35,000               13,591, of which 5,533 flops
-cells of the top's logic   30,000               41,016, of which 17,415 flops
+cells per slice (W = 8)    35,000               13,676, of which 5,510 flops
+cells of the top's logic   30,000               41,214, of which 17,416 flops
 SRAM macros                72 (9 per slice)     72
 cells in all               about 310,000        about 150,000
 =========================  ===================  ==============================
 
 W is already at its largest value of 8, so the estimate for the design is
-now about 13,600 cells a slice and 41,000 for the top's logic. Nothing was
+now about 13,700 cells a slice and 41,200 for the top's logic. Nothing was
 added to the logic or taken from it to approach the plan's figures.
 
 Slice
@@ -778,15 +778,19 @@ The slice height is set by the segment SRAM (``fakeram7_256x32``), which is
 8.36 um by 42.0 um with its pins on one 42 um edge, so it stands upright. With
 ASAP7 rows of 0.27 um, a slice is at least 171 rows (46.17 um) tall, and it
 is exactly that. The slice is a linear pipeline from west to east. The queues
-and the arbiter lie at the west edge, and the segment SRAM stands at 16% of
+and the arbiter lie at the west edge, and the segment SRAM stands at 14% of
 the width, mirrored so that its pins face east toward the segment check and
 the banks. The eight banks (``fakeram7_128x64``, 16.72 um by 21.6 um, pins on
-a 21.6 um edge) fill 26% to 80% of the width in two rows of four, as four
-columns of two. Columns 0 and 1 face each other across one channel and
-columns 2 and 3 across another, and each channel (25.8 um wide) holds the
-decoders and comparators of the four lanes beside it. The two pairs of
-columns stand back to back with only their keep-outs between them. The
-verdict, the poison queues and the home-agent register lie at the east edge.
+a 21.6 um edge) stand in one row along the north edge from 18.5% to 97% of
+the width, as four facing pairs. Bank 2p is mirrored with its pins east and
+bank 2p + 1 faces it, and the channel between them (8.7 um wide) holds the
+raw registers of their two lanes beside the pins. The pairs stand back to
+back with only their keep-outs between them. The band south of the row, 23.8
+um high, holds no memory, so M2 and M4 run the length of the slice beside M6.
+Two rows of four banks left only M6 across each bank column, where global
+routing overflowed (DR-27). The decoders, comparators, verdict, poison queues
+and home-agent register lie in that band, the last three toward the east
+edge.
 Each macro has a keep-out of 1.08 um to the east and west and 0.54 um to the
 north and south. The slice's core and die are one box, so slices stack
 without margins.
@@ -794,14 +798,15 @@ without margins.
 The width follows from 60% starting utilization (standard cells and macros
 over the core), with every flop counted as the scan flop it becomes:
 
-* macros: 8.36 x 42.0 + 8 x 16.72 x 21.6 = 351 + 2,889 = 3,240 um²
-* cells: 13,591 cells with scan flops = 2,935 um²
-* core: (3,240 + 2,935) / 0.60 = 10,292 um²
-* width: 10,292 / 46.17 = 222.9 um, rounded up to 517 x 0.432 = 223.344 um
+* macros: 8.36 x 42.0 + 8 x 16.72 x 21.6 = 351 + 2,889 = 3,240.3 um²
+* cells: 13,676 cells with scan flops = 2,932.7 um²
+* core: (3,240.3 + 2,932.7) / 0.60 = 10,288.3 um²
+* width: 10,288.3 / 46.17 = 222.83 um, rounded up to 516 x 0.432 = 222.912 um
 
-The slice is therefore 223.344 um by 46.170 um, at 59.9% after the rounding.
-Its input, credit, poison, table, status, clock, reset and scan pins are on
-its west edge, and its home-agent pins on its east edge, all on M4. No signal
+The slice's die and core are therefore 222.912 um by 46.170 um (10,291.8
+um²), at 59.98% after the rounding. Its input, credit, poison, table, status,
+clock, reset and scan pins are on its west edge, and its home-agent pins on
+its east edge south of the bank row, all on M4. No signal
 pin lies in the south 6% of either edge. The slice routes up to M6. Its grid
 has rails on M1 and M2 and straps on M5 and M6 at a 5.4 um pitch, and the M6
 straps are its supply pins.
@@ -821,8 +826,8 @@ west band              ``fab_ingress``, ``addr_map``, ``xbar``,       60.048 um 
                        reset entry
 north end of the band  ``regfile`` and ``vlog`` under the             60.048 um by 40 um
                        AXI4-Lite pins, the ``axi_aresetn``
-                       sampling register under its pin
-slice column           eight slices, 5-row (1.35 um) channels         223.344 um wide
+                       synchronizer under its pin
+slice column           eight slices, 5-row (1.35 um) channels         222.912 um wide
 east strip             port buffers of the 800 home-agent pins        4.320 um wide
                        only
 =====================  =============================================  ===================
@@ -835,12 +840,15 @@ from the die's south edge, where its M4 pins meet the top's M4 tracks, so the
 slice pitch is 176 rows and the channels are 5 rows. The die follows in rows
 of 0.27 um:
 
-* width: 60.048 (band) + 223.344 (slice) + 4.320 (strip) = 287.712 um
+* width: 60.048 (band) + 222.912 (slice) + 4.320 (strip) = 287.280 um
 * height: 10 (north margin) + 8 x 171 (slices) + 7 x 5 (channels) + 24
   (south margin) = 1,437 rows = 387.99 um
 
-The die is therefore 287.712 um by 387.99 um, with an aspect ratio (height
-over width) of 1.35.
+The top's die and core are therefore 287.280 um by 387.99 um (111,461 um²),
+with an aspect ratio (height over width) of 1.35. The top's own cells (41,214
+with scan flops, 9,055 um² at the floorplan) stand in its rows, 24,646 um² in
+the band and the strip, which they fill to 36.7%; over the die less the
+slices, its margins and channels included, they fill 31%.
 
 The top's logic is mostly storage (ingress FIFOs, landing buffers, log and
 crossbar registers). The crossbar output registers, the landing buffers and
@@ -860,12 +868,12 @@ Two targets of the requirements are not met by this outline and stay open.
 Quantity                               Target               Outline
 =====================================  ===================  ========
 aspect ratio, height over width        near-square (1.3)    1.35
-top's own cells over its rows          60%                  31%
+top's own cells over its rows          60%                  36.7%
 =====================================  ===================  ========
 
 The eight slices stand in one column at 171 rows each, and at 13,600 cells a
 slice is 223 um wide where the plan expected 272 um, so the die is taller
-than wide. The top's 41,016 cells fill the band and the strip only thinly,
+than wide. The top's 41,214 cells fill the band and the strip only thinly,
 because the band keeps about half its width for the crossbar's wiring. A
 narrower band would raise the utilization but make the die taller than wide
 still further.
@@ -911,8 +919,9 @@ the slices, the channels and the south margin, and the refit keeps the
   from the slices, 7 x 1 from the channels and the 24 of the south margin
 
 The refit slice is 0.959 of the base slice's height, so its utilization
-rises from 60% to 60 / 0.959 = 62.6%. The segment SRAM (42.0 um) and the two
-rows of banks with their keep-outs (44.28 um) still fit. The north edge stays
+rises from 60% to 60 / 0.959 = 62.6%. The segment SRAM (42.0 um) and the row
+of banks with its keep-outs still fit, and the band south of the row is 1.9
+um lower. The north edge stays
 where it is, so slice s's top edge moves from row 10 + 176s to row
 10 + 168s below it. The rows that slice s covers in both outlines are the
 164 - 8s rows below its base top edge, 108 rows (29.2 um) for slice 7, which

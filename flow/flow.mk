@@ -286,3 +286,5 @@ top-eco:
 	$(MAKE) $(addprefix -f ,$(MAKEFILE_LIST)) top-final-timing TOP_TIMING_RESULTS=$(TOP_ECO_RESULTS)
 	DEF_FILE=$(TOP_BUILD)/final.def IMAGE_FILE=runs/mfw_top_route.png BLOCK_LEFS=$(TOP_SLICE_VIEWS)/mfw_slice.lef \
 	  $(PICTURE) flow/picture.tcl
+	DEF_FILE=$(TOP_BUILD)/final.def IMAGE_FILE=runs/mfw_top_small.png IMAGE_WIDTH=360 \
+	  BLOCK_LEFS=$(TOP_SLICE_VIEWS)/mfw_slice.lef $(PICTURE) flow/picture.tcl

@@ -31,7 +31,25 @@ slice-5  slice  see record      CTS        -4.6      -25.7     met        59,975
 slice-6  slice  see record      CTS        +24.4     0         +16.3      42,993    not run  3,339
 slice-7  slice  f367b78         placement  +32.1     0         +21.9      not run   not run  3,400.9
 top-12   top    f367b78         placement  +6.5      0         +18.3      not run   not run  10,815
+slice-8  slice  d064797         placement  +30.3     0         +21.1      not run   not run  3,321.3
+slice-9  slice  d064797         final      +16.0     0         +7.4       0         0        3,321.3
+top-13   top    see record      route      not run   not run   not run    4,765     9,824    n/a
+top-14   top    see record      final      +14.7     0         -228.2     2,493     31       n/a
+top-15   top    see record      final      -36.6     -38.7     -54.1      not read  0        n/a
+top-16   top    0f1ee13         final      -32.7     -411.1    +0.2       not read  0        n/a
+top-17   top    9120989         final      -37.0     -2,730.9  -4.4       not read  0        n/a
+top-18   top    9120989         final      -4.0      -4.0      +8.6       4,936     0        n/a
+top-19   top    827e175         ECO        +14.7     0         +8.6       4,936     0        10,846
 =======  =====  ==============  =========  ========  ========  =========  ========  =======  ==========
+
+From slice-9 and top-14 on, slack is that of the extracted layout with
+propagated clocks, setup at the slow corner and hold at the worse of the
+two corners in either mode, and the DRC count is the router's markers. The
+top's overflow there counts gcell edges over the adjusted capacity, all of
+which had free tracks. The records ``mfw_slice_routed.rst`` and
+``mfw_top_routed.rst`` explain each run; top-13 to top-15 ran on scripts
+that changed between them, and top-16 and top-17 read the slice's trial and
+routed views in turn.
 
 The top's overflow figures are gcell edges over the derated capacity in a
 global route estimate without timing, all of which still had free tracks in
@@ -66,4 +84,8 @@ Record                       Subject
 ``function.rst``             testbench, mutants and equivalence of both levels
 ``mfw_slice_route.rst``      slice clock tree and global route: memories hung on the
                              register tree, overflow across the bank columns
+``mfw_slice_routed.rst``     slice read-back through the lanes and one bank row, routed
+                             to GDS, whole sign-off, routed views
+``mfw_top_routed.rst``       top clock tree on the routed views, divider tap, released
+                             regions, AXI reset synchronizer, ECO, whole sign-off
 ===========================  ==============================================================
