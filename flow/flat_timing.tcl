@@ -149,9 +149,21 @@ foreach copy $copies {
 }
 set latency [dict create]
 
+# Registers that start a generated clock's source path (the AXI divider)
+set generators [dict create]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    foreach start [get_fanin -to $source -startpoints_only] {
+      foreach cell [get_cells -quiet -of_objects $start] {
+        dict set generators [get_full_name $cell] 1
+      }
+    }
+  }
+}
+
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
-  set drives_clock 0
+  set drives_clock [dict exists $generators [get_full_name $cell]]
   foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
     if {[sta::is_clock $output]} {
       set drives_clock 1

@@ -259,7 +259,7 @@ TOP_ECO_ORFS    = $(TOP_ORFS) FLOW_VARIANT=eco TOP_LATE_REPAIR=1
 # next round sees, so two rounds are run.
 define top_eco_round
 	cp $(1)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_start.odb.new
-	cp $(1)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_start.spef.new
+	cp $(if $(3),$(3),$(1)/6_final.spef) $(TOP_ECO_RESULTS)/6_eco_start.spef.new
 	mv $(TOP_ECO_RESULTS)/6_eco_start.odb.new $(TOP_ECO_RESULTS)/6_eco_start.odb
 	mv $(TOP_ECO_RESULTS)/6_eco_start.spef.new $(TOP_ECO_RESULTS)/6_eco_start.spef
 	$(TOP_ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_$(2) \
@@ -268,7 +268,7 @@ define top_eco_round
 	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report
 endef
 
-.PHONY: top-eco
+.PHONY: top-eco top-eco-signoff
 
 top-eco:
 	test -f $(TOP_RESULTS)/6_final.odb
@@ -288,3 +288,21 @@ top-eco:
 	  $(PICTURE) flow/picture.tcl
 	DEF_FILE=$(TOP_BUILD)/final.def IMAGE_FILE=runs/mfw_top_small.png IMAGE_WIDTH=360 \
 	  BLOCK_LEFS=$(TOP_SLICE_VIEWS)/mfw_slice.lef $(PICTURE) flow/picture.tcl
+
+# One more round with sign-off's own extraction of the top, which read slews
+# up to 16% above the flow's. It starts from the ECO's database, which that
+# sign-off run checked.
+TOP_SIGNOFF_SPEF = build/signoff_top/parasitics/SS.spef
+
+top-eco-signoff:
+	test -f $(TOP_ECO_RESULTS)/6_final.odb
+	test -f $(TOP_SIGNOFF_SPEF)
+	$(call top_eco_round,$(TOP_ECO_RESULTS),3,$(TOP_SIGNOFF_SPEF))
+	$(TOP_ECO_ORFS) do-gds
+	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_BUILD)/final.def
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	$(MAKE) $(addprefix -f ,$(MAKEFILE_LIST)) top-final-timing TOP_TIMING_RESULTS=$(TOP_ECO_RESULTS)
+	DEF_FILE=$(TOP_BUILD)/final.def IMAGE_FILE=runs/mfw_top_route.png BLOCK_LEFS=$(TOP_SLICE_VIEWS)/mfw_slice.lef \
+	  $(PICTURE) flow/picture.tcl
+
