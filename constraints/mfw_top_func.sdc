@@ -99,7 +99,7 @@ set_output_delay {*}$core_outside -max 370 $home_outputs
 set_output_delay {*}$core_outside -min 0   $home_outputs
 
 # AXI4-Lite and interrupt
-set axi_inputs  [get_ports -filter "direction == input"  axi_*]
+set axi_inputs  [get_ports -filter "direction == input && name != axi_aresetn" axi_*]
 set axi_outputs [get_ports -filter "direction == output" {axi_* irq_*}]
 set_input_delay  {*}$axi_outside -max 600 $axi_inputs
 set_input_delay  {*}$axi_outside -min 0   $axi_inputs
@@ -109,9 +109,11 @@ set_output_delay {*}$axi_outside -min 0   $axi_outputs
 # axi_aresetn is also read in the clk domain, where the divider and the
 # output force need it while axi_clk is stopped. One clk cycle left no
 # window after its 600 ps input delay once both clock paths were derated,
-# so it enters through a two-register synchronizer whose first stage is not
-# timed.
-set_false_path -from [get_ports axi_aresetn] -to [get_cells {u_clk_rst.axi_pin_sync_q*}]
+# so it enters through a two-register synchronizer and is taken as
+# asynchronous: no input delay, and only its wire to the first stage is
+# bounded.
+set_max_delay 150 -ignore_clock_latency -from [get_ports axi_aresetn] \
+  -to [get_cells {u_clk_rst.axi_pin_sync_q*}]
 
 # The output force loads only at a clk edge that is also a rising edge of
 # axi_clk, and is cleared elsewhere only while the divider is stopped or

@@ -58,11 +58,13 @@ set_load 4 [all_outputs]
 
 set outside [at_mean_arrival clk]
 
-set_input_delay  {*}$outside -max 2000 [all_inputs -no_clocks]
-set_input_delay  {*}$outside -min 0    [all_inputs -no_clocks]
+set shifted_inputs [get_ports -filter "direction == input && name != clk && name != axi_aresetn" *]
+set_input_delay  {*}$outside -max 2000 $shifted_inputs
+set_input_delay  {*}$outside -min 0    $shifted_inputs
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0    [all_outputs]
 
-# axi_aresetn enters through a two-register synchronizer, whose first stage
-# is not timed in either mode.
-set_false_path -from [get_ports axi_aresetn] -to [get_cells {u_clk_rst.axi_pin_sync_q*}]
+# axi_aresetn enters through a two-register synchronizer and is taken as
+# asynchronous in both modes: only its wire to the first stage is bounded.
+set_max_delay 150 -ignore_clock_latency -from [get_ports axi_aresetn] \
+  -to [get_cells {u_clk_rst.axi_pin_sync_q*}]
