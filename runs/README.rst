@@ -88,4 +88,8 @@ Record                       Subject
                              to GDS, whole sign-off, routed views
 ``mfw_top_routed.rst``       top clock tree on the routed views, divider tap, released
                              regions, AXI reset synchronizer, ECO, whole sign-off
+``own_checks.rst``           scan shift, four-state, flat timing, SLVT, utilization,
+                             channels, throughput and idle power on the routed levels
+``signoff_mfw_*.txt``        the verdict of each level's whole sign-off run, one line a
+                             group with its failing items
 ===========================  ==============================================================
