@@ -213,17 +213,21 @@ module mfw_in_queue
 
   assign occupied = |valid;
 
-  // Invariants, checked once a reset has been seen
-  // The flag starts low in simulation, so that a random start state is
-  // never judged before the reset has reached these registers. It feeds
-  // only the assertions.
-  logic reset_seen = 1'b0;
+  // Invariants, checked once a reset has been held
+  // The count starts at zero in simulation and needs three reset edges in a
+  // row, so that a random start state, whose reset register may itself
+  // start low for one edge, is never judged before the reset has reached
+  // the gated registers. It feeds only the assertions.
+  logic [1:0] reset_edges = '0;
+  logic       reset_seen;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      reset_seen <= 1'b1;
+    if (!reset_seen) begin
+      reset_edges <= reset_n ? 2'd0 : reset_edges + 2'd1;
     end
   end
+
+  assign reset_seen = reset_edges == 2'd3;
 
   always_ff @(posedge clk) begin
     if (reset_n && reset_seen) begin
