@@ -8,13 +8,11 @@ severity, the fix now in the specification or the reason for none, and the
 run, model or script that covers it. Testbench runs are named by their
 ``test=`` argument, and the Murphi models are run by ``make model``. Rows
 DR-17 to DR-21 come from a second review of the plan, made after the first
-fixes, and rows DR-22 to DR-28 from the integration of both levels.
+fixes, and rows DR-22 to DR-29 from the integration of both levels.
 
 All twelve testbench runs pass, in the two-state and the four-state
-simulator, and both Murphi models pass. Both levels have been synthesized and
-placed with ideal clocks, and their records are kept in ``runs/``. The clock
-trees, routing, IR drop, power and scan shift simulation are not yet run, and
-the rows that rest on them say so.
+simulator, and both Murphi models pass. Both levels have been routed to GDS
+and have had a whole sign-off run, and their records are kept in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +183,8 @@ the rows that rest on them say so.
      - minor
      - The functional constraints hold ``scan_en`` at 0, and the shift mode
        times it at 10 ns.
-     - both placements. Shift timing after the clock tree not yet run.
+     - both placements, and the shift mode of both routed levels in
+       sign-off and in the flat timing, pass
    * - DR-24
      - The range syndrome formed ahead of the raw bank register misses by
        30.7 ps.
@@ -208,8 +207,8 @@ the rows that rest on them say so.
      - The register changes only at rising edges of ``axi_clk`` or while the
        divider is stopped, which an RTL assertion checks, and the path has
        two cycles.
-     - top placement and ``test=resets``, pass. Timing after the clock tree
-       not yet run.
+     - top placement, the routed top's sign-off ``slack`` and
+       ``test=resets``, pass
    * - DR-27
      - With the banks in two rows of four, only M6 crossed the slice over a
        bank column, where up to 1,047 nets met 493 tracks. Global routing
@@ -231,3 +230,13 @@ the rows that rest on them say so.
        before, from the fourth ``clk`` edge of the reset.
      - routed top, and ``test=resets`` with its bound moved to the fourth
        edge, pass
+   * - DR-29
+     - The top's gate-level runs, which simulate the slices as RTL, failed
+       from random start states on the slices' own invariant assertions,
+       before any reset had reached the gated registers.
+     - minor
+     - Each invariant block waits for three reset edges in a row, counted by
+       a flag that starts at zero and feeds only the assertions. The netlist
+       is unchanged.
+     - gate-level bench of the top's synthesized netlist from seeds 1 to 3,
+       pass
