@@ -147,3 +147,49 @@ func/fast     +123.4 ps  +8.6 ps    257 to 273 ps       93 to 102 ps
 With the slow view's latency of 321 to 357 ps, the slices' registers are
 clocked at about 486 to 531 ps, beside the top's. Of 70,861 placed cells,
 13.8% are SLVT.
+
+6. Sign-off
+===========
+
+``make signoff-top`` (``signoff run signoff/mfw_top.toml -j 6 --record``)
+ran whole on the layout of run top-19 with the RTL and constraints of commit
+827e175 and the slice's routed views. It took 125 minutes, most of them in
+the DRC deck's 227 windows and in the mutants. Its verdict, one line a
+group, is in ``signoff_mfw_top.txt``:
+
+::
+
+  SIGNOFF FAIL mfw_top (not signed off): 24 passed; failed: gatesim, ir,
+  electrical, constrained, levels; not applicable: frozen, antenna,
+  rebuilt, faults, record
+
+Among its figures are a setup slack of +11.4 ps and a hold slack of +8.1 ps
+over both modes and three corners, 0 router and 0 DRC violations, a clock
+slew of 47 ps, 474 mW at the workload, lines 100% and branches 99.8%, and
+mutants 26 of 30 and 18 of 20. The failing groups stand as follows.
+
+===========  ===========================================  ======================
+Group        Miss                                         State
+===========  ===========================================  ======================
+ir           9.77% on VDD and 8.05% on VSS against 2%,    open, listed
+             worst inside slices 5 and 6
+electrical   three pins over the slew limit in            open, listed
+             sign-off's extraction, at most 174.3 ps
+gatesim      every run from random starts 1 to 3 stopped  fixed in 716b6c9
+             on a slice invariant at 1 ns (DR-29)
+constrained  ``axi_aresetn`` cut in every mode by a       fixed in 6e0adbd
+             false path
+levels       the slice's RTL changed during the run       slice run again
+===========  ===========================================  ======================
+
+``signoff run --only gatesim`` on the top at commit 716b6c9 then passed all
+24 runs (``signoff_mfw_top_gatesim.txt``), and the early sign-off of the
+placed top passes ``constrained`` since commit 6e0adbd.
+
+The drop is that of 474 mW fed at bump points 43.2 um apart on M9, through
+the top's M9 and M8 straps at a 21.6 um pitch and its M7 straps at 10.8 um,
+into the slices' M6 straps. The slice alone drops 0.97% from its own pins,
+so most of the drop lies in the top's grid over the slices, which must be
+made denser. The three slew misses are read by sign-off's own extraction,
+up to 16% above the flow's, on which the ECO repaired; the ECO round on
+sign-off's extraction (``top-eco-signoff``) has not yet run.
