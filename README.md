@@ -20,8 +20,8 @@ north edge.
 
 ## Status
 
-**The slice is signed off** (`SIGNOFF PASS mfw_slice`,
-`runs/signoff_mfw_slice.txt`). **The top is routed to GDS but not signed
+**The slice is signed off** (`SIGNOFF PASS mfw_slice`, whole run at commit
+`e6585f5` on the layout of `827e175`, `runs/signoff_mfw_slice.txt`). **The top is routed to GDS but not signed
 off**: its whole sign-off run (`runs/signoff_mfw_top.txt`) passed 24 groups,
 DRC and LVS among them, and failed five. Two of those are fixed since
 (`gatesim` and `constrained`, each checked again on its own), one follows
@@ -32,7 +32,8 @@ have reached GDS with no router or DRC violation.
 **RTL freeze: commit `827e175`.** After it, an RTL change needs a reason
 from a report, a review or a failing test, named in its commit message; the
 one since, `716b6c9`, names the top's failing gate-level runs and leaves
-both netlists unchanged. The
+both netlists unchanged. CI's clean-clone run (`.ci/run`) passed at
+`e720ef4`. The
 outline that 60% starting utilization gives at the frozen RTL, with its
 arithmetic in the specification's Floorplan section:
 
@@ -42,7 +43,7 @@ arithmetic in the specification's Floorplan section:
 | `mfw_top` | 287.280 x 387.990 um (1,437 rows) | 41,214 own (17,416 flops) and 8 slices | 36.7% (own cells over its rows) |
 
 The figures below name their source. Slice figures come from its whole
-sign-off run of commit `827e175`; top figures from its whole sign-off run
+sign-off run at commit `e6585f5`; top figures from its whole sign-off run
 (`runs/signoff_mfw_top.txt`), from the flat timing of both levels with
 sign-off's extraction (`runs/own_checks.rst`) and from the top's final
 timing of run top-19 (`runs/mfw_top_routed.rst`), all on the layout of
@@ -64,7 +65,7 @@ commit `827e175`.
 | Throughput | 11.2 G checks/s | 8.0 checks per cycle x 1.4 GHz = 11.20 G/s | `make throughput-top` | met |
 | Header latency | 14 cycles | 12, 13 and 14 edges for 1, 2 and 3 buckets | bench `test=multibucket` | met |
 | Scan | every chain shifts, SRAMs off in test mode | 4 chains a slice, 44 through the top | `make scan-*` | met |
-| Coverage | 90% lines and branches | slice 100%/100%; top 100%/99.8% | sign-off `coverage` | met |
+| Coverage | 90% lines and branches | slice 100%/97.6%; top 100%/99.8% | sign-off `coverage` | met |
 | Mutants | 85% and 70% | slice 29/30, 17/20; top 26/30, 18/20 | sign-off `mutants` | met |
 | Outline | near-square, 60% starting utilization | slice 60.0%; top aspect 1.35, own cells 36.8% of its rows | `signoff/pending` | open |
 
