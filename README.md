@@ -21,21 +21,21 @@ north edge.
 ## Status
 
 **The slice is signed off** (`SIGNOFF PASS mfw_slice`, whole run at commit
-`e6585f5` on the layout of `827e175`, `runs/signoff_mfw_slice.txt`). **The top is routed to GDS but not signed
-off**: its whole sign-off run (`runs/signoff_mfw_top.txt`) passed 24 groups,
-DRC and LVS among them, and failed five. Two of those are fixed since
-(`gatesim` and `constrained`, each checked again on its own), one follows
-from the slice's RTL changing during the run (`levels`), and two stay open
-in `signoff/pending`: the static IR drop and three slew misses. Both levels
-have reached GDS with no router or DRC violation.
+`e6585f5` on the layout of `827e175`, `runs/signoff_mfw_slice.txt`).
+**The top is routed to GDS but not signed off**: its whole sign-off run
+(`runs/signoff_mfw_top.txt`) passed 24 groups, DRC and LVS among them, and
+failed five. Two of those are fixed since (`gatesim` and `constrained`, each
+checked again on its own), one follows from the slice's RTL changing during
+the run (`levels`), and two stay open in `signoff/pending`: the static IR
+drop and three slew misses. Both levels have reached GDS with no router or
+DRC violation. CI's clean-clone run (`.ci/run`) passed at `e720ef4`.
 
 **RTL freeze: commit `827e175`.** After it, an RTL change needs a reason
 from a report, a review or a failing test, named in its commit message; the
 one since, `716b6c9`, names the top's failing gate-level runs and leaves
-both netlists unchanged. CI's clean-clone run (`.ci/run`) passed at
-`e720ef4`. The
-outline that 60% starting utilization gives at the frozen RTL, with its
-arithmetic in the specification's Floorplan section:
+both netlists unchanged. The outline that 60% starting utilization gives at
+the frozen RTL, with its arithmetic in the specification's Floorplan
+section:
 
 | Level | Die and core | Cells at synthesis | Utilization |
 |---|---|---|---|
