@@ -39,7 +39,8 @@ channels-top                seven channels of 1.350 um                  pass
 throughput-top              8.0 checks a cycle x 1.4 GHz = 11.20 G/s    pass
 idle-power-slice            idle 0.908 mW of standard cells against     pass
                             10.132 mW at full load, 9.0%
-idle-power-top              see below                                   see below
+idle-power-top              6.3 mW idle against 26.0 mW at full load    not judged
+                            (24%), read from the two reports
 ==========================  ==========================================  ===========
 
 The flat timing reads both levels' final netlists and sign-off's
@@ -54,3 +55,13 @@ The slice's idle power is that of sign-off's power check on ``test=idle``,
 against the same check on ``test=workload``, both on the routed slice. Its
 standard cells draw 9.0% of their full-load power when idle, against the
 15% the specification allows.
+
+The top's two power runs were made at commits 716b6c9 (idle) and 7b769b5
+(workload), and the slice's sign-off report that both read for the slices'
+power was written again between them, so the judge refused the pair
+(``the two reports rest on different inputs``). Read from the two reports,
+the top's own cells draw 6.3 mW idle against 26.0 mW at full load, 24%,
+which would miss the 15% bar; the slices count at their own workload power
+in both runs. The pair must be run again on one set of inputs before this
+figure is judged.
+

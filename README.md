@@ -59,7 +59,7 @@ commit `827e175`.
 | Clock transition | 75 ps | slice 58 ps; flat 75.3 ps on one trunk buffer | slice sign-off; flat | open (top) |
 | Data transition | 150 ps | top: three pins at up to 174 ps in sign-off's extraction | top sign-off | open |
 | Static IR drop | 1% slice, 2% top | slice 0.97%; top 9.77% (VDD), 8.05% (VSS) | sign-off `ir` | open (top) |
-| Idle power | 15% of full load | slice 9.0% | `make idle-power-slice` | slice met |
+| Idle power | 15% of full load | slice 9.0%; top about 24% (6.3 against 26.0 mW), not judged | `make idle-power-*`, `runs/own_checks.rst` | open (top) |
 | SLVT share | 28% of cells | slice 17.5%, top 13.8% | `make slvt-*` | met |
 | Channels between slices | 12 um | 1.35 um (5 rows) | `make channels-top` | met |
 | Throughput | 11.2 G checks/s | 8.0 checks per cycle x 1.4 GHz = 11.20 G/s | `make throughput-top` | met |
@@ -82,11 +82,12 @@ flat timing across the hierarchy.
 Open, each with its figure in `signoff/pending`: the top's static IR drop
 (its grid over the slices must be made denser), three slew misses and one
 clock trunk 0.3 ps over its transition limit that sign-off's own extraction
-shows and the flow's does not, and the top's gate-level simulation, which
-stops on an assertion in slice 6 from three of its four starts and is not
-yet diagnosed. The outline items (aspect ratio and the top's utilization)
-follow from the measured cell counts. The surviving mutants, and why no run
-within the specification can show them, are in `runs/function.rst`.
+shows and the flow's does not, and the outline items (aspect ratio and the
+top's utilization), which follow from the measured cell counts. Not yet
+judged: the top's idle power, which reads about 24% of full load from two
+runs on different inputs and must be run again as a pair. The surviving
+mutants, and why no run within the specification can show them, are in
+`runs/function.rst`.
 
 ## Use
 
