@@ -10,6 +10,8 @@ SIGNOFF = signoff
 include tools/flow.mk
 include flow/flow.mk
 include flow/trial_2col/trial.mk
+include flow/refit.mk
+include flow/handoff.mk
 
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS = $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \

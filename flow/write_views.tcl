@@ -23,6 +23,9 @@ foreach vt {R L SL} {
 }
 read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
+foreach pattern [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS) : ""}] {
+  read_liberty [string map [list CORNER $corner] $pattern]
+}
 
 # ----------------------------------------------------------------------------
 # Layout and constraints

@@ -43,8 +43,10 @@ set band  [grid_up $::env(TOP_BAND_WIDTH)]
 set strip [grid_up $::env(TOP_STRIP_WIDTH)]
 set width [expr {$band + $slice_width + $strip}]
 
-# Slices on the 8-row grid of their M4 pins
-if {($slice_rows + $::env(TOP_CHANNEL_ROWS)) % 8 || $::env(TOP_SOUTH_ROWS) % 8} {
+# Slices on the 8-row grid of their M4 pins. The refit counts the grid from
+# the base outline's south edge, TOP_GRID_ROWS below its own.
+set grid_rows [expr {[info exists ::env(TOP_GRID_ROWS)] ? $::env(TOP_GRID_ROWS) : 0}]
+if {($slice_rows + $::env(TOP_CHANNEL_ROWS)) % 8 || ($::env(TOP_SOUTH_ROWS) + $grid_rows) % 8} {
   utl::error FLW 933 "Slice pitch and south margin must be whole multiples of 8 rows"
 }
 

@@ -1,0 +1,64 @@
+# ============================================================================
+# handoff.mk : views of each database for chip integration
+# ============================================================================
+# Needs tools/flow.mk for PNR, flow/flow.mk and flow/refit.mk for the levels'
+# folders, and the Makefile's sign-off folders.
+
+# Each database, base and refit, is handed over as the top with its slices
+# inside. The netlists and parasitics are those of the levels' sign-off runs,
+# and the abstract and timing views are written from the top's final ECO
+# database with the flow's extraction, as the slice's own views are.
+
+HANDOFF           = build/handoff
+HANDOFF_DATABASES = base refit
+HANDOFF_CORNERS   = slow typical fast
+HANDOFF_MODES     = func shift
+
+SIGNOFF_SLICE_REFIT ?= build/signoff_slice_refit
+SIGNOFF_TOP_REFIT   ?= build/signoff_top_refit
+
+# $(1) database, $(2) top build, $(3) slice build, $(4) top sign-off run,
+# $(5) slice sign-off run
+define handoff_database
+	for file in $(2)/final.gds $(2)/final.def $(2)/results/asap7/mfw_top/eco/6_final.odb \
+	  $(2)/results/asap7/mfw_top/eco/6_final.spef $(4)/layout/final.v $(5)/layout/final.v \
+	  $(4)/parasitics/SS.spef $(4)/parasitics/FF.spef $(5)/parasitics/SS.spef $(5)/parasitics/FF.spef \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(3)/final_views/mfw_slice_$(corner).lib); do \
+	  test -f $$file || { echo "Missing $$file"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)/work
+
+	cp $(2)/final.gds $(HANDOFF)/$(1)/mfw_top.gds
+	cp $(4)/layout/final.v $(HANDOFF)/$(1)/mfw_top.v
+	cp $(5)/layout/final.v $(HANDOFF)/$(1)/mfw_slice.v
+	for corner in SS TT FF; do \
+	  for level in top:$(4) slice:$(5); do \
+	    spef=$${level#*:}/parasitics/$$corner.spef; \
+	    if [ -f $$spef ]; then cp $$spef $(HANDOFF)/$(1)/mfw_$${level%%:*}_$$corner.spef; fi; \
+	  done; \
+	done
+	$(foreach mode,$(HANDOFF_MODES),cp constraints/mfw_top_$(mode).sdc $(HANDOFF)/$(1)/;)
+
+	grep -v '^set_driving_cell' constraints/mfw_top_func.sdc > $(HANDOFF)/$(1)/work/mfw_top_views.sdc
+	$(foreach corner,$(HANDOFF_CORNERS), \
+	  VIEW_CORNER=$(corner) VIEW_DIR=$(HANDOFF)/$(1) LEVEL_DIR=flow/mfw_top \
+	  ODB_FILE=$(2)/results/asap7/mfw_top/eco/6_final.odb SPEF_FILE=$(2)/results/asap7/mfw_top/eco/6_final.spef \
+	  SDC_FILE=$(HANDOFF)/$(1)/work/mfw_top_views.sdc BLOCK_VIEWS=$(CURDIR)/$(3)/final_views/mfw_slice_CORNER.lib \
+	  WRITE_LEF=$(if $(filter slow,$(corner)),1,0) \
+	  $(PNR) flow/write_views.tcl > $(HANDOFF)/$(1)/work/views_$(corner).log 2>&1 \
+	  || { tail -20 $(HANDOFF)/$(1)/work/views_$(corner).log; exit 1; };)
+
+	$(PYTHON) scripts/pin_table.py $(2)/final.def --name $(2)/final.def -o $(HANDOFF)/$(1)/mfw_top_pins.rst
+	ls -l $(HANDOFF)/$(1)
+endef
+
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_DATABASES))
+
+handoff: $(addprefix handoff-,$(HANDOFF_DATABASES))
+
+handoff-base:
+	$(call handoff_database,base,$(TOP_BUILD),$(SLICE_BUILD),$(SIGNOFF_TOP),$(SIGNOFF_SLICE))
+
+handoff-refit:
+	$(call handoff_database,refit,$(REFIT_TOP_BUILD),$(REFIT_SLICE_BUILD),$(SIGNOFF_TOP_REFIT),$(SIGNOFF_SLICE_REFIT))

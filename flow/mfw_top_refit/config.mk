@@ -1,0 +1,41 @@
+# ============================================================================
+# config.mk : flow settings of the refit top level
+# ============================================================================
+
+REFIT_TOP_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+include $(REFIT_TOP_DIR)/../mfw_top/config.mk
+
+# The base top's netlist, scripts and settings hold, but for those below.
+
+# ----------------------------------------------------------------------------
+# Refit slice
+# ----------------------------------------------------------------------------
+
+SLICE_VIEWS := $(PROJECT_DIR)/build/mfw_slice_refit/final_views
+
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/mfw_slice_refit/final.gds
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Eight slices of 164 rows, seven channels of 4 rows and the margins make
+# 1,350 rows, 87 fewer than the base. The slices stand one row higher than
+# a 10-row north margin would put them, so that they keep the base's 8-row
+# grid, which the tracks below carry over from the base.
+
+export TOP_CHANNEL_ROWS = $(TOP_REFIT_CHANNEL_ROWS)
+export TOP_NORTH_ROWS   = 9
+export TOP_SOUTH_ROWS   = 1
+export TOP_GRID_ROWS    = 87
+
+export REFIT_BASE_DEF = $(PROJECT_DIR)/build/mfw_top/final.def
+
+# The platform names its own track script after this file.
+override export MAKE_TRACKS = $(REFIT_TOP_DIR)/tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL = $(REFIT_TOP_DIR)/pins.tcl

@@ -1,0 +1,106 @@
+# ============================================================================
+# pins.tcl : pins where the base outline has them
+# ============================================================================
+
+# West, north and east pins take the base DEF's shapes, moved down by the
+# height of the removed south strip, so that they keep their place against
+# the north and west edges. South pins keep their shapes as they are, and
+# with them their order. Every pin is placed FIRM, which the pin placer that
+# follows leaves alone.
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set base_def $::env(REFIT_BASE_DEF)
+
+# ----------------------------------------------------------------------------
+# Base outline and pins
+# ----------------------------------------------------------------------------
+
+set base_pins [dict create]
+set base_height ""
+set in_pins 0
+set record ""
+set handle [open $base_def]
+while {[gets $handle line] >= 0} {
+  if {[regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $line -> base_width base_height]} continue
+  if {[regexp {^PINS \d+} $line]} {
+    set in_pins 1
+    continue
+  }
+  if {!$in_pins} continue
+  if {[string match "END PINS*" $line]} break
+  append record " " [string trim $line]
+  if {![string match "*;" $record]} continue
+
+  if {[regexp {^\s*- (\S+) } $record -> name] && ![regexp {\+ SPECIAL|USE (POWER|GROUND)} $record]} {
+    set shape {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)}
+    set place {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)}
+    if {![regexp $shape $record -> layer x1 y1 x2 y2] || ![regexp $place $record -> x y orient]} {
+      utl::error FLW 943 "Pin $name of $base_def has no single placed shape"
+    }
+    if {$orient ne "N"} {
+      utl::error FLW 944 "Pin $name of $base_def is placed $orient, only N is read"
+    }
+    dict set base_pins $name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+  }
+  set record ""
+}
+close $handle
+if {$base_height eq "" || [dict size $base_pins] == 0} {
+  utl::error FLW 945 "No outline or no signal pins read from $base_def"
+}
+
+if {[$die xMin] != 0 || [$die yMin] != 0 || [$die dx] != $base_width} {
+  utl::error FLW 946 "The refit die must start at the origin and keep the base width $base_width"
+}
+set strip [expr {$base_height - [$die dy]}]
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set counts [dict create west 0 north 0 east 0 south 0]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {![dict exists $base_pins $name]} {
+    utl::error FLW 947 "Pin $name is not in $base_def"
+  }
+  lassign [dict get $base_pins $name] layer x1 y1 x2 y2
+  dict unset base_pins $name
+
+  if {$y1 <= 0} {
+    set edge south
+  } else {
+    if {$x1 <= 0} {
+      set edge west
+    } elseif {$x2 >= $base_width} {
+      set edge east
+    } elseif {$y2 >= $base_height} {
+      set edge north
+    } else {
+      utl::error FLW 950 "Pin $name of $base_def lies on no edge"
+    }
+    incr y1 -$strip
+    incr y2 -$strip
+    if {$y1 <= 0} {
+      utl::error FLW 948 "Pin $name on the $edge edge lies in the removed strip"
+    }
+  }
+  dict incr counts $edge
+
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus FIRM
+}
+if {[dict size $base_pins]} {
+  utl::error FLW 949 "Pins of $base_def missing here: [lrange [dict keys $base_pins] 0 9]"
+}
+
+utl::report [format "Pins from the base outline, %.3f um strip removed: %s" \
+  [expr {double($strip) / $dbu}] $counts]
