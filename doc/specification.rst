@@ -871,12 +871,33 @@ aspect ratio, height over width        near-square (1.3)    1.35
 top's own cells over its rows          60%                  36.7%
 =====================================  ===================  ========
 
-The eight slices stand in one column at 171 rows each, and at 13,600 cells a
-slice is 223 um wide where the plan expected 272 um, so the die is taller
-than wide. The top's 41,214 cells fill the band and the strip only thinly,
-because the band keeps about half its width for the crossbar's wiring. A
-narrower band would raise the utilization but make the die taller than wide
-still further.
+Three outlines were tried for the eight slices, and their best figures are
+compared below. The second is the plan review's reading of a two-column
+form (cases OL-1 to OL-4 of the design review), and the third is that form
+placed and globally routed on trial slice views (run trial-2col, record
+``runs/outline_trial.rst``).
+
+=========================  ==========================  ==========================  ===================================
+Attempt                    Outline                     Best figure                 Limit
+=========================  ==========================  ==========================  ===================================
+one column (base)          287.280 x 387.990 um,       routed and signed off;      slice height set by the segment
+                           aspect 1.35, 111,461 um²    band cut 2,400 nets on      SRAM, eight slices stacked; own
+                                                       3,857 tracks                cells 36.7% of rows
+two columns, by reading    about 340 x 325 um,         near-square inside the      spine at most 52 um: middle cut
+                           aspect 0.96, 110,700 um²    area goal                   81% of tracks; home-agent paths
+                                                                                   about 332 ps against 323 ps
+two columns, placed and    346.032 x 325.08 um,        spine cut 66.9% of free     west channels 79% to 95% of free
+globally routed            aspect 0.94, 112,488 um²    tracks; own cells 61% of    tracks, 117,202 tracks of overflow;
+                                                       rows                        west home-agent outputs -530.9 ps
+=========================  ==========================  ==========================  ===================================
+
+The two-column form would be near-square and fit the die-area goal, but its
+west column must send both the fabric wires and its own home-agent wires
+through channels of at most 12 um, which overflow, and its home-agent
+outputs cannot reach the east edge in one cycle from a register inside the
+slice. Only moving that register out of the slice would close them, which
+changes the frozen RTL. The one-column outline therefore stays, and the
+aspect ratio and the top's utilization stay open with the figures above.
 
 Pins
 ----
