@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/trial_2col/trial.mk
 include flow/refit.mk
 include flow/handoff.mk
+include flow/block_power.mk
 
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS = $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -114,6 +115,13 @@ signoff-top:
 
 signoff: signoff-slice signoff-top
 
+# Feed points of the top's bump lattice, written into its configuration
+.PHONY: power-sources-top
+
+power-sources-top:
+	$(PYTHON) scripts/power_sources.py build/mfw_top/final.def --columns 10 --rows 13 --pad 16 \
+	  --update signoff/mfw_top.toml
+
 # Every result from the committed files: both levels to GDS, their whole
 # sign-off and the own checks.
 .PHONY: results
@@ -201,7 +209,8 @@ idle-power-top:
 
 own-checks:
 	$(MAKE) -k scan-slice scan-top xcheck-slice xcheck-top flat-timing slvt-slice slvt-top \
-	  utilization-slice utilization-top channels-top throughput-top idle-power-slice idle-power-top
+	  utilization-slice utilization-top channels-top throughput-top idle-power-slice idle-power-top \
+	  idle-power-block
 
 # ----------------------------------------------------------------------------
 # Continuous integration
