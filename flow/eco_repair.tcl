@@ -51,6 +51,16 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 # the flow's, only resized cells and cost 11 ps of setup, so the aim is 10%.
 repair_design -slew_margin 10 -cap_margin 10
 
+# Case analysis holds test_mode in every mode, and this timer gives a held
+# net no slew, where sign-off times it as any other net. The net from the
+# port to the slices is repaired once more with the case analysis lifted.
+set held [get_ports -quiet test_mode]
+if {[llength $held]} {
+  unset_case_analysis $held
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 $held
+}
+
 # The resizer leaves registers, clock buffers and the slices' output pins as
 # they are. A register or a large clock buffer whose output net breaks the
 # slew limit is upsized, and a slice output gets a buffer beside its pin.
