@@ -1044,6 +1044,11 @@ max transition, data nets                      150 ps
 Power and cells
 ---------------
 
+The SRAMs are the platform's abstract memory models, each with a single
+Liberty view that serves every corner and a power of 1.2 mW set by the
+specification. Timing into and out of the banks and the segment table, and
+every power figure that includes the SRAMs, is therefore an estimate.
+
 Static IR drop is limited to 3% per rail, and the drops of the two levels
 add. The top takes 2%, because its grid carries the current of all eight
 slices from the die's supply pins, and a slice takes 1% within its
@@ -1065,7 +1070,48 @@ Synthesis uses LVT and RVT cells, and timing repair swaps to SLVT only where
 slack needs it. The idle figure compares the testbench's idle run (tables
 loaded, no traffic) with its sustained workload on both databases, and it
 rests on the root and stage clock gates of section 13. The workload reports
-the checked headers of all slices per cycle in steady state.
+the checked headers of all slices per cycle in steady state. The block's
+idle figure counts the standard cells of the top and all eight slices, from
+the two runs of the top's testbench on one database, with each level's own
+share beside it.
+
+Power grid
+----------
+
+At full load the block draws about 474 mW, 677 mA on each rail at 0.7 V,
+and each slice about 56 mW (80 mA), of which 10.8 mW in its SRAMs. The
+slice's own grid has rails on M1 and M2 and straps on M5 and M6, the M6
+straps being its supply pins, VSS and VDD in pairs 0.384 um apart and a
+pair every 5.4 um. The top's grid carries the current from the bumps to
+those pins, layer by layer as the table shows.
+
+=====  ==========  =================  ================  ===========================================
+Layer  Direction   Width              Pitch, each rail  Role
+=====  ==========  =================  ================  ===========================================
+M9     vertical    1.6 um             5.4 um            the top's supply pins, fed under the bumps
+M8     horizontal  1.54 um            5.28 um           one ninth of the slice pitch, a quarter
+                                                        pitch from the middle of each pin pair
+M7     vertical    0.288 um           5.4 um            over each slice, with a pair on each edge
+                                                        and one astride the middle
+M7     vertical    0.544 um           10.8 um           over the band, strip and channels
+M5/M6  both        0.12 / 0.288 um    5.4 um            under the top's own cells
+=====  ==========  =================  ================  ===========================================
+
+The feed points assume a bump lattice of 10 by 13 over the die (28.73 by
+29.85 um apart), the rails alternating as on a checkerboard, 65 bumps for
+each rail, about 10.4 mA each at full load. Each bump's 16 um pad lands on
+the three M9 straps of its rail beneath it. Along an M9 strap the feed
+points are then at most 30 um apart, and the strap array has a sheet
+resistance of 0.401 x 5.4 / 1.6 = 1.35 ohm per square in each direction
+with M8. Each crossing of an M7 strap with a slice pin carries a via array
+of 4 by 4 cuts, 43 crossings for each of a slice's nine pins of each rail,
+about 0.2 mA each on average.
+
+Sign-off's static analysis models a slice by its pins and puts most of the
+slice's current on the short shapes at both ends of each pin strap and a
+share at its middle. Those nodes are therefore joined to M7 within 0.5 um,
+and M8 passes within 1.1 um of every pin pair on average, so that the
+current reaches M8 over short lengths of the thin layers.
 
 ===============
 Protocol models

@@ -2,13 +2,14 @@
 # ============================================================================
 # power_sources.py : bump feed points on the top's M9 straps
 # ============================================================================
-"""Print the [power] sources of a level as TOML, one feed point under each
-bump of a regular array.
+"""Print the [power] sources of a level as TOML: the feed points of a
+regular bump array on the level's top straps.
 
 The bumps of each rail stand on a square grid of --pitch microns, and the
-two rails' grids are offset by half a pitch in x, so that VDD and VSS bumps
-alternate. Each bump feeds the nearest strap of its net on --layer, at the
-bump's y.
+VSS grid is offset by half a pitch in x and in y, so that the two rails form
+a checkerboard. Each bump's pad of --pad microns lands on every strap of its
+net that it covers, so each such strap gets feed points every --step microns
+along the pad's length.
 """
 
 import argparse
@@ -64,7 +65,12 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--pitch", type=float, default=43.2)
+    parser.add_argument("--pad", type=float, default=16.0)
+    parser.add_argument("--step", type=float, default=1.6)
+    parser.add_argument("--columns", type=int, default=0, help="bump columns of one checkerboard lattice")
+    parser.add_argument("--rows", type=int, default=0, help="bump rows of that lattice")
     parser.add_argument("--nets", nargs=2, default=["VDD", "VSS"])
+    parser.add_argument("--update", help="sign-off configuration whose sources lists are replaced")
     args = parser.parse_args()
 
     found, units = stripes(args.def_file, args.layer, args.nets)
@@ -73,20 +79,63 @@ def main():
         if not found[net]:
             raise SystemExit(f"{args.def_file}: net {net} has no vertical stripe on {args.layer}")
 
-    for index, net in enumerate(args.nets):
+    half = args.pad / 2
+    bumps = {net: [] for net in args.nets}
+    if args.columns:
+        # One lattice over the die, the rails alternating as on a checkerboard
+        width = (x1 - x0) / args.columns
+        height = (y1 - y0) / args.rows
+        for column in range(args.columns):
+            for row in range(args.rows):
+                net = args.nets[(column + row) % 2]
+                bumps[net].append((x0 + (column + 0.5) * width, y0 + (row + 0.5) * height))
+    else:
+        for index, net in enumerate(args.nets):
+            offset = args.pitch / 2 + index * args.pitch / 2
+            x = x0 + offset
+            while x < x1:
+                y = y0 + offset
+                while y < y1:
+                    bumps[net].append((x, y))
+                    y += args.pitch
+                x += args.pitch
+
+    text = []
+    for net in args.nets:
         points = []
-        x = x0 + args.pitch / 2 + index * args.pitch / 2
-        while x < x1:
-            strap = min(found[net], key=lambda centre: abs(centre - x))
-            y = y0 + args.pitch / 2
-            while y < y1:
-                points.append(f'["{args.layer}", {strap:.3f}, {y:.3f}]')
-                y += args.pitch
-            x += args.pitch
-        print(f"sources.{net} = [")
+        for x, y in bumps[net]:
+            straps = [centre for centre in found[net] if abs(centre - x) <= half]
+            if not straps:
+                raise SystemExit(f"{args.def_file}: no {net} strap under the pad at x {x:.3f}")
+            low = max(y0, y - half)
+            high = min(y1, y + half)
+            count = max(1, round((high - low) / args.step))
+            for strap in straps:
+                for step in range(count):
+                    points.append(f'["{args.layer}", {strap:.3f}, {low + (step + 0.5) * (high - low) / count:.3f}]')
+        text.append(f"sources.{net} = [")
         for start in range(0, len(points), 3):
-            print("  " + ", ".join(points[start:start + 3]) + ",")
-        print("]")
+            text.append("  " + ", ".join(points[start:start + 3]) + ",")
+        text.append("]")
+
+    if not args.update:
+        print("\n".join(text))
+        return 0
+
+    # Both lists are replaced where they stand in the configuration
+    with open(args.update) as handle:
+        lines = handle.read().split("\n")
+    starts = [index for index, line in enumerate(lines) if re.match(r"sources\.\w+ = \[", line)]
+    if len(starts) != len(args.nets):
+        raise SystemExit(f"{args.update}: expected {len(args.nets)} sources lists, found {len(starts)}")
+    end = starts[-1]
+    while lines[end] != "]":
+        end += 1
+        if end == len(lines):
+            raise SystemExit(f"{args.update}: unterminated sources list")
+    lines[starts[0]:end + 1] = text
+    with open(args.update, "w") as handle:
+        handle.write("\n".join(lines))
     return 0
 
 
