@@ -54,11 +54,16 @@ CELL_LIBS = [
 MACRO_LIBS = ["fakeram7_256x32.lib", "fakeram7_128x64.lib"]
 
 # ----------------------------------------------------------------------------
-# Netlist of a placed database
+# Netlist of a placed or routed database
 # ----------------------------------------------------------------------------
 # Taps, fillers, end caps and antenna diodes have no function, so they are
 # deleted from the loaded design before it is written. The database itself is
 # never saved.
+
+DATABASES = {
+    "place": "3_place.odb",
+    "final": "6_final.odb",
+}
 
 WRITE_NETLIST_TCL = """\
 read_db $::env(ODB_FILE)
@@ -132,7 +137,8 @@ def yaml_list(items):
 def main():
     parser = argparse.ArgumentParser(description="Proves a level's netlist equal to its RTL.")
     parser.add_argument("level", choices=sorted(LEVELS))
-    parser.add_argument("stage", choices=["synth", "place"])
+    parser.add_argument("stage", choices=["synth"] + sorted(DATABASES))
+    parser.add_argument("--variant", default="base", help="flow variant whose database is read")
     parser.add_argument("--netlist", help="prove this netlist in place of the stage's own")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, help="wall-clock budget in seconds")
@@ -160,7 +166,8 @@ def main():
     elif arguments.stage == "synth":
         shutil.copyfile(os.path.join(level_build, "synth.v"), netlist)
     else:
-        database = os.path.join(level_build, "results/asap7", arguments.level, "base/3_place.odb")
+        database = os.path.join(level_build, "results/asap7", arguments.level, arguments.variant,
+                                DATABASES[arguments.stage])
         if not os.path.isfile(database):
             sys.exit(f"eqcheck: {database} is missing")
         script = os.path.join(work, "write_netlist.tcl")

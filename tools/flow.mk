@@ -8,7 +8,7 @@ export FLOW_HOME
 THREADS = 8
 
 # Synthesis
-SYNTH = gatesyn tools/synth.tcl
+SYNTH = SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
 
 # Placement and routing, through the ORFS make flow
 PNR_EXE = /usr/local/bin/laypnr
@@ -18,18 +18,26 @@ ORFS    = $(MAKE) -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(T
 # Equivalence with the RTL
 # These targets depend on nothing, so they prove whatever netlist the flow
 # left last, and CI runs them after the flow.
-EQCHECK = python3 tools/eqcheck.py --threads 4
+EQCHECK_THREADS = 4
+EQCHECK         = python3 tools/eqcheck.py --threads $(EQCHECK_THREADS)
 
-.PHONY: slice-equiv slice-equiv-synth top-equiv top-equiv-synth
+.PHONY: slice-equiv slice-equiv-synth slice-equiv-final top-equiv top-equiv-synth top-equiv-final
 
 slice-equiv:
 	$(EQCHECK) mfw_slice place
+
+slice-equiv-final:
+	$(EQCHECK) mfw_slice final
 
 slice-equiv-synth:
 	$(EQCHECK) mfw_slice synth
 
 top-equiv:
 	$(EQCHECK) mfw_top place
+
+# The top's final database is that of its ECO.
+top-equiv-final:
+	$(EQCHECK) mfw_top final --variant eco
 
 top-equiv-synth:
 	$(EQCHECK) mfw_top synth

@@ -21,7 +21,8 @@ for {set i 0} {$i < [llength $words]} {incr i} {
 }
 file mkdir $out_dir
 
-set_thread_count 8
+# Threads as the make flow sets them
+set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 8}]
 
 # ----------------------------------------------------------------------------
 # Libraries
