@@ -22,7 +22,7 @@ CELL_LEFS = $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
             $(ASAP7_LEF)/fakeram7_128x64.lef
 
 .PHONY: all model cases test bench bench-slice early-slice early-top floorplan-slice floorplan-top \
-        slack-slice slack-top layout ci
+        slack-slice slack-top layout
 
 all: test bench bench-slice
 
@@ -40,16 +40,18 @@ test:
 	$(PYTHON) -m pytest -q model tests
 
 # ----------------------------------------------------------------------------
-# Testbench and mutants through the sign-off command
+# Testbench, coverage and mutants through the sign-off command
 # ----------------------------------------------------------------------------
 
-FUNCTION_CHECKS = lock,design,bench,mutants
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+FUNCTION_JOBS   = 4
 
 bench:
-	$(SIGNOFF) run signoff/mfw_top.toml --only $(FUNCTION_CHECKS) -j 4 --out build/signoff_function_top
+	$(SIGNOFF) run signoff/mfw_top.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out build/signoff_function_top
 
 bench-slice:
-	$(SIGNOFF) run signoff/mfw_slice.toml --only $(FUNCTION_CHECKS) -j 4 --out build/signoff_function_slice
+	$(SIGNOFF) run signoff/mfw_slice.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) \
+	  --out build/signoff_function_slice
 
 # ----------------------------------------------------------------------------
 # Placed-layout checks
@@ -57,12 +59,15 @@ bench-slice:
 
 layout: top-place
 
+CHECK_JOBS = 4
+
 early-slice:
-	$(SIGNOFF) run signoff/mfw_slice.toml --early build/mfw_slice/place.def --out build/signoff_early_slice
+	$(SIGNOFF) run signoff/mfw_slice.toml --early build/mfw_slice/place.def -j $(CHECK_JOBS) \
+	  --out build/signoff_early_slice
 
 early-top:
 	$(SIGNOFF) run signoff/mfw_top.toml --early build/mfw_top/place.def -D slice_views=$(notdir $(TOP_SLICE_VIEWS)) \
-	  --out build/signoff_early_top
+	  -j $(CHECK_JOBS) --out build/signoff_early_top
 
 floorplan-slice:
 	$(PYTHON) scripts/check_floorplan.py --rules scripts/floorplan_rules/mfw_slice.toml \
@@ -81,6 +86,25 @@ slack-top:
 	$(PYTHON) scripts/check_slack.py build/mfw_top/reports/summary.txt --key top_place
 
 # ----------------------------------------------------------------------------
+# Routed-layout checks
+# ----------------------------------------------------------------------------
+# The sign-off command's own groups on the routed DEF of each level: legal
+# placement and macros, supply connections, router DRC and opens, constraints
+# that match nothing or leave endpoints free, and slack in every mode and
+# corner.
+
+ROUTE_CHECKS = placement,macros,grid,routing,sdc,constrained,exceptions,slack
+
+.PHONY: route-checks-slice route-checks-top
+
+route-checks-slice:
+	$(SIGNOFF) run signoff/mfw_slice.toml --only $(ROUTE_CHECKS) -j $(CHECK_JOBS) --out build/signoff_route_slice
+
+route-checks-top:
+	$(SIGNOFF) run signoff/mfw_top.toml --only $(ROUTE_CHECKS) -D slice_views=$(notdir $(TOP_SLICE_VIEWS)) \
+	  -j $(CHECK_JOBS) --out build/signoff_route_top
+
+# ----------------------------------------------------------------------------
 # Routed levels and sign-off
 # ----------------------------------------------------------------------------
 # Each level's whole sign-off keeps its outputs (final netlist, parasitics,
@@ -89,7 +113,7 @@ slack-top:
 SIGNOFF_SLICE = build/signoff_slice
 SIGNOFF_TOP   = build/signoff_top
 
-.PHONY: slice-routed top-routed signoff-slice signoff-top signoff
+.PHONY: slice-routed top-routed signoff-slice signoff-top signoff-runs
 
 slice-routed:
 	$(MAKE) slice-place
@@ -113,7 +137,7 @@ signoff-top:
 	  | tee $(SIGNOFF_TOP).log; status=$$?; \
 	  $(SIGNOFF_EXCERPT) $(SIGNOFF_TOP).log > runs/signoff_mfw_top.txt; exit $$status
 
-signoff: signoff-slice signoff-top
+signoff-runs: signoff-slice signoff-top
 
 # Feed points of the top's bump lattice, written into its configuration
 .PHONY: power-sources-top
@@ -122,14 +146,35 @@ power-sources-top:
 	$(PYTHON) scripts/power_sources.py build/mfw_top/final.def --columns 10 --rows 13 --pad 16 \
 	  --update signoff/mfw_top.toml
 
-# Every result from the committed files: both levels to GDS, their whole
-# sign-off and the own checks.
-.PHONY: results
+# ----------------------------------------------------------------------------
+# Sign-off from a clean checkout
+# ----------------------------------------------------------------------------
+# Every level is built to GDS, the top's ECO included, then signed off whole,
+# and the own checks run. Each step runs even when one before it failed, and
+# the target fails at the end if any did. A miss that signoff/pending lists
+# fails no step.
+#
+# The lists are taken in order, base before refit and slice before top. The
+# refit's steps join them once flow/refit.mk sets REFIT_BUILDS (its routed
+# top, which builds its slice first), REFIT_RUNS (its slice's whole sign-off,
+# then its top's) and REFIT_OWN_CHECKS.
 
-results:
-	$(MAKE) top-routed
-	$(MAKE) signoff
-	$(MAKE) own-checks
+SIGNOFF_BUILDS     = top-routed $(REFIT_BUILDS)
+SIGNOFF_RUNS       = signoff-slice signoff-top $(REFIT_RUNS)
+SIGNOFF_OWN_CHECKS = own-checks $(REFIT_OWN_CHECKS)
+
+.PHONY: signoff results
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_BUILDS) $(SIGNOFF_RUNS) $(SIGNOFF_OWN_CHECKS); do \
+	  echo "=== make $$step"; \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF STEPS FAILED:$$failed"; exit 1; fi; \
+	echo "SIGNOFF STEPS PASSED"
+
+results: signoff
 
 # ----------------------------------------------------------------------------
 # Own checks on the routed levels
@@ -193,7 +238,7 @@ channels-top:
 	$(PYTHON) scripts/check_channels.py build/mfw_top/place.def --lef $(SLICE_LEF) --key top_place
 
 throughput-top:
-	$(PYTHON) scripts/check_throughput.py build/signoff_function_top/report.json --key top_bench
+	$(PYTHON) scripts/check_throughput.py $(SIGNOFF_TOP)/report.json --key top_bench
 
 idle-power-slice:
 	$(SIGNOFF) run signoff/mfw_slice.toml --only power -D power_run=idle -j 4 --out build/signoff_power_idle_slice
@@ -207,17 +252,56 @@ idle-power-top:
 	$(PYTHON) scripts/check_idle_power.py build/signoff_power_idle_top/report.json \
 	  build/signoff_power_workload_top/report.json --key top_final
 
+# The block's idle figure counts both levels from one database, so the
+# level-by-level power runs (idle-power-slice, idle-power-top) are left to
+# be run by hand.
 own-checks:
 	$(MAKE) -k scan-slice scan-top xcheck-slice xcheck-top flat-timing slvt-slice slvt-top \
-	  utilization-slice utilization-top channels-top throughput-top idle-power-slice idle-power-top \
-	  idle-power-block
+	  utilization-slice utilization-top channels-top throughput-top idle-power-block
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
+# Both levels are built as the sign-off builds them, the slice to its routed
+# views and the top on those views to GDS with its ECO. The top's placement
+# waits for the routed slice, since the top's slack and clock pins are only
+# right against the routed views, and the slice's checks run beside the
+# top's layout.
+#
+# At most 12 threads are busy at once. The function checks take 3 throughout
+# and the slice's layout 8. After it, the top's layout and its routed checks
+# take CI_WIDE_THREADS, and the slice's checks and then the top's early
+# checks take CI_THREADS. Each job calls make with -j1, since the stages of
+# one level must run in order.
+
+CI_THREADS      = 3
+CI_WIDE_THREADS = 6
+CI_JOB          = $(MAKE) -j1 THREADS=$(CI_THREADS) CHECK_JOBS=$(CI_THREADS) EQCHECK_THREADS=$(CI_THREADS)
+CI_WIDE_JOB     = $(MAKE) -j1 THREADS=$(CI_WIDE_THREADS) CHECK_JOBS=$(CI_WIDE_THREADS) \
+                  EQCHECK_THREADS=$(CI_WIDE_THREADS)
+
+.PHONY: ci ci-function ci-slice-layout ci-slice-checks ci-top-place ci-top-layout ci-top-early ci-top-checks
 
 ci: test
-	$(MAKE) bench bench-slice
-	$(MAKE) layout
-	$(MAKE) early-slice early-top floorplan-slice floorplan-top slack-slice slack-top
-	$(MAKE) slice-equiv top-equiv
+	$(MAKE) -j4 -k ci-function ci-slice-checks ci-top-early ci-top-checks
+
+ci-function:
+	$(MAKE) -j1 -k bench bench-slice FUNCTION_JOBS=$(CI_THREADS)
+
+ci-slice-layout:
+	$(MAKE) -j1 slice-routed THREADS=8
+
+ci-slice-checks: ci-slice-layout
+	$(CI_JOB) -k early-slice floorplan-slice slack-slice route-checks-slice slice-equiv-final
+
+ci-top-place: ci-slice-layout
+	$(CI_WIDE_JOB) top-place
+
+ci-top-layout: ci-top-place
+	$(CI_WIDE_JOB) top-cts top-grt top-route top-final top-eco
+
+ci-top-early: ci-top-place ci-slice-checks
+	$(CI_JOB) -k early-top floorplan-top slack-top
+
+ci-top-checks: ci-top-layout
+	$(CI_WIDE_JOB) -k route-checks-top top-equiv-final

@@ -113,11 +113,10 @@ export HOLD_SLACK_MARGIN      = 10
 
 # Global route's repair estimated the fabric input paths at -8 ps, and the
 # extracted layout read them at -37 ps, so it aims 40 ps above the period.
-# The top's cells fill well under half of its rows, so area is cheap there.
 ifdef TOP_LATE_REPAIR
 export SETUP_SLACK_MARGIN  = 40
-export PNR_AREA_PER_PERIOD = 20
 endif
+include $(PROJECT_DIR)/tools/top_repair.mk
 
 # ----------------------------------------------------------------------------
 # Routing and final files

@@ -97,12 +97,12 @@ project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, testbench and mutants through `signoff`, both placements, early sign-off, floorplan, slack and equivalence checks |
-| `make results` | every result from the committed files: both levels to GDS with the top's ECO, their whole sign-off and the own checks |
+| `make ci` | the test command: model and script tests, the testbench with coverage and mutants through `signoff`, both levels built to GDS as for sign-off (the top's ECO included), early sign-off, floorplan and slack checks of the placements, `signoff`'s placement, macro, grid, routing, constraint and slack groups on the routed layouts, and equivalence of the final netlists |
+| `make signoff` | the sign-off command: both levels rebuilt to GDS with the top's ECO, their whole `signoff` runs, slice first, and the own checks; it runs every step and then fails if any step had a miss that `signoff/pending` does not list (`make results` does the same) |
 | `make test` | reference-model and script tests |
-| `make bench`, `make bench-slice` | the testbench and mutants through `signoff` |
+| `make bench`, `make bench-slice` | the testbench, coverage and mutants through `signoff` |
 | `make slice-routed`, `make top-routed` | a level from its RTL to GDS in `build/` |
-| `make signoff-slice`, `make signoff-top` | a level's whole sign-off, with its verdict in `runs/` |
+| `make signoff-slice`, `make signoff-top` | a level's whole sign-off, with its verdict in `runs/` (`make signoff-runs` does both) |
 | `make own-checks` | scan shift, four-state, flat timing, SLVT, utilization, channels, throughput and idle power |
 | `make model` | the two protocol models (outside CI, needs the `rumur` package) |
 
