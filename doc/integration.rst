@@ -156,18 +156,27 @@ south  90      ``scan_en``, ``test_mode``, then            M5, M7
 No west or east pin lies in the south strip that the refit removes. The
 pins of home agent s lie in the rows that slice s covers in both outlines, so
 each home agent keeps a short, straight connection. The block routes signals
-up to M7. Its supply pins are M7 straps 10.8 um apart across the whole die,
-which the parent feeds from M8 and M9.
+up to M7 and keeps M8 and M9 for its supply grid. Its supply pins are its M9
+straps, 1.6 um wide, one VDD and one VSS strap every 5.4 um across the whole
+die.
 
 ==============
 Power and test
 ==============
 
-The static IR drop inside the block is limited to 3% per rail, 2% in the top
-and 1% in each slice, with 1.2 mW counted for each of the 72 SRAMs. Idle
-standard-cell power is at most 15% of the sustained workload's. The power
-figures themselves are measured on the routed databases and are not yet
-available.
+The block draws about 475 mW at 1.4 GHz under the sustained workload, 678
+mA on each rail at 0.7 V, with 1.2 mW counted for each of the 72 SRAMs. The
+static IR drop inside the block is limited to 3% per rail, 2% in the top and
+1% in each slice, measured from the feed points below.
+
+The parent must feed each rail through a bump lattice over the die: 10
+columns by 13 rows, 28.73 um by 29.85 um apart, the rails alternating as on
+a checkerboard (65 bumps for each rail, about 10.4 mA each), each bump with
+a pad of at least 16 um that lands on every M9 strap of its rail beneath it.
+The first bump, a VDD bump, stands at (14.36, 14.92) um from the die's south
+west corner. The top's measured drop, 1.23% on VDD and 1.22% on VSS, rests
+on this feed, and a sparser one raises it. Idle standard-cell power is at
+most 15% of the sustained workload's.
 
 The block has 44 scan chains, shifted at 100 MHz with ``scan_en`` and
 ``test_mode`` high. The top's 12 chains hold 1,451 or 1,452 flops each and
