@@ -15,7 +15,7 @@ from netlist import NetlistError, cell_outputs, drivers, read_netlist  # noqa: E
 SCAN_FLOP = re.compile(r"^SDFH")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL)")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 MEMORY = re.compile(r"^fakeram")
 SCAN_INPUT = re.compile(r"^scan_in\[(\d+)\]$")
 

@@ -51,3 +51,13 @@ def test_chain_over_limit_fails(tmp_path):
     result = subprocess.run(command, capture_output=True, text=True, timeout=60)
     assert result.returncode == 1
     assert "chain 1 holds 2 flops, outside 1 to 1" in result.stdout
+
+
+def test_clock_inverter_sizes_count_as_inverters(tmp_path):
+    text = (CASES / "outer.v").read_text().replace("INVx1_ASAP7_75t_R a_inverter", "CKINVDCx20_ASAP7_75t_R a_inverter")
+    assert "CKINVDCx20" in text
+    result = trace(tmp_path, text)
+    assert result.returncode == 0, result.stdout
+    summary = json.loads((tmp_path / "chains.json").read_text())
+    assert [(chain["length"], chain["inverted"]) for chain in summary["chains"]] == \
+        [(1, 1), (2, 0), (2, 1), (1, 0), (2, 0), (1, 0)]
