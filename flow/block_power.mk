@@ -8,6 +8,7 @@
 BLOCK_POWER         = build/block_power
 BLOCK_POWER_RUNS    = idle workload
 BLOCK_POWER_THREADS = 4
+BLOCK_POWER_KEY     ?= block_final
 BLOCK_TOP_NETLIST   = build/signoff_top/layout/final.v
 BLOCK_SLICE_NETLIST = build/signoff_slice/layout/final.v
 BLOCK_TOP_SPEF      = build/signoff_top/parasitics/TT.spef
@@ -26,4 +27,4 @@ idle-power-block:
 	  TOP_SPEF=$(BLOCK_TOP_SPEF) SLICE_SPEF=$(BLOCK_SLICE_SPEF) SDC_FILE=constraints/mfw_top_func.sdc \
 	  $(PNR_EXE) -threads $(BLOCK_POWER_THREADS) -exit flow/block_power.tcl > $(BLOCK_POWER)/$(run)/power.log 2>&1 && ) true
 	$(PYTHON) scripts/check_block_idle.py $(BLOCK_POWER)/idle/power.txt $(BLOCK_POWER)/workload/power.txt \
-	  --key block_final
+	  --key $(BLOCK_POWER_KEY)
