@@ -2,7 +2,8 @@
 # handoff.mk : views of each database for chip integration
 # ============================================================================
 # Needs tools/flow.mk for PNR, flow/flow.mk and flow/refit.mk for the levels'
-# folders, and the Makefile's sign-off folders.
+# folders and the refit's sign-off folders, and the Makefile's sign-off
+# folders.
 
 # Each database, base and refit, is handed over as the top with its slices
 # inside. The netlists and parasitics are those of the levels' sign-off runs,
@@ -13,9 +14,6 @@ HANDOFF           = build/handoff
 HANDOFF_DATABASES = base refit
 HANDOFF_CORNERS   = slow typical fast
 HANDOFF_MODES     = func shift
-
-SIGNOFF_SLICE_REFIT ?= build/signoff_slice_refit
-SIGNOFF_TOP_REFIT   ?= build/signoff_top_refit
 
 # $(1) database, $(2) top build, $(3) slice build, $(4) top sign-off run,
 # $(5) slice sign-off run

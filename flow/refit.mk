@@ -1,13 +1,14 @@
 # ============================================================================
 # refit.mk : both levels laid out again in the shortened outline
 # ============================================================================
-# Needs tools/flow.mk for ORFS and PNR, and flow/flow.mk for the base levels'
-# folders, their timing targets and the ECO round.
+# Needs tools/flow.mk for ORFS and PNR, flow/flow.mk for the base levels'
+# folders, their timing targets and the ECO round, and the Makefile for the
+# sign-off command, the cell LEFs and the flat timing's modes and corners.
 
 # Each level starts from its base's synthesized netlist, which stays frozen,
 # and takes its pins from the base's final DEF. Nothing here synthesizes.
 
-REFIT_MAKE = $(MAKE) $(addprefix -f ,$(MAKEFILE_LIST))
+REFIT_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST))
 
 # ----------------------------------------------------------------------------
 # Refit slice
@@ -124,7 +125,11 @@ refit-top-final:
 	DEF_FILE=$(REFIT_TOP_BUILD)/final.def IMAGE_FILE=$(REFIT_TOP_BUILD)/route.png $(REFIT_TOP_PICTURE)
 
 # Two rounds of the base top's ECO on a copy of the final database, in the
-# variant eco, whose files then replace the final ones.
+# variant eco, whose files then replace the final ones. A third round repairs
+# hold in the shift mode, whose constraints it starts from. The refit's scan
+# chains, stitched by location in a shorter band, link an AXI register to a
+# log register, whose clocks part at the test clock mux in shift, and the
+# routed top read -7.4 ps of hold there at the fast corner.
 refit-top-eco: TOP_ECO_RESULTS = $(REFIT_TOP_ECO_RESULTS)
 refit-top-eco: TOP_ECO_ORFS    = $(REFIT_TOP_ORFS) FLOW_VARIANT=eco TOP_LATE_REPAIR=1
 refit-top-eco:
@@ -136,6 +141,15 @@ refit-top-eco:
 	cp $(REFIT_TOP_RESULTS)/6_final.sdc $(REFIT_TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(call top_eco_round,$(REFIT_TOP_RESULTS),1)
 	$(call top_eco_round,$(REFIT_TOP_ECO_RESULTS),2)
+	cp $(REFIT_TOP_ECO_RESULTS)/6_final.odb $(REFIT_TOP_ECO_RESULTS)/6_eco_start.odb
+	cp $(REFIT_TOP_ECO_RESULTS)/6_final.spef $(REFIT_TOP_ECO_RESULTS)/6_eco_start.spef
+	cp constraints/mfw_top_shift.sdc $(REFIT_TOP_ECO_RESULTS)/6_eco_start.sdc
+	rm -f $(REFIT_TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_3 \
+	  LEVEL_SDC_FILE=$(CURDIR)/constraints/mfw_top_shift.sdc ECO_SPEF=$(CURDIR)/$(REFIT_TOP_ECO_RESULTS)/6_eco_start.spef \
+	  ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=0 run
+	test -f $(REFIT_TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report
 	$(TOP_ECO_ORFS) do-gds
 	cp $(REFIT_TOP_ECO_RESULTS)/6_final.def $(REFIT_TOP_BUILD)/final.def
 	cp $(REFIT_TOP_ECO_RESULTS)/6_final.gds $(REFIT_TOP_BUILD)/final.gds
@@ -146,3 +160,131 @@ refit-top-eco:
 refit-top-routed: refit-slice-routed
 	$(REFIT_MAKE) refit-top-place
 	$(REFIT_MAKE) refit-top-cts refit-top-grt refit-top-route refit-top-final refit-top-eco
+
+# ----------------------------------------------------------------------------
+# Refit top feed points
+# ----------------------------------------------------------------------------
+# The base's lattice rule over the refit die. The parent's bump pitch stays
+# as it is when the outline shrinks, so the lattice keeps the base's 10
+# columns and loses the row that the south strip takes, 12 rows in place of
+# 13.
+
+.PHONY: power-sources-top-refit
+
+power-sources-top-refit:
+	$(PYTHON) scripts/power_sources.py $(REFIT_TOP_BUILD)/final.def --columns 10 --rows 12 --pad 16 \
+	  --update signoff/mfw_top_refit.toml
+
+# ----------------------------------------------------------------------------
+# Refit sign-off
+# ----------------------------------------------------------------------------
+# Each level's whole run keeps its outputs in its own folder, and its verdict
+# in runs/, as the base levels' runs do.
+
+SIGNOFF_SLICE_REFIT = build/signoff_slice_refit
+SIGNOFF_TOP_REFIT   = build/signoff_top_refit
+
+.PHONY: signoff-slice-refit signoff-top-refit
+
+signoff-slice-refit:
+	set -o pipefail; $(SIGNOFF) run signoff/mfw_slice_refit.toml -j 6 --record --out $(SIGNOFF_SLICE_REFIT) \
+	  | tee $(SIGNOFF_SLICE_REFIT).log; status=$$?; \
+	  $(SIGNOFF_EXCERPT) $(SIGNOFF_SLICE_REFIT).log > runs/signoff_mfw_slice_refit.txt; exit $$status
+
+signoff-top-refit:
+	set -o pipefail; $(SIGNOFF) run signoff/mfw_top_refit.toml -j 6 --record --out $(SIGNOFF_TOP_REFIT) \
+	  | tee $(SIGNOFF_TOP_REFIT).log; status=$$?; \
+	  $(SIGNOFF_EXCERPT) $(SIGNOFF_TOP_REFIT).log > runs/signoff_mfw_top_refit.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Refit own checks
+# ----------------------------------------------------------------------------
+# The base levels' checks on the refit's databases and sign-off outputs.
+# Every figure is judged under a pending key of the refit's own. Scan shift
+# and the four-state run judge no figure, so they take no key.
+
+REFIT_CHECKS        = build/refit_checks
+REFIT_SLICE_NETLIST = $(SIGNOFF_SLICE_REFIT)/layout/final.v
+REFIT_TOP_NETLIST   = $(SIGNOFF_TOP_REFIT)/layout/final.v
+REFIT_SLICE_LEF     = $(REFIT_SLICE_VIEWS)/mfw_slice.lef
+
+.PHONY: own-checks-refit pins-refit scan-slice-refit scan-top-refit xcheck-slice-refit xcheck-top-refit \
+        flat-timing-refit slvt-slice-refit slvt-top-refit utilization-slice-refit utilization-top-refit \
+        channels-top-refit idle-power-block-refit
+
+own-checks-refit:
+	$(MAKE) -k $(REFIT_OWN_CHECKS)
+
+# West, north and east pins in the frame of the north edge, south pins in
+# order, and at least 6% of the height removed
+pins-refit:
+	$(PYTHON) scripts/check_pins.py $(TOP_BUILD)/final.def $(REFIT_TOP_BUILD)/final.def --share 0.06 \
+	  --key top_refit
+
+scan-slice-refit:
+	sh tools/scan_shift.sh --level slice --netlist $(REFIT_SLICE_NETLIST) --work $(REFIT_CHECKS)/scan_shift/slice
+
+scan-top-refit:
+	sh tools/scan_shift.sh --level top --netlist $(REFIT_TOP_NETLIST) --block $(REFIT_SLICE_NETLIST) \
+	  --work $(REFIT_CHECKS)/scan_shift/top
+
+xcheck-slice-refit:
+	sh tools/xcheck.sh --level slice --netlist $(REFIT_SLICE_NETLIST) --work $(REFIT_CHECKS)/xcheck/slice
+
+xcheck-top-refit:
+	sh tools/xcheck.sh --level top --netlist $(REFIT_TOP_NETLIST) --block $(REFIT_SLICE_NETLIST) \
+	  --work $(REFIT_CHECKS)/xcheck/top
+
+flat-timing-refit:
+	$(foreach corner,$(FLAT_CORNERS),test -f $(SIGNOFF_TOP_REFIT)/parasitics/$(call FLAT_SPEF,$(corner)).spef && \
+	  test -f $(SIGNOFF_SLICE_REFIT)/parasitics/$(call FLAT_SPEF,$(corner)).spef && ) true
+	mkdir -p $(REFIT_CHECKS)/flat
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	  REPORT_MODE=$(mode) REPORT_CORNER=$(corner) SDC_FILE=constraints/mfw_top_$(mode).sdc \
+	  TOP_NETLIST=$(REFIT_TOP_NETLIST) SLICE_NETLIST=$(REFIT_SLICE_NETLIST) \
+	  TOP_SPEF=$(SIGNOFF_TOP_REFIT)/parasitics/$(call FLAT_SPEF,$(corner)).spef \
+	  SLICE_SPEF=$(SIGNOFF_SLICE_REFIT)/parasitics/$(call FLAT_SPEF,$(corner)).spef \
+	  REPORT_FILE=$(REFIT_CHECKS)/flat/$(mode)_$(corner).txt \
+	  $(PNR) flow/flat_timing.tcl > $(REFIT_CHECKS)/flat/$(mode)_$(corner).log 2>&1 && )) true
+	$(PYTHON) scripts/check_flat.py $(REFIT_CHECKS)/flat --key flat_refit
+
+slvt-slice-refit:
+	$(PYTHON) scripts/check_slvt.py $(REFIT_SLICE_BUILD)/final.def --key slice_refit_final \
+	  $(addprefix --lef ,$(CELL_LEFS))
+
+slvt-top-refit:
+	$(PYTHON) scripts/check_slvt.py $(REFIT_TOP_BUILD)/final.def --key top_refit_final \
+	  $(addprefix --lef ,$(CELL_LEFS) $(REFIT_SLICE_LEF))
+
+# The refit lets the starting utilization rise from 60% to at most 64%.
+utilization-slice-refit:
+	$(PYTHON) scripts/check_utilization.py $(REFIT_SLICE_BUILD)/floorplan.def --basis core --min-percent 59 \
+	  --max-percent 64 --key slice_refit_start $(addprefix --lef ,$(CELL_LEFS))
+
+utilization-top-refit:
+	$(PYTHON) scripts/check_utilization.py $(REFIT_TOP_BUILD)/floorplan.def --basis own --min-percent 59 \
+	  --max-percent 64 --key top_refit_start $(addprefix --lef ,$(CELL_LEFS) $(REFIT_SLICE_LEF))
+
+channels-top-refit:
+	$(PYTHON) scripts/check_channels.py $(REFIT_TOP_BUILD)/place.def --lef $(REFIT_SLICE_LEF) \
+	  --base-def $(TOP_BUILD)/place.def --base-lef $(SLICE_LEF) --key top_refit_place
+
+# Both refit levels under the bench's idle and workload runs, from the
+# refit's sign-off outputs
+idle-power-block-refit:
+	$(MAKE) idle-power-block BLOCK_POWER=$(REFIT_CHECKS)/block_power \
+	  BLOCK_TOP_NETLIST=$(REFIT_TOP_NETLIST) BLOCK_SLICE_NETLIST=$(REFIT_SLICE_NETLIST) \
+	  BLOCK_TOP_SPEF=$(SIGNOFF_TOP_REFIT)/parasitics/TT.spef \
+	  BLOCK_SLICE_SPEF=$(SIGNOFF_SLICE_REFIT)/parasitics/TT.spef BLOCK_POWER_KEY=block_refit_final
+
+# ----------------------------------------------------------------------------
+# Steps of make signoff
+# ----------------------------------------------------------------------------
+# The routed refit top builds its slice first. Its sign-off runs follow the
+# base levels', and its own checks the base's.
+
+REFIT_BUILDS     = refit-top-routed
+REFIT_RUNS       = signoff-slice-refit signoff-top-refit
+REFIT_OWN_CHECKS = pins-refit scan-slice-refit scan-top-refit xcheck-slice-refit xcheck-top-refit \
+                   flat-timing-refit slvt-slice-refit slvt-top-refit utilization-slice-refit \
+                   utilization-top-refit channels-top-refit idle-power-block-refit

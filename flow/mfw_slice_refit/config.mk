@@ -26,3 +26,9 @@ export SLICE_UTILIZATION = 62.5609756098
 # passage left 767 router violations there. A halo of the passage's full
 # height keeps it for wires.
 export MACRO_ROWS_HALO_Y = 2.16
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export POST_CTS_TCL = $(REFIT_SLICE_DIR)/clock_tree_post.tcl

@@ -34,8 +34,16 @@ export REFIT_BASE_DEF = $(PROJECT_DIR)/build/mfw_top/final.def
 # The platform names its own track script after this file.
 override export MAKE_TRACKS = $(REFIT_TOP_DIR)/tracks.tcl
 
+export PDN_TCL = $(REFIT_TOP_DIR)/pdn.tcl
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
 export PRE_IO_PLACEMENT_TCL = $(REFIT_TOP_DIR)/pins.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(REFIT_TOP_DIR)/clock_trunks.tcl

@@ -104,3 +104,68 @@ if {[dict size $base_pins]} {
 
 utl::report [format "Pins from the base outline, %.3f um strip removed: %s" \
   [expr {double($strip) / $dbu}] $counts]
+
+# ----------------------------------------------------------------------------
+# South pins clear of the grid
+# ----------------------------------------------------------------------------
+# The rows keep the base's orientation (see tracks.tcl), so the straps that
+# end short of the north edge are those that did in the base. At the south
+# edge the other net's straps now reach the edge, where the base's ended
+# short of its test pins. South pins keep only their order, so a pin within
+# two pitches of a strap of its own layer moves along the edge by whole
+# pitches to the nearer side, two pitches clear of it. The base's pin placer
+# left no pin closer to a strap than that.
+
+set straps [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box yMin] > 0} continue
+      dict lappend straps [[$box getTechLayer] getName] [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+set south {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  if {[$box yMin] > 0} continue
+  lappend south [list [$box xMin] $bterm]
+}
+set order [lmap pin [lsort -integer -index 0 $south] {[lindex $pin 1] getName}]
+
+foreach pin $south {
+  set bterm [lindex $pin 1]
+  set bpin  [lindex [$bterm getBPins] 0]
+  set box   [lindex [$bpin getBoxes] 0]
+  set layer [$box getTechLayer]
+  set pitch [$layer getPitch]
+  set space [expr {2 * $pitch}]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+  set shift 0
+  foreach strap [expr {[dict exists $straps [$layer getName]] ? [dict get $straps [$layer getName]] : {}}] {
+    lassign $strap left right
+    if {$x2 + $space <= $left || $x1 - $space >= $right} continue
+    set west [expr {-int(ceil(double($x2 + $space - $left) / $pitch)) * $pitch}]
+    set east [expr {int(ceil(double($right + $space - $x1) / $pitch)) * $pitch}]
+    set shift [expr {-$west < $east ? $west : $east}]
+    break
+  }
+  if {$shift == 0} continue
+  odb::dbBPin_destroy $bpin
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer [expr {$x1 + $shift}] $y1 [expr {$x2 + $shift}] $y2
+  $bpin setPlacementStatus FIRM
+  utl::report [format "South pin %s moved %.3f um off a strap" [$bterm getName] [expr {double($shift) / $dbu}]]
+}
+
+set south [lmap bterm [$block getBTerms] {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  if {[$bterm getSigType] in {POWER GROUND} || [$box yMin] > 0} continue
+  list [$box xMin] [$bterm getName]
+}]
+if {[lmap pin [lsort -integer -index 0 $south] {lindex $pin 1}] ne $order} {
+  utl::error FLW 953 "Moving south pins off the straps changed their order"
+}

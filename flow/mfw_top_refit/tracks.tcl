@@ -1,5 +1,5 @@
 # ============================================================================
-# tracks.tcl : routing tracks on the base outline's grid
+# tracks.tcl : rows and routing tracks on the base outline's grid
 # ============================================================================
 
 # Tracks start from the die's south edge, which the refit raises by 87 rows,
@@ -29,6 +29,31 @@ if {$base_height eq ""} {
   utl::error FLW 942 "No DIEAREA from the origin in $::env(REFIT_BASE_DEF)"
 }
 set strip [expr {$base_height - [[$block getDieArea] dy]}]
+
+# Rows
+# The strip is an odd number of rows, so the refit's first row would take the
+# orientation that the base gave the row below it, and every rail would carry
+# the other supply. The power grid ends each strap at the last rail of its
+# own net, and at the north edge the straps that the base had ended short of
+# its pins would then run into them. Each row is made again with the other
+# orientation, so that every rail keeps the base's net.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+if {$strip % $row_height} {
+  utl::error FLW 940 "The removed strip is no whole number of rows"
+}
+if {($strip / $row_height) % 2} {
+  foreach row [$block getRows] {
+    set name      [$row getName]
+    set site      [$row getSite]
+    set orient    [dict get {R0 MX MX R0} [$row getOrient]]
+    set direction [$row getDirection]
+    set count     [$row getSiteCount]
+    set spacing   [$row getSpacing]
+    lassign [$row getOrigin] x y
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $x $y $orient $direction $count $spacing
+  }
+}
 
 # Platform tracks, horizontal ones moved
 set handle [open $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl]

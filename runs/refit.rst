@@ -1,0 +1,227 @@
+===================================
+Refit of both levels to GDS
+===================================
+
+.. sectnum::
+   :suffix: .
+
+The refit lays out the frozen synthesized netlists of both levels again in
+the outline that gives the south strip to the neighbor. Both levels were
+built with the present base scripts on commit 4c71273 and the refit-only
+changes of this record, the slice with ``make refit-slice-routed`` and the
+top with ``make refit-top-routed``, which builds the slice first. The runs
+are refit-slice-1 and refit-slice-2, and refit-top-1 to refit-top-3, in the
+table of runs. Neither level has been through sign-off yet.
+
+Outline
+=======
+
+The refit keeps the base width and the north edge, and removes 87 rows from
+the south. The two outlines compare as follows.
+
+=================================  =====================  =====================
+Figure                             Base                   Refit
+=================================  =====================  =====================
+Die (um)                           287.280 x 387.990      287.280 x 364.500
+Rows                               1,437                  1,350
+Die area (um2)                     111,462                104,714
+Slice (um)                         222.912 x 46.170       222.912 x 44.280
+Slice rows                         171                    164
+Channels between slices (um)       1.350 (5 rows)         1.080 (4 rows)
+North and south margins (rows)     10 and 24              9 and 1
+Slice utilization at floorplan     60.1%                  62.7%
+Top's own cells over own rows      36.8%                  39.1%
+=================================  =====================  =====================
+
+The strip is 23.490 um, 6.05% of the base height. The refit slice is 0.959
+of the base slice's height and each channel 0.800 of its base width, and
+the die area lies under the refit's goal of 105,850 um2. The slices stand on
+the base outline's 8-row grid, as the configuration of the refit top states.
+
+Refit slice
+===========
+
+The first rebuild (refit-slice-1) gave a DEF identical to the earlier refit
+slice, with no router violation, setup +27.9 ps and hold +7.7 ps. Its final
+report also listed four clock pins over the 75 ps limit, which the earlier
+reading had missed:
+
+::
+
+  memory_clock_buffer_0/A                75.0   85.6  -10.6 (VIOLATED)
+  memory_clock_buffer_8/A                75.0   79.4   -4.4 (VIOLATED)
+  memory_clock_buffer_7/A                75.0   78.3   -3.3 (VIOLATED)
+  u_wb_queue.port[3][0]$_DFFE_PP_/CLK    75.0   77.9   -2.9 (VIOLATED)
+
+In the shorter slice the segment memory's nearest register leaf stood
+66.5 um away (33.2 um in the base), and the clock twins of the segment
+memory and banks 0 and 1 hung on one feed net of 135 um, whose driver is
+already a BUFx24. The fourth pin is a register 35 um from its leaf buffer,
+whose net the placement estimate had put at 50 ps.
+
+The refit slice's own ``clock_tree_post.tcl`` runs the base steps and then
+gives the twins of every feed net over 60 ps one BUFx12f repeater, halfway
+from the driver to their centre, and repairs timing again. The three
+memories are clocked one buffer later. The changed placement of the tree
+also cleared the register pin. A trial of the tree builder with 15 um leaf
+clusters, as at the top, was dropped: setup fell to +1.8 ps and the same
+register read 118.8 ps. A trial of one round of the top's ECO on the slice
+changed no slew and was dropped too. The runs compare as follows, each mode
+and corner timed alone on the extracted layout.
+
+=================================  ==============  ==============
+Figure                             refit-slice-1   refit-slice-2
+=================================  ==============  ==============
+Setup, func/slow (ps)              +27.9           +20.4
+Hold, func/slow (ps)               +18.1           +12.7
+Hold, func/fast (ps)               +7.7            +6.8
+Clock pins over 75 ps              4 (85.6 ps)     none
+Memory clock pins, slow (ps)       268.7 to 290.4  269.7 to 313.2
+Register skew, slow (ps)           43.0            55.5
+Router violations                  0               0
+SLVT share                         21.2%           21.1%
+=================================  ==============  ==============
+
+Shift mode reads the same hold and more than 7 ns of setup. The flow's
+finish report leaves 10.3 ps of slew and 16.9 fF of capacitance in
+hand at worst. Global route left 1,185 gcell edges over the adjusted
+capacity, all with free tracks.
+
+Refit top
+=========
+
+Pins and grid
+-------------
+
+The first top run (refit-top-1) stopped at global route:
+
+::
+
+  [ERROR DRT-0073] No access point for PIN/axi_rdata[26]. 85 pins have none.
+
+The base grid counts its M6 straps from the die's south edge, which the
+refit raises by 87 rows, so 140 west and east pins kept from the base
+touched an M6 strap. The refit's ``pdn.tcl`` reads the base grid with the
+core M6 offset moved back onto the base outline's grid (4.023 um in place
+of 0.513 um). Three north pins on M5 met straps that the base had ended
+0.247 um short of the edge. Each strap ends at the last rail of its own
+net, and an odd number of removed rows swaps the nets of the rails, so the
+refit's ``tracks.tcl`` now also makes every row again with the other
+orientation. At the south edge the other net's straps then reach the edge,
+and four test pins, which keep only their order, move 0.048 to 0.192 um
+along it in ``pins.tcl`` to two pitches clear of a strap. After both
+changes no pin lacked an access point.
+
+Clock trunk and shift hold
+--------------------------
+
+The next run (refit-top-2, on the views of refit-slice-1) routed with no
+violation, but its final report read two misses:
+
+::
+
+  clkbuf_1_1__f_clk/A                    75.0   82.2   -7.2 (VIOLATED)
+      -7.4  u_regfile.request_data_q[0]$_DFFE_PP_/QN -> u_vlog.entry_q[3][61]$_DFFE_PP_/SI
+
+The first is the far end of the clock root's net, 218 um of wire from a
+BUFx24 to two trunk buffers about 80 um either side, which the placement
+estimate read under 55 ps. The refit's ``clock_trunks.tcl`` routes clock
+nets whose pins span more than 100 um at twice the width and spacing (three
+nets in refit-top-3). The second is a shift-mode hold miss at the fast
+corner on a chain link from an AXI register to a log register, whose clocks
+part at the test clock mux in shift. The refit's ECO adds a third round that
+starts from the shift constraints and repairs hold where it fails. With a
+5 ps margin that round put in 601 hold buffers, so it runs at 0 ps, as the
+base rounds do, and put in 16.
+
+Results
+-------
+
+The final figures of the refit top (refit-top-3, after its ECO) against
+refit-top-2 are listed below.
+
+===================================  ==============  ==============
+Figure                               refit-top-2     refit-top-3
+===================================  ==============  ==============
+Setup, func/slow (ps)                +21.3           +22.3
+Setup, func/fast (ps)                +98.6           +96.5
+Setup, shift/slow (ps)               +56.5           +54.1
+Hold, func/slow (ps)                 +22.1           +16.3
+Hold, func/fast (ps)                 +9.8            +8.2
+Hold, shift/slow (ps)                -2.8            +16.3
+Hold, shift/fast (ps)                -7.4            +8.2
+Clock pins over 75 ps                1 (82.2 ps)     none
+Router violations after the ECO      0               0
+Gcell edges over adjusted capacity   2,771           3,346
+SLVT share                           14.3%           13.4%
+===================================  ==============  ==============
+
+Every gcell edge over the adjusted capacity had free tracks. The flow's
+finish report leaves 2.2 ps of slew in hand at worst against its own limits,
+which hold clock nets to 70 ps. Register latency at the slow corner is
+172.4 to 507.1 ps, with the slices' clock pins at the early end. The
+picture ``mfw_top_refit_route.png`` is drawn by ``flow/picture.tcl`` from the
+final DEF.
+
+Own checks
+==========
+
+The checks that read only the layout were run on the final DEFs. Their
+results are listed below.
+
+===========================  ==============================================  ========
+Check (make target)          Figure                                          Result
+===========================  ==============================================  ========
+pins-refit                   1,050 west, 117 north and 800 east pins on      pass
+                             their base shapes moved by the strip, 90
+                             south pins in order, none in the strip
+slvt-slice-refit             21.1% of 20,156 cells                           pass
+slvt-top-refit               13.3% of 69,954 cells                           pass
+utilization-slice-refit      62.7% (cells and SRAMs over the core)           pass
+utilization-top-refit        39.1% (own cells over own rows)                 fail
+channels-top-refit           seven channels of 1.080 um, 0.800 of the base,  pass
+                             slice 0.959 of the base height
+===========================  ==============================================  ========
+
+The top's own cells fill 39.1% of its rows for the reason that the base's
+36.8% does (the west band's routing half), and the row is not yet in the
+pending list.
+
+The scan shift and four-state runs were tried on the flow's final netlists,
+not sign-off's. The four-state runs passed at both levels (9 and 35 one-bit
+outputs known from reset cycle 8). The chain trace of the scan shift
+failed at both levels:
+
+::
+
+  FAIL mfw_slice chain 3: net _07733_ is driven by CKINVDCx20_ASAP7_75t_L _15737_.Y
+
+The repair sized a functional inverter on chain 3's path to a CKINVDC cell,
+which the trace does not take for an inverter. With the trace's inverter
+pattern widened to CKINVDC cells in a copy outside the project, both levels
+traced and shifted (4 chains of 1,377 to 1,378 flops with 9 memories held
+off, and 44 chains of 1,377 to 1,452 flops through both levels with 72
+memories held off).
+
+Feed points
+===========
+
+The refit top's feed points follow the base's lattice rule with 10 columns
+and 12 rows (``make power-sources-top-refit``), 60 bumps for each rail. The
+parent's bump pitch stays as it is when the outline shrinks. Twelve rows at
+the base's 29.8 um fit the 364.5 um die, and thirteen do not, so the row
+that the south strip takes goes. The script spreads the twelve rows evenly,
+30.4 um apart, so the south row lies up to 6.1 um from where the base's
+lattice would put it, and the lattice starts with VDD at the south-west
+corner where the base's second row starts with VSS. Both refit
+configurations pass ``signoff validate``.
+
+Not run
+=======
+
+No sign-off of either refit level was run, since the base's whole sign-off
+held the machine, so DRC, LVS, IR drop, port budgets and equivalence of the
+refit are unchecked. The slice's IR drop has the least margin, since the
+base slice read 0.90% and 0.97% against its 1% share. The flat timing,
+the scan shift with the sign-off netlists and the block's idle power need
+the refit's sign-off outputs and did not run.
