@@ -16,35 +16,41 @@ standard-cell area after placement. Overflow is counted in gcell edges over
 capacity where a global route ran, and the DRC count waits for detailed
 routing.
 
-===========  =====  ==============  =========  ========  ========  =========  ========  =======  ==========
-Run          Level  Commit          Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um2)
-===========  =====  ==============  =========  ========  ========  =========  ========  =======  ==========
-slice-1      slice  before 496ecc5  placement  -0.7      -1.3      +23.3      not run   not run  3,386.6
-slice-2      slice  496ecc5         placement  -42.3     -37,507   +24.2      not run   not run  3,404.2
-slice-3      slice  0eaf164         placement  +32.1     0         +21.9      not run   not run  3,400.9
-top-1        top    before 292acb3  placement  -348.5    -885,300  n/a        not run   not run  n/a
-top-5        top    before 292acb3  placement  -322.6    -21,750   +19.8      12,237    not run  10,953
-top-10       top    292acb3         placement  +5.1      0         +19.2      2,771     not run  10,789
-slice-4      slice  78adef6         placement  +32.1     0         +21.9      not run   not run  3,400.9
-top-11       top    78adef6         placement  +6.6      0         +18.6      not run   not run  10,848
-slice-5      slice  see record      CTS        -4.6      -25.7     met        59,975    not run  n/a
-slice-6      slice  see record      CTS        +24.4     0         +16.3      42,993    not run  3,339
-slice-7      slice  f367b78         placement  +32.1     0         +21.9      not run   not run  3,400.9
-top-12       top    f367b78         placement  +6.5      0         +18.3      not run   not run  10,815
-slice-8      slice  d064797         placement  +30.3     0         +21.1      not run   not run  3,321.3
-slice-9      slice  d064797         final      +16.0     0         +7.4       0         0        3,321.3
-top-13       top    see record      route      not run   not run   not run    4,765     9,824    n/a
-top-14       top    see record      final      +14.7     0         -228.2     2,493     31       n/a
-top-15       top    see record      final      -36.6     -38.7     -54.1      not read  0        n/a
-top-16       top    0f1ee13         final      -32.7     -411.1    +0.2       not read  0        n/a
-top-17       top    9120989         final      -37.0     -2,730.9  -4.4       not read  0        n/a
-top-18       top    9120989         final      -4.0      -4.0      +8.6       4,936     0        n/a
-top-19       top    827e175         ECO        +14.7     0         +8.6       4,936     0        10,846
-trial-2col   top    5e5f8c7         global     -530.9    -135,462  +18.7      117,202   not run  11,776
-                                    route                                     tracks
-slice-10     slice  3e382ac         final      +16.0     0         +7.4       0         0        3,321.3
-top-20       top    3e382ac         ECO        +23.1     0         +8.6       2,894     0        10,822
-===========  =====  ==============  =========  ========  ========  =========  ========  =======  ==========
+=============  =====  ==============  =========  ========  ========  =========  ========  =======  ==========
+Run            Level  Commit          Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um2)
+=============  =====  ==============  =========  ========  ========  =========  ========  =======  ==========
+slice-1        slice  before 496ecc5  placement  -0.7      -1.3      +23.3      not run   not run  3,386.6
+slice-2        slice  496ecc5         placement  -42.3     -37,507   +24.2      not run   not run  3,404.2
+slice-3        slice  0eaf164         placement  +32.1     0         +21.9      not run   not run  3,400.9
+top-1          top    before 292acb3  placement  -348.5    -885,300  n/a        not run   not run  n/a
+top-5          top    before 292acb3  placement  -322.6    -21,750   +19.8      12,237    not run  10,953
+top-10         top    292acb3         placement  +5.1      0         +19.2      2,771     not run  10,789
+slice-4        slice  78adef6         placement  +32.1     0         +21.9      not run   not run  3,400.9
+top-11         top    78adef6         placement  +6.6      0         +18.6      not run   not run  10,848
+slice-5        slice  see record      CTS        -4.6      -25.7     met        59,975    not run  n/a
+slice-6        slice  see record      CTS        +24.4     0         +16.3      42,993    not run  3,339
+slice-7        slice  f367b78         placement  +32.1     0         +21.9      not run   not run  3,400.9
+top-12         top    f367b78         placement  +6.5      0         +18.3      not run   not run  10,815
+slice-8        slice  d064797         placement  +30.3     0         +21.1      not run   not run  3,321.3
+slice-9        slice  d064797         final      +16.0     0         +7.4       0         0        3,321.3
+top-13         top    see record      route      not run   not run   not run    4,765     9,824    n/a
+top-14         top    see record      final      +14.7     0         -228.2     2,493     31       n/a
+top-15         top    see record      final      -36.6     -38.7     -54.1      not read  0        n/a
+top-16         top    0f1ee13         final      -32.7     -411.1    +0.2       not read  0        n/a
+top-17         top    9120989         final      -37.0     -2,730.9  -4.4       not read  0        n/a
+top-18         top    9120989         final      -4.0      -4.0      +8.6       4,936     0        n/a
+top-19         top    827e175         ECO        +14.7     0         +8.6       4,936     0        10,846
+trial-2col     top    5e5f8c7         global     -530.9    -135,462  +18.7      117,202   not run  11,776
+                                      route                                     tracks
+slice-10       slice  4c71273         final      +16.0     0         +7.4       0         0        3,321.3
+top-20         top    4c71273         ECO        +23.1     0         +8.6       2,894     0        10,822
+refit-slice-1  slice  see record      final      +27.9     0         +7.7       0         0        3,319.9
+refit-top-1    top    see record      global     not run   not run   not run    not run   not run  n/a
+                                      route
+refit-top-2    top    see record      ECO        +21.3     0         -7.4       2,771     0        n/a
+refit-slice-2  slice  3477f25         final      +20.4     0         +6.8       0         0        3,319.9
+refit-top-3    top    3477f25         ECO        +22.3     0         +8.2       3,346     0        10,820
+=============  =====  ==============  =========  ========  ========  =========  ========  =======  ==========
 
 From slice-9 and top-14 on, slack is that of the extracted layout with
 propagated clocks, setup at the slow corner and hold at the worse of the
@@ -74,8 +80,12 @@ Trial-2col is the two-column outline at placement and global route, on trial
 slice views; its overflow counts tracks over the adjusted capacity, and it
 stopped there (``outline_trial.rst``). Slice-10 and top-20 are the levels
 built again after the closure changes of ``closure.rst`` (the top's grid,
-the slew repair of ``test_mode`` and the clock transition margin); the
-slice's figures did not move.
+the slew repair of ``test_mode`` and the clock transition margin), as
+``make signoff`` built them in a clean clone of commit 4c71273, which gave
+the same figures as the working build before it; the slice's figures did
+not move. The refit runs are explained in
+``refit.rst``; refit-slice-1 and refit-top-1 and -2 ran on scripts that
+changed between them.
 
 =======
 Records
@@ -103,6 +113,8 @@ Record                       Subject
                              channels, throughput and idle power on the routed levels
 ``outline_trial.rst``        two-column outline at placement and global route: channel
                              overflow and home-agent paths, the column kept
+``refit.rst``                refit of both levels: memory feed repeaters, pins against the
+                             top's grid, clock trunks, shift-mode hold
 ``closure.rst``              the top's IR drop, slew on ``test_mode`` and clock transition,
                              each with its cause, fix and figures
 ``signoff_mfw_*.txt``        the verdict of each level's whole sign-off run, one line a
