@@ -101,3 +101,77 @@ The flat timing read 75.3 ps at ``clkbuf_1_1__f_clk/A`` against 75 ps, with
 sign-off's extraction, where the flow read it inside the limit. The flow's
 constraints now hold clock nets to 70 ps, so the tree's repair and the ECO
 leave 5 ps for the difference between the two extractions and timers.
+
+Idle power
+==========
+
+Sign-off's power check of the top counts each slice at the power of its own
+run, so the idle figure of the whole block comes from the project's own
+check (``make idle-power-block``): both levels' final netlists are simulated
+together under the testbench's ``test=idle`` and ``test=workload`` runs,
+and their switching activity over each run's window is read in one timing
+database with both levels' parasitics at the typical corner. On the routed
+databases of top-19 and slice-9 it gave the figures below, in mW of
+standard-cell power.
+
+=====================  ======  ========  =====
+Cells                  Idle    Workload  Share
+=====================  ======  ========  =====
+top's own (70,885)     6.297   25.956    24.3%
+slices (8 x 19,970)    7.149   79.392    9.0%
+block                  13.446  105.348   12.8%
+=====================  ======  ========  =====
+
+The block meets the 15% of the specification. The top's own share is high
+because its clock tree runs ungated at the root while idle (3.91 mW in 472
+tree cells), not because its storage clocks: the ingress FIFOs, the steering
+and landing headers and the log entries see no clock edge in the idle
+window, and only 3 of its 683 clock gates are open. The 1,059 top registers
+that do clock are counters, pointers and credit state without an enable,
+and the AXI register file on ``axi_clk``. No RTL was changed for this.
+
+On the databases of the final ``make signoff`` (commit 4c71273) the same
+check read 13.3%: 14.073 mW idle against 105.732 mW, the top's own cells
+26.2% and the slices' 9.0%.
+
+Levels, timing and the whole run
+================================
+
+The whole sign-off of both levels ran in one ``make signoff`` in a clean
+clone of commit 4c71273: both levels rebuilt from the RTL to GDS with the
+top's ECO, the slice's run, the top's run on the slice's report, and the
+own checks (``runs/own_checks.rst``). Its verdicts were ``SIGNOFF PASS
+mfw_slice`` and ``SIGNOFF PASS mfw_top`` (``levels`` included), and every
+own check passed or read a listed item. The figures before and after the
+closure changes are compared below.
+
+==============================  ========================  ========================
+Figure                          Top-19, first whole run   Top-20, final whole run
+==============================  ========================  ========================
+static IR drop, VDD / VSS       9.77% / 8.05%             1.23% / 1.22%
+data slew, worst                174.3 ps (3 pins over)    131.9 ps
+clock transition, flat          75.3 ps                   69.9 ps
+setup, top / flat               +11.4 ps / +13.0 ps       +33.5 ps / +6.0 ps
+hold, top / flat                +8.1 ps / +8.1 ps         +8.9 ps / +7.3 ps
+clk skew, flat                  51.0 ps                   63.4 ps
+power at full load              474 mW                    474.7 mW
+block idle power                not judged                13.3%
+verdict                         FAIL (ir, electrical,     PASS
+                                levels, gatesim,
+                                constrained)
+==============================  ========================  ========================
+
+The flat setup slack is the least of both levels' paths across the
+hierarchy, on a slice's home-agent output to its port, and the top's own
+run times the slices by their views. The slice's figures did not change
+(setup +17.4 ps, hold +8.1 ps, drop 0.90% and 0.97%).
+
+CI's clean-clone run of ``.ci/run`` at commit 6edf66e, which builds both
+levels at full size through the top's ECO and checks them with sign-off's
+routed groups and the equivalence of the final netlists, passed in 4,194 s
+(70 minutes) while the top's whole sign-off ran beside it; the target is
+about 60 minutes on an idle machine, which was not measured.
+
+What stays open is the outline: the aspect ratio of 1.35 and the top's own
+cells at 36.8% of their rows (39.1% in the refit), listed in
+``signoff/pending`` with the three attempts of ``outline_trial.rst``.

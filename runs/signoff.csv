@@ -23,17 +23,18 @@ mfw_top,bench_idle_end_ns,2086
 mfw_top,bench_idle_start_ns,658
 mfw_top,bench_workload_end_ns,2303
 mfw_top,bench_workload_start_ns,841
-mfw_top,cell_area_um2,11814.3
+mfw_top,cell_area_um2,11725
 mfw_top,core_area_um2,111462
 mfw_top,die_area_um2,111462
 mfw_top,excepted_endpoints,58
 mfw_top,exceptions,12
 mfw_top,gchecks_per_s,11.2045
-mfw_top,hold_slack_ns,0.008058
+mfw_top,hold_slack_ns,0.008852
+mfw_top,max_delays_ns,0.15
 mfw_top,multicycles,3
 mfw_top,period_ns,0.714
-mfw_top,power_mw,474.255
-mfw_top,setup_slack_ns,0.011353
-mfw_top,synth_cells,41214
-mfw_top,timed_endpoints,77746
-mfw_top,wire_length_um,1.0277e+06
+mfw_top,power_mw,474.685
+mfw_top,setup_slack_ns,0.033527
+mfw_top,synth_cells,41163
+mfw_top,timed_endpoints,77748
+mfw_top,wire_length_um,1.00248e+06
