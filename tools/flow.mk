@@ -18,8 +18,8 @@ ORFS    = $(MAKE) -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(T
 # Equivalence with the RTL
 # These targets depend on nothing, so they prove whatever netlist the flow
 # left last, and CI runs them after the flow.
-EQCHECK_THREADS = 4
-EQCHECK         = python3 tools/eqcheck.py --threads $(EQCHECK_THREADS)
+EQUIV_THREADS = 4
+EQCHECK         = python3 tools/eqcheck.py --threads $(EQUIV_THREADS)
 
 .PHONY: slice-equiv slice-equiv-synth slice-equiv-final top-equiv top-equiv-synth top-equiv-final
 
