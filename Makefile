@@ -276,9 +276,9 @@ own-checks:
 
 CI_THREADS      = 3
 CI_WIDE_THREADS = 6
-CI_JOB          = $(MAKE) -j1 THREADS=$(CI_THREADS) CHECK_JOBS=$(CI_THREADS) EQCHECK_THREADS=$(CI_THREADS)
+CI_JOB          = $(MAKE) -j1 THREADS=$(CI_THREADS) CHECK_JOBS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS)
 CI_WIDE_JOB     = $(MAKE) -j1 THREADS=$(CI_WIDE_THREADS) CHECK_JOBS=$(CI_WIDE_THREADS) \
-                  EQCHECK_THREADS=$(CI_WIDE_THREADS)
+                  EQUIV_THREADS=$(CI_WIDE_THREADS)
 
 .PHONY: ci ci-function ci-slice-layout ci-slice-checks ci-top-place ci-top-layout ci-top-early ci-top-checks
 
