@@ -30,10 +30,13 @@ ratio (1.35) and the fill of its own rows (36.8%), listed in
 `signoff/pending` after three attempts (`runs/outline_trial.rst`, the
 specification's Floorplan section). The closure of the top's IR drop, slew
 and clock transition is recorded in `runs/closure.rst`. CI's clean-clone run
-of `.ci/run` passed at `6edf66e` in 70 minutes on a loaded machine. Later
+of `.ci/run` passed at `06fc332` in 79 minutes on an otherwise idle machine,
+over the 60 minutes aimed at (the top's constraint groups on the routed
+layout take about 40 of them) and within the 180-minute limit. Later
 commits add the refit's scripts and documents, and change no file that the
 base levels' build or sign-off reads other than `scripts/scan_chains.py`
-(one more inverter name) and `flow/block_power.mk` (its pending key).
+(one more inverter name), `flow/block_power.mk` (its pending key) and the
+name of the equivalence thread count.
 
 The refit (the outline shortened by 6% along its south edge) is routed to
 GDS at both levels with its pins equal to the base's (`runs/refit.rst`), but
