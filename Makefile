@@ -154,20 +154,40 @@ power-sources-top:
 # the target fails at the end if any did. A miss that signoff/pending lists
 # fails no step.
 #
-# The lists are taken in order, base before refit and slice before top. The
-# refit's steps join them once flow/refit.mk sets REFIT_BUILDS (its routed
-# top, which builds its slice first), REFIT_RUNS (its slice's whole sign-off,
-# then its top's) and REFIT_OWN_CHECKS.
+# Sign-off runs are taken one at a time, base before refit and slice before
+# top. The base is built first. The refit's builds (REFIT_BUILDS, its routed
+# top, which builds its slice first) then run beside the base's sign-off runs
+# and own checks, with their output in build/signoff_side_builds.log, and the
+# refit's runs (REFIT_RUNS) and own checks (REFIT_OWN_CHECKS) wait for them.
+# The refit's builds read the base's synthesized netlists and DEFs only, which
+# the base's runs don't write.
 
-SIGNOFF_BUILDS     = top-routed $(REFIT_BUILDS)
-SIGNOFF_RUNS       = signoff-slice signoff-top $(REFIT_RUNS)
-SIGNOFF_OWN_CHECKS = own-checks $(REFIT_OWN_CHECKS)
+SIGNOFF_BUILDS      = top-routed
+SIGNOFF_SIDE_BUILDS = $(REFIT_BUILDS)
+SIGNOFF_BASE_STEPS  = signoff-slice signoff-top own-checks
+SIGNOFF_LATE_STEPS  = $(REFIT_RUNS) $(REFIT_OWN_CHECKS)
+SIGNOFF_SIDE_LOG    = build/signoff_side_builds.log
 
 .PHONY: signoff results
 
 signoff:
 	@failed=""; \
-	for step in $(SIGNOFF_BUILDS) $(SIGNOFF_RUNS) $(SIGNOFF_OWN_CHECKS); do \
+	for step in $(SIGNOFF_BUILDS); do \
+	  echo "=== make $$step"; \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	mkdir -p build; \
+	echo "=== make$(foreach step,$(SIGNOFF_SIDE_BUILDS), $(step)) beside the next steps, in $(SIGNOFF_SIDE_LOG)"; \
+	( for step in $(SIGNOFF_SIDE_BUILDS); do \
+	    echo "=== make $$step"; $(MAKE) $$step || exit 1; \
+	  done ) > $(SIGNOFF_SIDE_LOG) 2>&1 & side=$$!; \
+	for step in $(SIGNOFF_BASE_STEPS); do \
+	  echo "=== make $$step"; \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if wait $$side; then echo "=== side builds done"; \
+	else echo "=== side builds failed:"; tail -20 $(SIGNOFF_SIDE_LOG); failed="$$failed$(foreach step,$(SIGNOFF_SIDE_BUILDS), $(step))"; fi; \
+	for step in $(SIGNOFF_LATE_STEPS); do \
 	  echo "=== make $$step"; \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \

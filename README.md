@@ -108,7 +108,7 @@ project's sign-off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model and script tests, the testbench with coverage and mutants through `signoff`, both levels built to GDS as for sign-off (the top's ECO included), early sign-off, floorplan and slack checks of the placements, `signoff`'s placement, macro, grid, routing, constraint and slack groups on the routed layouts, and equivalence of the final netlists |
-| `make signoff` | the sign-off command: both levels rebuilt to GDS with the top's ECO, their whole `signoff` runs, slice first, and the own checks, then the same for the refit; it runs every step and then fails if any step had a miss that `signoff/pending` does not list (`make results` does the same) |
+| `make signoff` | the sign-off command: both levels rebuilt to GDS with the top's ECO, their whole `signoff` runs, slice first, and the own checks, then the refit's sign-off runs and own checks (the refit is built beside the base's runs, logged in `build/signoff_side_builds.log`); it runs every step and then fails if any step had a miss that `signoff/pending` does not list (`make results` does the same) |
 | `make test` | reference-model and script tests |
 | `make bench`, `make bench-slice` | the testbench, coverage and mutants through `signoff` |
 | `make slice-routed`, `make top-routed` | a level from its RTL to GDS in `build/` |
