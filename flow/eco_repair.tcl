@@ -77,6 +77,13 @@ foreach line [split $violators "\n"] {
 }
 set upsized 0
 set buffered 0
+
+# A level may also let smaller clock buffers, such as the tree's leaf
+# drivers, grow to BUFx12f (ECO_SMALL_CLOCK_BUFFERS, a list of sizes).
+set small_clock_buffers ""
+if {[info exists ::env(ECO_SMALL_CLOCK_BUFFERS)]} {
+  set small_clock_buffers [join $::env(ECO_SMALL_CLOCK_BUFFERS) "|"]
+}
 foreach {net_name driver} $drivers {
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
@@ -86,6 +93,11 @@ foreach {net_name driver} $drivers {
   } elseif {[regexp {^BUFx(16f|12f|12|10)_(.*)$} $master -> size library]
             && [[$driver getNet] getSigType] eq "CLOCK"} {
     $inst swapMaster [[ord::get_db] findMaster BUFx24_$library]
+    incr upsized
+  } elseif {$small_clock_buffers ne ""
+            && [regexp "^BUFx($small_clock_buffers)_(.*)\$" $master -> size library]
+            && [[$driver getNet] getSigType] eq "CLOCK"} {
+    $inst swapMaster [[ord::get_db] findMaster BUFx12f_$library]
     incr upsized
   } elseif {[[$inst getMaster] isBlock]} {
     lassign [$driver getAvgXY] found x y

@@ -5,8 +5,9 @@
 # folders, their timing targets and the ECO round, and the Makefile for the
 # sign-off command, the cell LEFs and the flat timing's modes and corners.
 
-# Each level starts from its base's synthesized netlist, which stays frozen,
-# and takes its pins from the base's final DEF. Nothing here synthesizes.
+# Each level starts from its base's final netlist, without its buffers and
+# clock tree, so that its logic stays the base's, and takes its pins from the
+# base's final DEF. Nothing here synthesizes.
 
 REFIT_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST))
 
@@ -18,14 +19,21 @@ REFIT_SLICE_BUILD   = build/mfw_slice_refit
 REFIT_SLICE_ORFS    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mfw_slice_refit/config.mk WORK_HOME=$(CURDIR)/$(REFIT_SLICE_BUILD)
 REFIT_SLICE_RESULTS = $(REFIT_SLICE_BUILD)/results/asap7/mfw_slice/base
 REFIT_SLICE_VIEWS   = $(REFIT_SLICE_BUILD)/final_views
+REFIT_SLICE_ECO_RESULTS = $(REFIT_SLICE_BUILD)/results/asap7/mfw_slice/eco
 
-.PHONY: refit-slice-place refit-slice-cts refit-slice-grt refit-slice-route refit-slice-final \
-        refit-slice-views refit-slice-routed
+.PHONY: refit-slice-netlist refit-slice-place refit-slice-cts refit-slice-grt refit-slice-route \
+        refit-slice-final refit-slice-eco refit-slice-views refit-slice-routed
 
-refit-slice-place:
-	test -f $(SLICE_BUILD)/synth.v
-	test -f $(SLICE_BUILD)/final.def
+refit-slice-netlist:
+	test -f $(SLICE_RESULTS)/6_final.odb
 	mkdir -p $(REFIT_SLICE_BUILD)
+	BASE_ODB=$(SLICE_RESULTS)/6_final.odb NETLIST_FILE=$(REFIT_SLICE_BUILD)/netlist.v \
+	  $(PNR) flow/refit_netlist.tcl > $(REFIT_SLICE_BUILD)/netlist.log 2>&1 \
+	  || (tail -20 $(REFIT_SLICE_BUILD)/netlist.log; exit 1)
+	grep "Refit netlist" $(REFIT_SLICE_BUILD)/netlist.log
+
+refit-slice-place: refit-slice-netlist
+	test -f $(SLICE_BUILD)/final.def
 	$(REFIT_SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
 	$(REFIT_SLICE_ORFS) 2_floorplan.odb.def
 	cp $(REFIT_SLICE_RESULTS)/2_floorplan.odb.def $(REFIT_SLICE_BUILD)/floorplan.def
@@ -60,13 +68,40 @@ refit-slice-final:
 	$(REFIT_MAKE) slice-final-timing SLICE_BUILD=$(REFIT_SLICE_BUILD)
 	DEF_FILE=$(REFIT_SLICE_BUILD)/final.def IMAGE_FILE=$(REFIT_SLICE_BUILD)/route.png $(PICTURE) flow/picture.tcl
 
-# One session for each corner, as for the base slice
+# One round of the top's ECO on a copy of the final database, in the
+# variant eco, whose files then replace the final ones. The refit slice's
+# repairs after the tree rebuffered the test_mode net, which case analysis
+# holds and this timer then gives no slew, and sign-off read 154.9 ps at a
+# clock gate's SE pin. The round repairs that net with the case analysis
+# lifted. Held to the base's logic, the tree also left a BUFx5 leaf driving
+# 11 registers over 33 um at 83.5 ps, against 75, so the round may also grow
+# small clock buffers whose nets break the limit.
+refit-slice-eco: TOP_ECO_RESULTS = $(REFIT_SLICE_ECO_RESULTS)
+refit-slice-eco: TOP_ECO_ORFS    = $(REFIT_SLICE_ORFS) FLOW_VARIANT=eco SLICE_LATE_REPAIR=1 \
+                                  ECO_SMALL_CLOCK_BUFFERS="2 3 4 4f 5 6f 8"
+refit-slice-eco:
+	test -f $(REFIT_SLICE_RESULTS)/6_final.odb
+	mkdir -p $(REFIT_SLICE_ECO_RESULTS)
+	rm -f $(REFIT_SLICE_ECO_RESULTS)/6_1_fill.odb
+	cp $(REFIT_SLICE_RESULTS)/6_final.sdc $(REFIT_SLICE_ECO_RESULTS)/6_eco_start.sdc
+	cp $(REFIT_SLICE_RESULTS)/5_route.sdc $(REFIT_SLICE_ECO_RESULTS)/5_route.sdc
+	cp $(REFIT_SLICE_RESULTS)/6_final.sdc $(REFIT_SLICE_ECO_RESULTS)/6_1_fill.sdc
+	$(call top_eco_round,$(REFIT_SLICE_RESULTS),1)
+	$(TOP_ECO_ORFS) do-gds
+	cp $(REFIT_SLICE_ECO_RESULTS)/6_final.def $(REFIT_SLICE_BUILD)/final.def
+	cp $(REFIT_SLICE_ECO_RESULTS)/6_final.gds $(REFIT_SLICE_BUILD)/final.gds
+	cp $(REFIT_SLICE_ECO_RESULTS)/6_final.v $(REFIT_SLICE_BUILD)/final.v
+	$(REFIT_MAKE) slice-final-timing SLICE_BUILD=$(REFIT_SLICE_BUILD) SLICE_ROUTE_RESULTS=$(REFIT_SLICE_ECO_RESULTS)
+	DEF_FILE=$(REFIT_SLICE_BUILD)/final.def IMAGE_FILE=$(REFIT_SLICE_BUILD)/route.png $(PICTURE) flow/picture.tcl
+
+# One session for each corner, as for the base slice, from the ECO's database
 refit-slice-views:
-	$(REFIT_MAKE) slice-final-views SLICE_BUILD=$(REFIT_SLICE_BUILD)
+	$(REFIT_MAKE) slice-final-views SLICE_BUILD=$(REFIT_SLICE_BUILD) SLICE_RESULTS=$(REFIT_SLICE_ECO_RESULTS)
 
 refit-slice-routed:
 	$(REFIT_MAKE) refit-slice-place
-	$(REFIT_MAKE) refit-slice-cts refit-slice-grt refit-slice-route refit-slice-final refit-slice-views
+	$(REFIT_MAKE) refit-slice-cts refit-slice-grt refit-slice-route refit-slice-final refit-slice-eco \
+	  refit-slice-views
 
 # ----------------------------------------------------------------------------
 # Refit top
@@ -81,14 +116,20 @@ REFIT_TOP_TIMING      = $(REFIT_MAKE) top-final-timing TOP_BUILD=$(REFIT_TOP_BUI
                         TOP_BLOCK_VIEWS=$(CURDIR)/$(REFIT_SLICE_VIEWS)/mfw_slice_CORNER.lib
 REFIT_TOP_PICTURE     = BLOCK_LEFS=$(REFIT_SLICE_VIEWS)/mfw_slice.lef $(PICTURE) flow/picture.tcl
 
-.PHONY: refit-top-place refit-top-cts refit-top-grt refit-top-route refit-top-final refit-top-eco \
-        refit-top-routed
+.PHONY: refit-top-netlist refit-top-place refit-top-cts refit-top-grt refit-top-route refit-top-final \
+        refit-top-eco refit-top-routed
 
-refit-top-place:
-	test -f $(TOP_BUILD)/synth.v
+refit-top-netlist:
+	test -f $(TOP_BUILD)/results/asap7/mfw_top/eco/6_final.odb
+	mkdir -p $(REFIT_TOP_BUILD)
+	BASE_ODB=$(TOP_BUILD)/results/asap7/mfw_top/eco/6_final.odb NETLIST_FILE=$(REFIT_TOP_BUILD)/netlist.v \
+	  $(PNR) flow/refit_netlist.tcl > $(REFIT_TOP_BUILD)/netlist.log 2>&1 \
+	  || (tail -20 $(REFIT_TOP_BUILD)/netlist.log; exit 1)
+	grep "Refit netlist" $(REFIT_TOP_BUILD)/netlist.log
+
+refit-top-place: refit-top-netlist
 	test -f $(TOP_BUILD)/final.def
 	test -f $(REFIT_SLICE_VIEWS)/mfw_slice.lef
-	mkdir -p $(REFIT_TOP_BUILD)
 	$(REFIT_TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
 	$(REFIT_TOP_ORFS) 2_floorplan.odb.def
 	cp $(REFIT_TOP_RESULTS)/2_floorplan.odb.def $(REFIT_TOP_BUILD)/floorplan.def

@@ -2,6 +2,11 @@
 # scan_stitch.tcl : scan chains stitched by placement
 # ============================================================================
 
+# A netlist whose chains are already stitched (the refit's) keeps them.
+if {[info exists ::env(SCAN_STITCHED)] && $::env(SCAN_STITCHED)} {
+  return
+}
+
 # The scan flops are split into SCAN_CHAINS bands of equal count from west to
 # east. Each chain runs from its band's south end to its north end in strips
 # 2.7 um tall, turning at each strip, and enters on scan_in[k] and leaves

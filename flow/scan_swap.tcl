@@ -2,6 +2,11 @@
 # scan_swap.tcl : flops to scan flops, gates to the scan enable
 # ============================================================================
 
+# A netlist whose chains are already stitched (the refit's) keeps them.
+if {[info exists ::env(SCAN_STITCHED)] && $::env(SCAN_STITCHED)} {
+  return
+}
+
 # Every DFFHQN flop becomes the SDFH scan flop of the same drive and Vt, under
 # its own name. The scan inputs stay open until the chains are stitched by
 # location after the first global placement.

@@ -44,6 +44,11 @@ set height [expr {$::env(SLICE_ROWS) * $row_height}]
 set width  [expr {($cell_area + $macro_area) / ($::env(SLICE_UTILIZATION) / 100.0) / $height}]
 set width  [expr {ceil($width / 0.432) * 0.432}]
 
+# A level laid out again in a new outline may keep a given width.
+if {[info exists ::env(SLICE_WIDTH)] && $::env(SLICE_WIDTH) ne ""} {
+  set width $::env(SLICE_WIDTH)
+}
+
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) $::env(DIE_AREA)
 

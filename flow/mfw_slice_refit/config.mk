@@ -6,19 +6,31 @@ REFIT_SLICE_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))
 
 include $(REFIT_SLICE_DIR)/../mfw_slice/config.mk
 
-# The base slice's netlist, scripts and settings hold, but for the outline.
+# The base slice's scripts and settings hold, but for the netlist and the
+# outline.
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+# The base slice's final netlist without its buffers and clock tree
+# (flow/refit_netlist.tcl), so that the refit's logic, scan chains included,
+# is the base's. Its repairs may only size and buffer, which the floorplan
+# stores in the database for every later stage.
+
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/mfw_slice_refit/netlist.v
+export SCAN_STITCHED       = 1
+export PRE_FLOORPLAN_TCL   = $(REFIT_SLICE_DIR)/floorplan.tcl
+export KEEP_LOGIC_TCL      = $(PROJECT_DIR)/tools/keep_logic.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# 164 rows, in which the segment memory still stands upright.
-# The base width is kept, so that the top keeps its own: the base's 60% over
-# 171 rows is the same area as 62.561% over 164, from which the outline
-# script finds the same width. The pins are placed again under the base
-# rules, since only the top's pins must stay where they were.
+# 164 rows, in which the segment memory still stands upright, at the base
+# width, so that the top keeps its own. The pins are placed again under the
+# base rules, since only the top's pins must stay where they were.
 
-export SLICE_ROWS        = 164
-export SLICE_UTILIZATION = 62.5609756098
+export SLICE_ROWS  = 164
+export SLICE_WIDTH = 222.912
 
 # The segment memory stands on the 2.16 um grid of its pins, 2.16 um above
 # the south edge and 0.12 um below the north one, so every wire around its

@@ -6,7 +6,18 @@ REFIT_TOP_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 
 include $(REFIT_TOP_DIR)/../mfw_top/config.mk
 
-# The base top's netlist, scripts and settings hold, but for those below.
+# The base top's scripts and settings hold, but for those below.
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+# The base top's final netlist without its buffers and clock tree, as for
+# the refit slice, with repairs held to sizes and buffers.
+
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/mfw_top_refit/netlist.v
+export SCAN_STITCHED       = 1
+export PRE_FLOORPLAN_TCL   = $(REFIT_TOP_DIR)/floorplan.tcl
+export KEEP_LOGIC_TCL      = $(PROJECT_DIR)/tools/keep_logic.tcl
 
 # ----------------------------------------------------------------------------
 # Refit slice
