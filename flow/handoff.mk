@@ -47,7 +47,8 @@ define handoff_database
 	  $(PNR) flow/write_views.tcl > $(HANDOFF)/$(1)/work/views_$(corner).log 2>&1 \
 	  || { tail -20 $(HANDOFF)/$(1)/work/views_$(corner).log; exit 1; };)
 
-	$(PYTHON) scripts/pin_table.py $(2)/final.def --name $(2)/final.def -o $(HANDOFF)/$(1)/mfw_top_pins.rst
+	$(PYTHON) scripts/pin_table.py $(2)/final.def --name $(2)/final.def -o $(HANDOFF)/$(1)/mfw_top_pins.rst \
+	  --title "Pin order of the $(1) database"
 	ls -l $(HANDOFF)/$(1)
 endef
 
@@ -60,3 +61,13 @@ handoff-base:
 
 handoff-refit:
 	$(call handoff_database,refit,$(REFIT_TOP_BUILD),$(REFIT_SLICE_BUILD),$(SIGNOFF_TOP_REFIT),$(SIGNOFF_SLICE_REFIT))
+
+# Committed pin tables of both databases, generated from the final DEFs
+
+.PHONY: pin-tables
+
+pin-tables:
+	$(PYTHON) scripts/pin_table.py $(TOP_BUILD)/final.def --name $(TOP_BUILD)/final.def \
+	  --title "Pin order of the base database" -o doc/pins_base.rst
+	$(PYTHON) scripts/pin_table.py $(REFIT_TOP_BUILD)/final.def --name $(REFIT_TOP_BUILD)/final.def \
+	  --title "Pin order of the refit database" -o doc/pins_refit.rst
