@@ -84,6 +84,10 @@ set small_clock_buffers ""
 if {[info exists ::env(ECO_SMALL_CLOCK_BUFFERS)]} {
   set small_clock_buffers [join $::env(ECO_SMALL_CLOCK_BUFFERS) "|"]
 }
+
+# Likewise a clock gate whose output net breaks the limit may grow to ICGx5
+# (ECO_GROW_CLOCK_GATES = 1).
+set grow_clock_gates [expr {[info exists ::env(ECO_GROW_CLOCK_GATES)] && $::env(ECO_GROW_CLOCK_GATES)}]
 foreach {net_name driver} $drivers {
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
@@ -99,6 +103,10 @@ foreach {net_name driver} $drivers {
             && [[$driver getNet] getSigType] eq "CLOCK"} {
     $inst swapMaster [[ord::get_db] findMaster BUFx12f_$library]
     incr upsized
+  } elseif {$grow_clock_gates && [regexp {^ICGx[1-4]_(.*)$} $master -> library]
+            && [[$driver getNet] getSigType] eq "CLOCK"} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx5_$library]
+    incr upsized
   } elseif {[[$inst getMaster] isBlock]} {
     lassign [$driver getAvgXY] found x y
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [get_nets $net_name] \
@@ -107,7 +115,7 @@ foreach {net_name driver} $drivers {
     incr buffered
   }
 }
-utl::report "ECO: $upsized registers and clock buffers upsized, $buffered slice outputs buffered for slew"
+utl::report "ECO: $upsized registers, clock buffers and clock gates upsized, $buffered slice outputs buffered for slew"
 detailed_placement
 check_placement -verbose
 

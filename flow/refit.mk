@@ -166,13 +166,16 @@ refit-top-final:
 	DEF_FILE=$(REFIT_TOP_BUILD)/final.def IMAGE_FILE=$(REFIT_TOP_BUILD)/route.png $(REFIT_TOP_PICTURE)
 
 # Two rounds of the base top's ECO on a copy of the final database, in the
-# variant eco, whose files then replace the final ones. A third round repairs
+# variant eco, whose files then replace the final ones. Held to the base's
+# logic, the refit's clock gates are not copied, and one ICGx2 drove five
+# leaf buffers over 45 um at 82.5 ps against 75, so the rounds may grow a
+# clock gate whose net breaks the limit. A third round repairs
 # hold in the shift mode, whose constraints it starts from. The refit's scan
 # chains, stitched by location in a shorter band, link an AXI register to a
 # log register, whose clocks part at the test clock mux in shift, and the
 # routed top read -7.4 ps of hold there at the fast corner.
 refit-top-eco: TOP_ECO_RESULTS = $(REFIT_TOP_ECO_RESULTS)
-refit-top-eco: TOP_ECO_ORFS    = $(REFIT_TOP_ORFS) FLOW_VARIANT=eco TOP_LATE_REPAIR=1
+refit-top-eco: TOP_ECO_ORFS    = $(REFIT_TOP_ORFS) FLOW_VARIANT=eco TOP_LATE_REPAIR=1 ECO_GROW_CLOCK_GATES=1
 refit-top-eco:
 	test -f $(REFIT_TOP_RESULTS)/6_final.odb
 	mkdir -p $(REFIT_TOP_ECO_RESULTS)

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_trunks.tcl : long clock trunks at double width
+# clock_trunks.tcl : root repeaters and long clock trunks at double width
 # ============================================================================
 
 # The routed refit top read 82.2 ps of slew at the far end of the clock
@@ -11,6 +11,48 @@
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Root repeaters
+# ----------------------------------------------------------------------------
+# Laid out from the base's final netlist, the root's net still read 79.1 ps
+# at its north end at double width (146 um on M7, 65 um on M6), and at
+# triple width the router took it round 316 um and read 158 ps. The root
+# buffer drives only the two first-level buffers, about 86 um away each, so
+# each gets a BUFx24 halfway along its branch. Both halves of the tree then
+# gain the same stage, and the repairs after global route and the ECO see it.
+
+set root_port [$block findBTerm clk]
+set root_net  [$root_port getNet]
+set root_buffer ""
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set root_buffer [$iterm getInst]
+  }
+}
+if {$root_buffer eq ""} {
+  utl::error FLW 921 "No root buffer on the clk port's net"
+}
+set root_output [[$root_buffer findITerm Y] getNet]
+lassign [$root_buffer getLocation] root_x root_y
+set repeaters 0
+foreach iterm [$root_output getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set sink [$iterm getInst]
+  lassign [$sink getLocation] sink_x sink_y
+  set x [expr {($root_x + $sink_x) / 2.0 / $dbu}]
+  set y [expr {($root_y + $sink_y) / 2.0 / $dbu}]
+  set repeater [insert_buffer -buffer_cell BUFx24_ASAP7_75t_R -load_pins [get_pins [$sink getName]/A] \
+    -location [list $x $y] -buffer_name clock_root_repeater -net_name clock_root_branch]
+  [[[$block findInst [get_name $repeater]] findITerm Y] getNet] setSigType CLOCK
+  incr repeaters
+}
+utl::report "Clock root [$root_buffer getName]: $repeaters branch repeaters"
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Trunk rule
+# ----------------------------------------------------------------------------
 
 create_ndr -name clock_trunk -width *2 -spacing *2
 
