@@ -143,7 +143,7 @@ Port                       Dir   Width  Clock  Meaning
 
 The RTL drives ``scan_out`` to 0, and the chains are stitched in the layout
 after the first global placement. The top's 12 chains hold 1,451 or 1,452
-flops each and every slice's four chains 1,383 or 1,384. A reset of both
+flops each and every slice's four chains 1,377 or 1,378. A reset of both
 domains is needed after test mode.
 
 ================

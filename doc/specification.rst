@@ -857,8 +857,9 @@ beside that slice's west edge. About half of the band's width is kept free of
 cells for the crossbar's vertical wiring. In a global route of the placed
 top, 2,400 of the band's nets cross the cut between slices 3 and 4, against
 3,857 vertical tracks on M3, M5 and M7. The top routes signals up to M7, which runs vertically, so nothing of the top
-crosses a slice horizontally. Its M7 straps cross the slices' M6 supply pins
-and are the block's supply pins, which the parent feeds from M8 and M9.
+crosses a slice horizontally. Its M7 straps cross the slices' M6 supply pins,
+and its M9 straps above M8 are the block's supply pins, which the parent
+feeds from its bumps (Power grid).
 Plain channels between slices may be at most 12 um wide, and they carry no
 signals of the top.
 
@@ -932,20 +933,24 @@ parent's frame, and the south pins keep their order. The strip is taken from
 the slices, the channels and the south margin, and the refit keeps the
 8-row grid with a slice pitch of 168 rows:
 
-* height: 10 + 8 x 164 (slices) + 7 x 4 (channels) = 1,350 rows (364.5 um),
+* height: 9 + 8 x 164 (slices) + 7 x 4 (channels) + 1 = 1,350 rows (364.5 um),
   94% of 1,437, a strip of 87 rows (6.05%)
 * slices: 164 rows (44.28 um) each, 164/171 = 0.959 of the base height
 * channels: 4 rows each, 0.8 of the base 5 rows
-* margins: 10 rows north and no south margin, since the 87 rows are 8 x 7
-  from the slices, 7 x 1 from the channels and the 24 of the south margin
+* margins: 9 rows north and 1 south, since the 87 rows are 8 x 7 from the
+  slices, 7 x 1 from the channels and 24 from the south margin, and the
+  slices stand one row higher than a 10-row north margin would put them, to
+  keep the base outline's 8-row grid of pins and tracks
 
-The refit slice is 0.959 of the base slice's height, so its utilization
-rises from 60% to 60 / 0.959 = 62.6%. The segment SRAM (42.0 um) and the row
+The refit slice is 0.959 of the base slice's height at the base width. It
+lays out the base slice's final netlist without its buffers, whose sized
+cells take 3,030.9 um² beside the SRAMs' 3,240.3 um², so its starting
+utilization is 63.5%, under the 64% allowed. The segment SRAM (42.0 um) and the row
 of banks with its keep-outs still fit, and the band south of the row is 1.9
 um lower. The north edge stays
 where it is, so slice s's top edge moves from row 10 + 176s to row
-10 + 168s below it. The rows that slice s covers in both outlines are the
-164 - 8s rows below its base top edge, 108 rows (29.2 um) for slice 7, which
+9 + 168s below it. The rows that slice s covers in both outlines are the
+163 - 8s rows below its base top edge, 107 rows (28.9 um) for slice 7, which
 hold its 100 home-agent pins.
 
 =======

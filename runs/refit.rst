@@ -5,13 +5,15 @@ Refit of both levels to GDS
 .. sectnum::
    :suffix: .
 
-The refit lays out the frozen synthesized netlists of both levels again in
-the outline that gives the south strip to the neighbor. Both levels were
-built with the present base scripts on commit 4c71273 and the refit-only
-changes of this record, the slice with ``make refit-slice-routed`` and the
-top with ``make refit-top-routed``, which builds the slice first. The runs
-are refit-slice-1 and refit-slice-2, and refit-top-1 to refit-top-3, in the
-table of runs. Neither level has been through sign-off yet.
+The refit lays out both levels again in the outline that gives the south
+strip to the neighbor. The first refit runs (refit-slice-1 and -2,
+refit-top-1 to -3) laid out the frozen synthesized netlists, and the refit
+slice's first whole sign-off then failed the frozen logic check, as the last
+sections tell. From refit-slice-3 and refit-top-4 on, each refit level lays
+out its base level's final netlist without buffers and clock tree, with
+every repair held to sizes and buffers. The levels are built with ``make
+refit-slice-routed`` and ``make refit-top-routed``, which builds the slice
+first.
 
 Outline
 =======
@@ -215,6 +217,75 @@ that the south strip takes goes. The script spreads the twelve rows evenly,
 lattice would put it, and the lattice starts with VDD at the south-west
 corner where the base's second row starts with VSS. Both refit
 configurations pass ``signoff validate``.
+
+Frozen logic
+============
+
+The whole sign-off of refit-slice-2 in the working build failed two groups:
+
+::
+
+  FAIL  frozen       1 of 2 items passed
+        fail logic: 5166 changes: enable (its cell or an input differs),
+        g_bank[0].u_bank_ram.u_ram (its logic differs from remap7530.Y on) ...
+  FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 3 pins over; worst u_clock_gate.u_icg/SE 0.1549 ns
+
+The frozen check compares the refit's final netlist with the base slice's
+final DEF and allows only sizes, buffers, inverter pairs, cloned gates and
+swaps of like pins. The refit had started from the synthesized netlist, so
+its repairs rebuilt cones of logic in their own way (1,071 remap cells
+against the base's 606), and its scan chains were stitched again by
+location. The slew miss was the test_mode net, which a repair after the
+tree had rebuffered while case analysis held it, the cause already met at
+the base top. The same run read 0.76% and 0.87% of IR drop, within the
+slice's 1%.
+
+Each refit level now starts from its base level's final database.
+``flow/refit_netlist.tcl`` takes out every buffer (5,093 in the slice, the
+clock tree among them) and the taps, fill and decaps, and writes the rest as
+the refit's netlist, so the logic, the scan chains and the clock gates are
+the base's. The scan swap and stitch are skipped (``SCAN_STITCHED``), and
+the refit's floorplan hooks store the setting that holds every later repair
+to sizes and buffers (``tools/README.rst``). The refit slice keeps the base
+width and starts at 63.5%, since the base's final cells are larger than the
+synthesized ones.
+
+Held to the base's logic, the layouts met new slew misses, each repaired by
+a scripted step:
+
+* Refit slice (refit-slice-3): a BUFx5 leaf drove 11 registers over 33 um
+  at 83.5 ps against 75. The refit slice now ends with one round of the
+  top's ECO, which also repairs the test_mode net with the case analysis
+  lifted and may grow small clock buffers to BUFx12f
+  (refit-slice-4).
+* Refit top (refit-top-4): the root's net read 79.1 ps at its north end at
+  double width. At triple width (refit-top-5) the router took it round
+  316 um and read 158.1 ps, with setup at -13.7 ps, so that was dropped.
+  Each branch of the root now gets a BUFx24 halfway along it before global
+  route (refit-top-6), so both halves gain the same stage.
+* Refit top (refit-top-6): with clock gates no longer copied, one ICGx2
+  drove five leaf buffers over 45 um at 82.5 ps. The refit top's ECO rounds
+  may now grow such a gate to ICGx5 (refit-top-7).
+
+The runs compare as follows, from the flow's final reports, each mode and
+corner timed alone on the extracted layout.
+
+===========================  ===============  ===============  ===============  ===============
+Figure                       refit-slice-4    refit-top-4      refit-top-5      refit-top-6
+===========================  ===============  ===============  ===============  ===============
+Setup, func/slow (ps)        +19.2            +15.8            -13.7            +12.2
+Hold, func/slow (ps)         +8.4             +14.4            +14.8            +16.1
+Hold, func/fast (ps)         +9.7             +6.9             +7.1             +7.0
+Worst clock pin slew (ps)    under 75         79.1             158.1            82.5
+Router violations            0                0                0                0
+===========================  ===============  ===============  ===============  ===============
+
+The whole sign-off of refit-slice-4 in the working build (commit 4c43636)
+gave ``SIGNOFF PASS mfw_slice_refit``, with frozen logic passing, setup
++19.3 ps, hold +9.2 ps and IR drop 0.93% and 0.66%. refit-top-7 and both
+refit levels' sign-off in the clean ``make signoff`` are recorded in the
+table of runs and the closure summary.
 
 Not run
 =======
