@@ -17,6 +17,24 @@ mfw_slice,setup_slack_ns,0.017358
 mfw_slice,synth_cells,13676
 mfw_slice,timed_endpoints,24340
 mfw_slice,wire_length_um,212548
+mfw_slice_refit,bench_checks_per_cycle,8
+mfw_slice_refit,bench_cycles,3243
+mfw_slice_refit,bench_idle_end_ns,2086
+mfw_slice_refit,bench_idle_start_ns,658
+mfw_slice_refit,bench_workload_end_ns,2303
+mfw_slice_refit,bench_workload_start_ns,841
+mfw_slice_refit,cell_area_um2,3578.14
+mfw_slice_refit,core_area_um2,9870.54
+mfw_slice_refit,die_area_um2,9870.54
+mfw_slice_refit,excepted_endpoints,0
+mfw_slice_refit,exceptions,4
+mfw_slice_refit,hold_slack_ns,0.009218
+mfw_slice_refit,period_ns,0.714
+mfw_slice_refit,power_mw,56.18
+mfw_slice_refit,setup_slack_ns,0.019271
+mfw_slice_refit,synth_cells,13676
+mfw_slice_refit,timed_endpoints,24340
+mfw_slice_refit,wire_length_um,215915
 mfw_top,bench_checks_per_cycle,8
 mfw_top,bench_cycles,3243
 mfw_top,bench_idle_end_ns,2086
@@ -38,3 +56,24 @@ mfw_top,setup_slack_ns,0.033527
 mfw_top,synth_cells,41163
 mfw_top,timed_endpoints,77748
 mfw_top,wire_length_um,1.00248e+06
+mfw_top_refit,bench_checks_per_cycle,8
+mfw_top_refit,bench_cycles,3243
+mfw_top_refit,bench_idle_end_ns,2086
+mfw_top_refit,bench_idle_start_ns,658
+mfw_top_refit,bench_workload_end_ns,2303
+mfw_top_refit,bench_workload_start_ns,841
+mfw_top_refit,cell_area_um2,11585.4
+mfw_top_refit,core_area_um2,104714
+mfw_top_refit,die_area_um2,104714
+mfw_top_refit,excepted_endpoints,58
+mfw_top_refit,exceptions,12
+mfw_top_refit,gchecks_per_s,11.2045
+mfw_top_refit,hold_slack_ns,0.007822
+mfw_top_refit,max_delays_ns,0.15
+mfw_top_refit,multicycles,3
+mfw_top_refit,period_ns,0.714
+mfw_top_refit,power_mw,475.324
+mfw_top_refit,setup_slack_ns,0.019382
+mfw_top_refit,synth_cells,41163
+mfw_top_refit,timed_endpoints,77748
+mfw_top_refit,wire_length_um,1.01362e+06
