@@ -174,8 +174,37 @@ refit-top-final:
 # chains, stitched by location in a shorter band, link an AXI register to a
 # log register, whose clocks part at the test clock mux in shift, and the
 # routed top read -7.4 ps of hold there at the fast corner.
+#
+# The trial refit-top-8 (REFIT_TOP_SLEW_TRIAL = 1, off by default, so that
+# the release's build is unchanged) adds two steps. A clock net
+# whose driver is already a BUFx24 may be split: in refit-top-7 two leaf
+# inputs 94 um north of a branch's BUFx24 read 77.9 ps against 75, and the
+# rounds give such loads a BUFx24 of their own, halfway to them.
+#
+# Two slew rounds follow, from the func constraints, which leave timing as
+# it is. The wires that a round routes again can take a detour, and in
+# refit-top-7 the shift round's 77 nets left one of 164.6 um from a slice
+# output to a buffer 31 um away, at 271.7 ps against 150. The first slew
+# round repairs such a net, and the second any that the first leaves. A
+# round that finds no slew over the limit routes no net again. In
+# refit-top-8 the flow's final report then read no slew over its limits, but
+# setup at -10.2 ps: the split branch reached its registers later, and the
+# shift round does not repair the func mode.
+define refit_top_slew_round
+	cp $(REFIT_TOP_ECO_RESULTS)/6_final.odb $(REFIT_TOP_ECO_RESULTS)/6_eco_start.odb
+	cp $(REFIT_TOP_ECO_RESULTS)/6_final.spef $(REFIT_TOP_ECO_RESULTS)/6_eco_start.spef
+	cp $(REFIT_TOP_RESULTS)/6_final.sdc $(REFIT_TOP_ECO_RESULTS)/6_eco_start.sdc
+	rm -f $(REFIT_TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_$(1) \
+	  ECO_SPEF=$(CURDIR)/$(REFIT_TOP_ECO_RESULTS)/6_eco_start.spef ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=0 \
+	  ECO_SLEW_ONLY=1 run
+	test -f $(REFIT_TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report
+endef
+
 refit-top-eco: TOP_ECO_RESULTS = $(REFIT_TOP_ECO_RESULTS)
-refit-top-eco: TOP_ECO_ORFS    = $(REFIT_TOP_ORFS) FLOW_VARIANT=eco TOP_LATE_REPAIR=1 ECO_GROW_CLOCK_GATES=1
+refit-top-eco: TOP_ECO_ORFS    = $(REFIT_TOP_ORFS) FLOW_VARIANT=eco TOP_LATE_REPAIR=1 ECO_GROW_CLOCK_GATES=1 \
+                                 $(if $(REFIT_TOP_SLEW_TRIAL),ECO_SPLIT_CLOCK_NETS=1)
 refit-top-eco:
 	test -f $(REFIT_TOP_RESULTS)/6_final.odb
 	mkdir -p $(REFIT_TOP_ECO_RESULTS)
@@ -194,6 +223,8 @@ refit-top-eco:
 	  ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=0 run
 	test -f $(REFIT_TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report
+	$(if $(REFIT_TOP_SLEW_TRIAL),$(call refit_top_slew_round,4))
+	$(if $(REFIT_TOP_SLEW_TRIAL),$(call refit_top_slew_round,5))
 	$(TOP_ECO_ORFS) do-gds
 	cp $(REFIT_TOP_ECO_RESULTS)/6_final.def $(REFIT_TOP_BUILD)/final.def
 	cp $(REFIT_TOP_ECO_RESULTS)/6_final.gds $(REFIT_TOP_BUILD)/final.gds
