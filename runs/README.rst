@@ -50,6 +50,13 @@ refit-top-1    top    see record      global     not run   not run   not run    
 refit-top-2    top    see record      ECO        +21.3     0         -7.4       2,771     0        n/a
 refit-slice-2  slice  3477f25         final      +20.4     0         +6.8       0         0        3,319.9
 refit-top-3    top    3477f25         ECO        +22.3     0         +8.2       3,346     0        10,820
+refit-slice-4  slice  4c43636         final      +19.2     0         +8.4       not read  0        not read
+refit-top-4    top    see record      ECO        +15.8     0         +6.9       not read  0        not read
+refit-top-5    top    see record      ECO        -13.7     not read  +7.1       not read  0        not read
+refit-top-6    top    see record      ECO        +12.2     0         +7.0       not read  0        not read
+refit-slice-5  slice  780e745         final      +19.3     0         +9.2       not read  0        not read
+refit-top-7    top    780e745         ECO        +13.9     0         +7.9       not read  0        not read
+refit-top-8    top    3b345a3         ECO        -10.2     -57.5     +7.9       not read  unread   not read
 =============  =====  ==============  =========  ========  ========  =========  ========  =======  ==========
 
 From slice-9 and top-14 on, slack is that of the extracted layout with

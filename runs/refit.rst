@@ -287,12 +287,68 @@ gave ``SIGNOFF PASS mfw_slice_refit``, with frozen logic passing, setup
 refit levels' sign-off in the clean ``make signoff`` are recorded in the
 table of runs and the closure summary.
 
+Release run
+===========
+
+The ``make signoff`` of a clean clone of commit 780e745 (the release run)
+built refit-slice-5 and refit-top-7 at eight threads; refit-top-7 had been
+run before at six threads in a working build, with the same final report.
+Its figures are listed below.
+
+===================================  ==================  ==================
+Figure                               refit slice         refit top
+===================================  ==================  ==================
+Whole sign-off                       SIGNOFF PASS        SIGNOFF FAIL
+Setup, slow (ps)                     +19.3               +19.4
+Hold (ps)                            +9.2                +7.8
+Slew over 150 ps (slow corner)       none                7 pins, worst
+                                                         290.7 ps
+IR drop, VDD and VSS                 0.93% and 0.66%     1.25% and 1.15%
+Die area (um2)                       9,870.5             104,714
+===================================  ==================  ==================
+
+The refit top's excerpt:
+
+::
+
+  FAIL  electrical   7 of 13 items passed, 518 s
+        fail slew/func/SS: 7 pins over; worst rebuffer2996/A 0.2907 ns (at most 0.15),
+        u_slice0/psn_wb_rec[4] 0.2509 ns (at most 0.15)
+
+Both misses were read in the layout. The net from
+``u_slice0/psn_wb_rec[4]`` to ``rebuffer2996`` joins pins 31 um apart with
+164.6 um of wire, which runs on M7 from 272 to 362 um and back; it was
+routed again by the third ECO round, the shift-hold round, whose start read
+no slew over the limit. The two clock pins are the leaf inputs
+``clkbuf_leaf_7_clk/A`` and ``clkbuf_2_2_0_clk/A``, 94 um north of their
+branch's BUFx24, on a net of 192.5 um at double width with eight loads; the
+ECO's rounds read them at 73.0 to 73.6 ps against the flow's 70, and could
+not grow a BUFx24. The refit's flat timing read -1.3 ps of setup and the
+same leaf input at 83.3 ps; clk skew 86.6 ps and insertion at most
+519.6 ps. The other own checks of the refit passed: pins (none of 1,967
+west, north and east pins moved, 90 south pins in order), scan shift and
+four-state at both levels, SLVT 20.8% and 14.2%, slice utilization 63.8%,
+channels 1.080 um, idle power 13.6%; the top's own cells filled 39.9% of
+its rows, a listed item.
+
+refit-top-8 (trial)
+-------------------
+
+On a copy of the release run's refit top, the ECO was run again from the
+routed database with two additions, both scripted and switched by
+``REFIT_TOP_SLEW_TRIAL``: a clock net whose driver is already a BUFx24
+gives its loads over the limit a BUFx24 of their own, halfway to their
+centre, and two slew-only rounds follow the shift round. The first round
+split the one branch, and the slew rounds routed 5 and then 0 nets again.
+The flow's final report then read no slew over its limits, but setup at
+-10.2 ps (57.5 ps in total) at the slow corner: the split branch reached its
+registers later, the func round after it started at -23.8 ps, and the shift
+round does not repair the func mode. The trial was not signed off and stays
+off in the build; a func round after the shift round is the next step.
+
 Not run
 =======
 
-No sign-off of either refit level was run, since the base's whole sign-off
-held the machine, so DRC, LVS, IR drop, port budgets and equivalence of the
-refit are unchecked. The slice's IR drop has the least margin, since the
-base slice read 0.90% and 0.97% against its 1% share. The flat timing,
-the scan shift with the sign-off netlists and the block's idle power need
-the refit's sign-off outputs and did not run.
+The whole sign-off of refit-top-8 was not run. The refit's SPEF at the
+three corners are one extraction, as sign-off notes that one set of RC rules
+serves the slow and the fast corner.

@@ -18,86 +18,89 @@ top's own logic in the west band, and the home-agent port buffers in the
 narrow east strip. Each slice carries its eight banks in one row along its
 north edge.
 
-## Status
+## Release 1.0
 
-**Both levels are signed off.** One `make signoff` in a clean clone of
-commit `4c71273` rebuilt both levels from the RTL to GDS, the top's ECO
-included, and gave `SIGNOFF PASS mfw_slice` and `SIGNOFF PASS mfw_top`
-(`runs/signoff_mfw_slice.txt`, `runs/signoff_mfw_top.txt`, figures in
-`runs/signoff.csv`), and every own check passed or read a listed item
-(`runs/own_checks.rst`). What stays open is the outline: the top's aspect
-ratio (1.35) and the fill of its own rows (36.8%), listed in
-`signoff/pending` after three attempts (`runs/outline_trial.rst`, the
-specification's Floorplan section). The closure of the top's IR drop, slew
-and clock transition is recorded in `runs/closure.rst`. CI's clean-clone run
-of `.ci/run` passed at `06fc332` in 79 minutes on an otherwise idle machine,
-over the 60 minutes aimed at (the top's constraint groups on the routed
-layout take about 40 of them) and within the 180-minute limit. Later
-commits add the refit's scripts and documents, and change no file that the
-base levels' build or sign-off reads other than `scripts/scan_chains.py`
-(one more inverter name), `flow/block_power.mk` (its pending key) and the
-name of the equivalence thread count.
+**Release 1.0 is commit `780e745`**, as built and signed off by one
+`make signoff` in a clean clone: it rebuilt both databases, the base and the
+refit (the outline shortened by 6% along its south edge), from the RTL and
+the frozen netlists, and ran the four whole sign-offs, slice before top and
+base before refit, and the own checks of each database.
 
-The refit (the outline shortened by 6% along its south edge) is routed to
-GDS at both levels with its pins equal to the base's (`runs/refit.rst`), but
-not yet signed off; `make signoff` now runs its two sign-offs after the
-base's.
+| Level | Verdict | Excerpt |
+|---|---|---|
+| `mfw_slice` | SIGNOFF PASS | `runs/signoff_mfw_slice.txt` |
+| `mfw_top` | SIGNOFF PASS | `runs/signoff_mfw_top.txt` |
+| `mfw_slice_refit` | SIGNOFF PASS | `runs/signoff_mfw_slice_refit.txt` |
+| `mfw_top_refit` | SIGNOFF FAIL, `electrical` only: 7 slew pins over, worst 290.7 ps against 150 | `runs/signoff_mfw_top_refit.txt` |
 
-**RTL freeze: commit `827e175`.** The one RTL change since, `716b6c9`,
-names the top's failing gate-level runs and leaves both netlists unchanged.
+Every own check of the base passed or read a listed item. Of the refit's,
+the flat timing failed (-1.3 ps of setup, one clock leaf input at 83.3 ps
+against 75); every other one passed or read a listed item. The refit top's
+misses now stand in `signoff/pending` with their cause, after the attempts
+refit-top-6 to -8 (`runs/refit.rst`), so `make signoff` at the head reads
+them as open. Later commits add these rows, the documents and the trial
+refit-top-8, which is off by default; they change no file that the build
+reads with its default settings, and `make signoff` was not run again at
+the head. To rebuild: `make signoff`, then `make handoff` for the views of
+both databases in `build/handoff/` (run after the release build: GDS, LEF,
+Liberty at three corners, netlists, SPEF and both modes' SDC for each).
+
 The outline, with its arithmetic in the specification's Floorplan section:
 
-| Level | Die and core | Cells at synthesis | Utilization |
+| Level | Base die | Refit die | Cells at synthesis |
 |---|---|---|---|
-| `mfw_slice` | 222.912 x 46.170 um (171 rows) | 13,676 (5,510 flops) and 9 SRAMs | 59.98% (cells and SRAMs over the core) |
-| `mfw_top` | 287.280 x 387.990 um (1,437 rows) | 41,214 own (17,416 flops) and 8 slices | 36.8% (own cells over its rows) |
+| `mfw_slice` | 222.912 x 46.170 um | 222.912 x 44.280 um | 13,676 (5,510 flops) and 9 SRAMs |
+| `mfw_top` | 287.280 x 387.990 um | 287.280 x 364.500 um | 41,163 own and 8 slices |
 
-Every figure below comes from that `make signoff` run at commit `4c71273`:
-the whole sign-off of each level, the flat timing of both levels with
-sign-off's extraction, and the other own checks. The SRAMs are the
-platform's abstract memory models with one Liberty view each, so timing
-into and out of them and every power figure that includes them (1.2 mW an
-SRAM) are estimates.
+**RTL freeze: commit `827e175`.** The SRAMs are the platform's abstract
+memory models with one Liberty view each, so timing into and out of them and
+every power figure that includes them (1.2 mW an SRAM) are estimates.
 
-| Target | Limit | Measured | Source | State |
+Targets against the release run's figures (`doc/closure_summary.rst` has
+the full page):
+
+| Target | Limit | Base | Refit | State |
 |---|---|---|---|---|
-| Setup, slow corner | met | slice +17.4 ps; top +33.5 ps; flat +6.0 ps | sign-off; flat | met |
-| Hold, both corners | met | slice +8.1 ps; top +8.9 ps; flat +7.3 ps | sign-off; flat | met |
-| Port budgets | fabric 300/320, home agent 360/370, AXI4-Lite 600/600 ps | `slack` passes at both levels | sign-off | met |
-| Clock skew | 120 ps across the hierarchy | clk 63.4 ps, axi_clk 17.3 ps | flat | met |
-| Insertion delay | 650 ps (765 through the divider) | clk 511.4 ps, axi_clk 485.9 ps at most | flat | met |
-| Clock transition | 75 ps | 69.9 ps at worst, both levels | flat | met |
-| Data transition | 150 ps | `electrical` passes at both levels | sign-off | met |
-| Static IR drop | 1% slice, 2% top | slice 0.90% (VDD), 0.97% (VSS); top 1.23%, 1.22% | sign-off `ir` | met |
-| Die area | slice 10,400, top 112,600 um² | 10,292 and 111,462 um² | sign-off `goals` | met |
-| Idle power | 15% of full load | block 13.3% (top's own cells 26.2%, slices 9.0%) | `make idle-power-block` | met |
-| SLVT share | 28% of cells | slice 17.5%, top 13.6% | `make slvt-*` | met |
-| Channels between slices | 12 um | 1.35 um (5 rows) | `make channels-top` | met |
-| Throughput | 11.2 G checks/s | 8.0 checks per cycle x 1.4 GHz = 11.20 G/s | sign-off `goals` | met |
-| Header latency | 14 cycles | 12, 13 and 14 edges for 1, 2 and 3 buckets | bench `test=multibucket` | met |
-| Scan | every chain shifts, SRAMs off in test mode | 4 chains a slice, 44 through the top | `make scan-*` | met |
-| Coverage | 90% lines and branches | slice 100%/97.6%; top 100%/98.6% | sign-off `coverage` | met |
-| Mutants | 85% and 70% | slice 29/30, 17/20; top 26/30, 18/20 | sign-off `mutants` | met |
-| DRC, LVS | none | pass at both levels | sign-off `drc`, `lvs` | met |
-| Outline | near-square, 60% starting utilization | slice 60.1%; top aspect 1.35, own cells 36.8% of its rows | `signoff/pending` | open |
+| Setup, slow corner | met | slice +17.4, top +33.5, flat +6.0 ps | slice +19.3, top +19.4, flat -1.3 ps | refit flat open |
+| Hold, both corners | met | slice +8.1, top +8.9, flat +7.3 ps | slice +9.2, top +7.8, flat +3.9 ps | met |
+| Data slew | 150 ps | met | slice met; top 290.7 ps at worst | refit top open |
+| Clock transition | 75 ps | 69.9 ps (flat) | 83.3 ps (flat) | refit open |
+| Clock skew | 120 ps | clk 63.4, axi_clk 17.3 ps | clk 86.6, axi_clk 13.1 ps | met |
+| Insertion delay | 650 ps | at most 511.4 ps | at most 519.6 ps | met |
+| Static IR drop | 1% slice, 2% top | slice 0.90/0.97%, top 1.23/1.22% | slice 0.93/0.66%, top 1.25/1.15% | met |
+| Die area | base 10,400 and 112,600; refit top 105,850 um² | 10,292 and 111,462 um² | 9,870.5 and 104,714 um² | met |
+| Idle power | 15% of full load | 13.3% | 13.6% | met |
+| SLVT share | 28% of cells | slice 17.5%, top 13.6% | slice 20.8%, top 14.2% | met |
+| Channels between slices | 12 um | 1.350 um | 1.080 um | met |
+| Throughput | 11.2 G checks/s | 11.20 G/s | 11.20 G/s | met |
+| Scan and four-state | every chain shifts | 4 chains a slice, 44 through the top | the same | met |
+| Coverage, mutants | 90%; 85% and 70% | met | met | met |
+| DRC, LVS, equivalence | none | pass | pass | met |
+| Frozen logic and pins | base logic and pins | n/a | pass | met |
+| Outline | near-square, 60% starting utilization | aspect 1.35; top's own cells 36.8% | aspect 1.27; 39.9% (refit slice 63.8% of 64%) | open |
+
+The figures of the idle power are the block's standard-cell power, the top
+and all eight slices with the SRAMs left out, under the testbench's
+`test=idle` and `test=workload` runs (`make idle-power-block` and
+`make idle-power-block-refit`, in the release run).
 
 ## Closed and open
 
-Closed: the specification, interface and review documents, the reference
-and protocol models, the RTL of both levels (frozen), a self-checking
-testbench of twelve runs, coverage and mutants at both levels, both levels'
-layouts to GDS with a power grid designed from the drop analysis's current
-and a scripted ECO stage, and their whole sign-off (PASS at both), with the
-scan shift, four-state, flat timing and idle-power checks of the project's
-own.
+Closed: the specification, interface, review and integration documents, the
+reference and protocol models, the frozen RTL, a self-checking testbench of
+twelve runs, coverage and mutants, the base database signed off at both
+levels, the refit slice signed off, the pin tables of both databases
+(`doc/pins_base.rst`, `doc/pins_refit.rst`), the pin-by-pin comparison of
+the two outlines, the hand-off views and the idle power of both databases.
 
-Open: the outline's aspect ratio and the top's utilization, which follow
-from the measured cell counts with one column of slices; a two-column
-outline was placed and globally routed and failed both global route and the
-home-agent paths (`signoff/pending`). The refit's sign-off, the hand-off
-views and the closure summary of both databases are next. The surviving
-mutants, and why no run within the specification can show them, are in
-`runs/function.rst`.
+Open: the refit top's slew and its flat timing (above), and the outline's
+aspect ratio and the top's utilization, which follow from the measured cell
+counts with one column of slices (`signoff/pending`). CI builds and checks
+the base database only (it took 79 minutes of its 180); the refit's two
+levels add their build and two whole sign-offs (about 20 and 65 minutes in
+the release run), so only `make signoff` builds them. The
+surviving mutants, and why no run within the specification can show them,
+are in `runs/function.rst`.
 
 ## Use
 
@@ -115,7 +118,8 @@ project's sign-off.
 | `make signoff-slice`, `make signoff-top` | a level's whole sign-off, with its verdict in `runs/` (`make signoff-runs` does both) |
 | `make own-checks` | scan shift, four-state, flat timing, SLVT, utilization, channels, throughput and the block's idle power (`make own-checks-refit` for the refit) |
 | `make refit-slice-routed`, `make refit-top-routed` | the refit levels from the frozen netlists to GDS |
+| `make handoff` | after `make signoff`: the views of each database in `build/handoff/base` and `build/handoff/refit` |
 | `make model` | the two protocol models (outside CI, needs the `rumur` package) |
 
 Documents: `doc/specification.rst`, `doc/interface.rst`,
-`doc/design_review.rst`, `doc/integration.rst`. Runs: `runs/README.rst`.
+`doc/design_review.rst`, `doc/integration.rst`, `doc/closure_summary.rst`. Runs: `runs/README.rst`.
