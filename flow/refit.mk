@@ -189,15 +189,18 @@ refit-top-final:
 # round that finds no slew over the limit routes no net again. In
 # refit-top-8 the flow's final report then read no slew over its limits, but
 # setup at -10.2 ps: the split branch reached its registers later, and the
-# shift round does not repair the func mode.
-define refit_top_slew_round
+# shift round does not repair the func mode. refit-top-9 therefore ran a
+# round that repairs timing from the func constraints after the shift round,
+# then the two slew rounds ($(2) of refit_top_late_round); it left -10.7 ps
+# after the func round, and 24 shorts after the last slew round.
+define refit_top_late_round
 	cp $(REFIT_TOP_ECO_RESULTS)/6_final.odb $(REFIT_TOP_ECO_RESULTS)/6_eco_start.odb
 	cp $(REFIT_TOP_ECO_RESULTS)/6_final.spef $(REFIT_TOP_ECO_RESULTS)/6_eco_start.spef
 	cp $(REFIT_TOP_RESULTS)/6_final.sdc $(REFIT_TOP_ECO_RESULTS)/6_eco_start.sdc
 	rm -f $(REFIT_TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_$(1) \
 	  ECO_SPEF=$(CURDIR)/$(REFIT_TOP_ECO_RESULTS)/6_eco_start.spef ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=0 \
-	  ECO_SLEW_ONLY=1 run
+	  $(2) run
 	test -f $(REFIT_TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report
 endef
@@ -223,8 +226,9 @@ refit-top-eco:
 	  ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=0 run
 	test -f $(REFIT_TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report
-	$(if $(REFIT_TOP_SLEW_TRIAL),$(call refit_top_slew_round,4))
-	$(if $(REFIT_TOP_SLEW_TRIAL),$(call refit_top_slew_round,5))
+	$(if $(REFIT_TOP_SLEW_TRIAL),$(call refit_top_late_round,4,ECO_SLEW_ONLY=0))
+	$(if $(REFIT_TOP_SLEW_TRIAL),$(call refit_top_late_round,5,ECO_SLEW_ONLY=1))
+	$(if $(REFIT_TOP_SLEW_TRIAL),$(call refit_top_late_round,6,ECO_SLEW_ONLY=1))
 	$(TOP_ECO_ORFS) do-gds
 	cp $(REFIT_TOP_ECO_RESULTS)/6_final.def $(REFIT_TOP_BUILD)/final.def
 	cp $(REFIT_TOP_ECO_RESULTS)/6_final.gds $(REFIT_TOP_BUILD)/final.gds

@@ -344,11 +344,20 @@ The flow's final report then read no slew over its limits, but setup at
 -10.2 ps (57.5 ps in total) at the slow corner: the split branch reached its
 registers later, the func round after it started at -23.8 ps, and the shift
 round does not repair the func mode. The trial was not signed off and stays
-off in the build; a func round after the shift round is the next step.
+off in the build.
+
+refit-top-9 (trial) ran the same with a round that repairs timing from the
+func constraints after the shift round, then the two slew rounds (commit
+after 5a3b0e8, the same switch). That round started at -21.5 ps and left
+-10.7 ps; the slew rounds routed 7 and 12 nets again, and the last one left
+24 shorts, so the extraction kept no parasitics and the stage stopped. The
+split branch costs setup that one repair round does not win back; moving
+the split before the tree's last repair, at the clock tree stage, is the
+step after these.
 
 Not run
 =======
 
-The whole sign-off of refit-top-8 was not run. The refit's SPEF at the
+The whole sign-off of refit-top-8 and refit-top-9 was not run. The refit's SPEF at the
 three corners are one extraction, as sign-off notes that one set of RC rules
 serves the slow and the fast corner.
