@@ -72,7 +72,6 @@ if {[llength $held]} {
 # slew limit is upsized, and a slice output gets a buffer beside its pin.
 with_output_to_variable violators {report_check_types -max_slew -violators}
 set drivers [dict create]
-set far_loads [dict create]
 foreach line [split $violators "\n"] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
   set pin [get_pins $pin_name]
@@ -80,9 +79,6 @@ foreach line [split $violators "\n"] {
   set driver [$db_net getFirstOutput]
   if {$driver ne "NULL"} {
     dict set drivers [$db_net getName] $driver
-    if {[get_property $pin direction] eq "input"} {
-      dict lappend far_loads [$db_net getName] $pin_name
-    }
   }
 }
 set upsized 0
@@ -99,10 +95,6 @@ if {[info exists ::env(ECO_SMALL_CLOCK_BUFFERS)]} {
 # (ECO_GROW_CLOCK_GATES = 1).
 set grow_clock_gates [expr {[info exists ::env(ECO_GROW_CLOCK_GATES)] && $::env(ECO_GROW_CLOCK_GATES)}]
 
-# A clock net whose driver is already a BUFx24 may be split, its loads over
-# the limit driven by a repeater of their own (ECO_SPLIT_CLOCK_NETS = 1).
-set split_clock_nets [expr {[info exists ::env(ECO_SPLIT_CLOCK_NETS)] && $::env(ECO_SPLIT_CLOCK_NETS)}]
-set split 0
 foreach {net_name driver} $drivers {
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
@@ -122,25 +114,6 @@ foreach {net_name driver} $drivers {
             && [[$driver getNet] getSigType] eq "CLOCK"} {
     $inst swapMaster [[ord::get_db] findMaster ICGx5_$library]
     incr upsized
-  } elseif {$split_clock_nets && [regexp {^BUFx24_(.*)$} $master -> library]
-            && [[$driver getNet] getSigType] eq "CLOCK" && [dict exists $far_loads $net_name]} {
-    # The driver is at the largest size: its loads over the limit get a
-    # BUFx24 of their own, halfway from the driver to their centre.
-    set loads [dict get $far_loads $net_name]
-    set sum_x 0
-    set sum_y 0
-    foreach load $loads {
-      lassign [[sta::sta_to_db_pin [get_pins $load]] getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    lassign [$driver getAvgXY] found x y
-    set x [expr {($x + $sum_x / [llength $loads]) / 2000.0}]
-    set y [expr {($y + $sum_y / [llength $loads]) / 2000.0}]
-    insert_buffer -buffer_cell BUFx24_$library -load_pins [get_pins $loads] -location [list $x $y] \
-      -buffer_name eco_clock_split -net_name eco_clock_split_net
-    [[sta::sta_to_db_pin [get_pins [lindex $loads 0]]] getNet] setSigType CLOCK
-    incr split
   } elseif {[[$inst getMaster] isBlock]} {
     lassign [$driver getAvgXY] found x y
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -net [get_nets $net_name] \
@@ -149,7 +122,7 @@ foreach {net_name driver} $drivers {
     incr buffered
   }
 }
-utl::report "ECO: $upsized registers, clock buffers and clock gates upsized, $buffered slice outputs buffered for slew, $split clock nets split"
+utl::report "ECO: $upsized registers, clock buffers and clock gates upsized, $buffered slice outputs buffered for slew"
 detailed_placement
 check_placement -verbose
 

@@ -175,24 +175,16 @@ refit-top-final:
 # log register, whose clocks part at the test clock mux in shift, and the
 # routed top read -7.4 ps of hold there at the fast corner.
 #
-# The trial refit-top-8 (REFIT_TOP_SLEW_TRIAL = 1, off by default, so that
-# the release's build is unchanged) adds two steps. A clock net
-# whose driver is already a BUFx24 may be split: in refit-top-7 two leaf
-# inputs 94 um north of a branch's BUFx24 read 77.9 ps against 75, and the
-# rounds give such loads a BUFx24 of their own, halfway to them.
-#
 # Two slew rounds follow, from the func constraints, which leave timing as
-# it is. The wires that a round routes again can take a detour, and in
-# refit-top-7 the shift round's 77 nets left one of 164.6 um from a slice
-# output to a buffer 31 um away, at 271.7 ps against 150. The first slew
+# it is. The wires that a round routes again can take a detour: in the
+# release's refit top the shift round left a net of 164.6 um from a slice
+# output to a buffer 31 um away, at 290.7 ps against 150 at sign-off, and
+# in refit-top-10 it left a register output at 312.6 ps. The first slew
 # round repairs such a net, and the second any that the first leaves. A
-# round that finds no slew over the limit routes no net again. In
-# refit-top-8 the flow's final report then read no slew over its limits, but
-# setup at -10.2 ps: the split branch reached its registers later, and the
-# shift round does not repair the func mode. refit-top-9 therefore ran a
-# round that repairs timing from the func constraints after the shift round,
-# then the two slew rounds ($(2) of refit_top_late_round); it left -10.7 ps
-# after the func round, and 24 shorts after the last slew round.
+# round that finds no slew over the limit routes no net again. The trials
+# refit-top-8 and refit-top-9, which split a long clock net in the ECO,
+# are recorded in runs/refit.rst; the split now comes before global route
+# (clock_trunks.tcl).
 define refit_top_late_round
 	cp $(REFIT_TOP_ECO_RESULTS)/6_final.odb $(REFIT_TOP_ECO_RESULTS)/6_eco_start.odb
 	cp $(REFIT_TOP_ECO_RESULTS)/6_final.spef $(REFIT_TOP_ECO_RESULTS)/6_eco_start.spef
@@ -206,8 +198,7 @@ define refit_top_late_round
 endef
 
 refit-top-eco: TOP_ECO_RESULTS = $(REFIT_TOP_ECO_RESULTS)
-refit-top-eco: TOP_ECO_ORFS    = $(REFIT_TOP_ORFS) FLOW_VARIANT=eco TOP_LATE_REPAIR=1 ECO_GROW_CLOCK_GATES=1 \
-                                 $(if $(REFIT_TOP_SLEW_TRIAL),ECO_SPLIT_CLOCK_NETS=1)
+refit-top-eco: TOP_ECO_ORFS    = $(REFIT_TOP_ORFS) FLOW_VARIANT=eco TOP_LATE_REPAIR=1 ECO_GROW_CLOCK_GATES=1
 refit-top-eco:
 	test -f $(REFIT_TOP_RESULTS)/6_final.odb
 	mkdir -p $(REFIT_TOP_ECO_RESULTS)
@@ -226,9 +217,8 @@ refit-top-eco:
 	  ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=0 run
 	test -f $(REFIT_TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report
-	$(if $(REFIT_TOP_SLEW_TRIAL),$(call refit_top_late_round,4,ECO_SLEW_ONLY=0))
-	$(if $(REFIT_TOP_SLEW_TRIAL),$(call refit_top_late_round,5,ECO_SLEW_ONLY=1))
-	$(if $(REFIT_TOP_SLEW_TRIAL),$(call refit_top_late_round,6,ECO_SLEW_ONLY=1))
+	$(call refit_top_late_round,4,ECO_SLEW_ONLY=1)
+	$(call refit_top_late_round,5,ECO_SLEW_ONLY=1)
 	$(TOP_ECO_ORFS) do-gds
 	cp $(REFIT_TOP_ECO_RESULTS)/6_final.def $(REFIT_TOP_BUILD)/final.def
 	cp $(REFIT_TOP_ECO_RESULTS)/6_final.gds $(REFIT_TOP_BUILD)/final.gds

@@ -13,6 +13,103 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Long branches
+# ----------------------------------------------------------------------------
+# In the release's refit top a branch net of the tree, driven by a BUFx24,
+# had eight leaf buffers from 66 um south to 94 um north of its driver, on
+# 192.5 um of wire. The far leaf inputs read 77.9 ps against the flow's 70
+# and sign-off's 75, and the ECO, which may only split such a net after
+# every timing repair, cost 24 ps of setup when it did. Here, before global
+# route and the repair that follows it, a clock net whose driver is already
+# a BUFx24 and whose farthest load lies more than 75 um from it gets a twin
+# of its driver on the same input net: the loads are cut in two along the
+# longer side of their box, where the larger half is least wide, and each
+# driver stands at the centre of its half. Every load keeps the same number
+# of stages, so the branch stays balanced against the rest of the tree.
+#
+# The nets are chosen and measured before any is split, and the split comes
+# before the root repeaters, so that a twin of a first-level buffer gets a
+# repeater of its own. Split after them, in a first trial of this step, the
+# twin hung on its sibling's repeater 93 um away, and that net was split in
+# turn, which put the repeater and its twin onto their loads: the root's net
+# then ran the whole way and read 86.0 ps at the far twin's input.
+
+set split_reach [expr {75 * $dbu}]
+set branch_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  if {![string match BUFx24_* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set loads {}
+  set reach 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {$reach <= $split_reach || [llength $loads] < 2} continue
+  lappend branch_nets [list $net $loads $reach]
+}
+
+proc place_at_centre {inst points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - [[$inst getMaster] getWidth]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] - [[$inst getMaster] getHeight]) / 2}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc span {points axis} {
+  set values [lmap point $points {lindex $point $axis}]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+set twins 0
+foreach branch $branch_nets {
+  lassign $branch net loads reach
+  set driver_inst [[$net getFirstOutput] getInst]
+
+  set axis [expr {[span $loads 2] > [span $loads 1] ? 2 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set best_cut 1
+  set best_width ""
+  for {set cut 1} {$cut < [llength $loads]} {incr cut} {
+    set first  [lrange $loads 0 [expr {$cut - 1}]]
+    set second [lrange $loads $cut end]
+    set width [expr {max([span $first 1] + [span $first 2], [span $second 1] + [span $second 2])}]
+    if {$best_width eq "" || $width < $best_width} {
+      set best_width $width
+      set best_cut $cut
+    }
+  }
+  set first  [lrange $loads 0 [expr {$best_cut - 1}]]
+  set second [lrange $loads $best_cut end]
+
+  set input_net [[$driver_inst findITerm A] getNet]
+  set twin [odb::dbInst_create $block [$driver_inst getMaster] "clock_branch_twin_$twins"]
+  set twin_net [odb::dbNet_create $block "clock_branch_twin_net_$twins"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect $input_net
+  [$twin findITerm Y] connect $twin_net
+  foreach load $second {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  place_at_centre $driver_inst $first
+  place_at_centre $twin $second
+  utl::report [format "Clock branch %s: %d loads up to %.1f um from [$driver_inst getName], %d moved to [$twin getName]" \
+    [$net getName] [llength $loads] [expr {$reach / double($dbu)}] [llength $second]]
+  incr twins
+}
+utl::report "Clock branches split: $twins"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Root repeaters
 # ----------------------------------------------------------------------------
 # Laid out from the base's final netlist, the root's net still read 79.1 ps
