@@ -355,6 +355,47 @@ split branch costs setup that one repair round does not win back; moving
 the split before the tree's last repair, at the clock tree stage, is the
 step after these.
 
+refit-top-10
+------------
+
+The split moved from the ECO to the step before global route
+(``flow/mfw_top_refit/clock_trunks.tcl``, commit a74ef3a), where the repair
+that follows global route still sees it. A clock net driven by a BUFx24
+whose farthest load lies over 75 um away gets a twin of its driver on the
+same input net; the loads are cut in two along the longer side of their
+box, and each driver stands at the centre of its half. Every load keeps its
+number of stages. In the working build only ``clknet_1_1__f_clk`` qualified
+(eight loads up to 101.4 um away, four moved to the twin).
+
+The first trial split after the root repeaters: the twin then hung on its
+sibling's repeater 93 um away, that net qualified in turn, and the split put
+the repeater and its twin onto their loads, so the root's net ran the whole
+way and read 86.0 ps at the far twin's input (flow's final report). The
+split now runs before the root repeaters, from nets chosen and measured
+before any change, and the root's net got three repeaters, one for each
+first-level buffer and the twin.
+
+With the clock split, the flow's final report after the three ECO rounds
+read no clock pin over its limits, but a register output that the shift
+round routed again read 312.6 ps against 150. Two slew-only rounds now
+follow the shift round by default; they routed 7 and then 2 nets again, and
+the router left no violation.
+
+=================================  ==================
+Figure (flow's final report)       refit-top-10
+=================================  ==================
+Setup, func/slow (ps)              +16.8
+Hold, func/slow (ps)               +16.0
+Hold, func/fast (ps)               +8.3
+Slew or capacitance over limits    none
+Router violations                  0
+=================================  ==================
+
+Sign-off's ``slack`` and ``electrical`` groups on this layout (working
+build, commit a74ef3a) passed: setup +18.1 ps, hold +8.3 ps, and no pin
+over the slew limits; the group then read only the pending row of the slew,
+which was removed.
+
 Not run
 =======
 
