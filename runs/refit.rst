@@ -396,6 +396,27 @@ build, commit a74ef3a) passed: setup +18.1 ps, hold +8.3 ps, and no pin
 over the slew limits; the group then read only the pending row of the slew,
 which was removed.
 
+refit-top-11 (trial)
+--------------------
+
+Flat timing of refit-top-10, read in the working build from the flow's own
+extraction of both levels (``flow/flat_timing.tcl``; sign-off's
+extraction was not made for it), gave -11.6 ps of setup at the slow corner,
+on ``u_slice6`` outputs to the ``ha6_hdr`` ports, and 77.1 ps of clock
+transition at that slice's root buffer input, ``u_slice6/clkbuf_0_clk/A``.
+The top's net to that slice's clock pin joins a leaf buffer 25 um away with
+75 um of wire, up to M7, and that slice was clocked 18 ps after
+``u_slice7`` on the same branch.
+
+The trial stood every leaf buffer whose only load is a slice's clock pin
+beside that pin, before global route. The eight slices were then clocked
+earlier, and their registers' mean arrival fell by about 15 ps. Flat
+timing takes the ports' budgets from the mean clock arrival of every
+register, the slices' included, so the budgets moved with it: the same
+extraction read -27.7 ps of setup on ``fab0_req_credit`` and -5.8 ps of
+hold on ``rst_n``, both paths of the top's own registers, and a BUFx8 trunk
+driver left 78.6 ps at ``clkbuf_4_6_0_clk/A``. The change was not kept.
+
 Not run
 =======
 
