@@ -46,12 +46,17 @@ Aspect ratio            near-square (1.3)       1.35 (listed)                   
 
 Open, each a row of ``signoff/pending`` with its cause:
 
-* The refit top's slew: a net from a slice output that the ECO's shift-hold
-  round routed again over 164.6 um, where the pins lie 31 um apart, and two
-  clock leaf inputs 94 um from their branch's BUFx24. A scripted trial that
-  adds two slew rounds and splits such a clock net cleared the flow's slews
-  but lost setup (-10.2 ps), so it stays out of the build.
-* The refit's flat timing: -1.3 ps of setup and the 83.3 ps leaf input above.
+* The refit top's slew, fixed after the release: a net from a slice output
+  that the ECO's shift-hold round routed again over 164.6 um, where the pins
+  lie 31 um apart, and two clock leaf inputs 94 um from their branch's
+  BUFx24. At commit 1eeec0f a long branch is split before global route and
+  two slew rounds follow the shift round; sign-off's groups on that layout
+  passed (lock, placement, size, structure, design, equiv, frozen, grid, crossings, parasitics, electrical, slack, corners, macros and lvs passed; rtl, routing, power, ir, gatesim, constrained, exceptions, clocks, sdc and goals had not reported when this was written), but no whole sign-off of the refit top has been
+  run at one commit (``runs/refit.rst``, second clean run).
+* The refit's flat timing: -1.3 ps of setup and the 83.3 ps leaf input
+  above in the release run; at 1eeec0f -15.4 ps of setup and 76.7 ps at one
+  slice's root buffer, both from that slice's clock leaf net, which runs
+  75 um for a span of 25 um.
 * The top's outline: aspect 1.35 and its own cells at 36.8% (refit 39.9%)
   of its rows against 60%, after three outlines were tried.
 

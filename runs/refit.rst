@@ -417,6 +417,36 @@ extraction read -27.7 ps of setup on ``fab0_req_credit`` and -5.8 ps of
 hold on ``rst_n``, both paths of the top's own registers, and a BUFx8 trunk
 driver left 78.6 ps at ``clkbuf_4_6_0_clk/A``. The change was not kept.
 
+Second clean run (1eeec0f)
+--------------------------
+
+``make signoff`` in a clean clone of commit 1eeec0f, at eight threads,
+rebuilt all four layouts; refit-top-10 came out with the working build's
+final report (setup +16.8 ps, hold +8.3 ps, slew rounds of 7 and 2 nets).
+``mfw_slice`` and ``mfw_top`` gave SIGNOFF PASS with the release run's
+figures. The run was stopped after ``mfw_top``, whose whole sign-off took
+about twice the release run's time on this machine, so the refit's two
+whole sign-offs were not run. In the same clone:
+
+* ``signoff run signoff/mfw_top_refit.toml --only`` with every group but
+  drc, bench, coverage, mutants and levels (levels needs the refit slice's
+  whole run): lock, placement, size, structure, design, equiv, frozen, grid, crossings, parasitics, electrical, slack, corners, macros and lvs passed; rtl, routing, power, ir, gatesim, constrained, exceptions, clocks, sdc and goals had not reported when this was written.
+  Its setup and hold reports at each mode and corner read the same worst
+  slacks as the slack and electrical groups run on refit-top-10 in the
+  working build, whose figures were setup +18.1 ps and hold +8.3 ps.
+* ``signoff run signoff/mfw_slice_refit.toml --only parasitics``, for the
+  slice's extraction, then ``make flat-timing-refit`` on both
+  extractions: setup -15.4 ps (140.2 ps in total) on ``u_slice6`` outputs
+  to the ``ha6_hdr`` ports, hold +0.5 ps at the slow corner and +8.3 ps at
+  the fast one, and 76.7 ps of clock transition at
+  ``u_slice6/clkbuf_0_clk/A``; both are listed. ``u_slice6`` was clocked at
+  476.8 ps at least, against 458.8 ps for ``u_slice7`` on the same branch.
+* ``make pins-refit slvt-top-refit utilization-top-refit
+  channels-top-refit``: no pin moved, SLVT 15.2%, the top's own cells at
+  39.9% of its rows (listed), channels 1.080 um.
+
+The picture ``mfw_top_refit_route.png`` is now this run's.
+
 Not run
 =======
 

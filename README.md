@@ -35,15 +35,35 @@ base before refit, and the own checks of each database.
 
 Every own check of the base passed or read a listed item. Of the refit's,
 the flat timing failed (-1.3 ps of setup, one clock leaf input at 83.3 ps
-against 75); every other one passed or read a listed item. The refit top's
-misses now stand in `signoff/pending` with their cause, after the attempts
-refit-top-6 to -8 (`runs/refit.rst`), so `make signoff` at the head reads
-them as open. Later commits add these rows, the documents and the trial
-refit-top-8, which is off by default; they change no file that the build
-reads with its default settings, and `make signoff` was not run again at
-the head. To rebuild: `make signoff`, then `make handoff` for the views of
-both databases in `build/handoff/` (run after the release build: GDS, LEF,
-Liberty at three corners, netlists, SPEF and both modes' SDC for each).
+against 75); every other one passed or read a listed item.
+
+### After the release: the refit top's slew (commits a74ef3a to 1eeec0f)
+
+The refit top now splits a long clock branch before global route, giving
+its far half a twin of its BUFx24 driver, and runs two slew-only ECO rounds
+after the shift round (`runs/refit.rst`, refit-top-10). A second
+`make signoff` in a clean clone of commit `1eeec0f` rebuilt all four
+layouts and gave:
+
+| Level | Result at `1eeec0f` |
+|---|---|
+| `mfw_slice` | SIGNOFF PASS, the release's figures (setup +17.4, hold +8.1 ps) |
+| `mfw_top` | SIGNOFF PASS, the release's figures (setup +33.5, hold +8.9 ps) |
+| `mfw_slice_refit` | rebuilt; its flow inputs differ from the release's only by ECO code that it does not run, and its whole sign-off was not run again |
+| `mfw_top_refit` | not a whole sign-off: lock, placement, size, structure, design, equiv, frozen, grid, crossings, parasitics, electrical, slack, corners, macros and lvs passed; rtl, routing, power, ir, gatesim, constrained, exceptions, clocks, sdc and goals had not reported when this was written |
+
+The whole run was stopped after `mfw_top`: on this machine its sign-off took
+about twice as long as in the release run (the constraint groups ended at
+4,236 s against 1,828 s), and the refit's two whole sign-offs could not end
+in the time left. The refit's own checks at `1eeec0f`: pins, SLVT (15.2%),
+utilization (39.9%, listed) and channels (1.080 um) as in the release; flat
+timing, with sign-off's extraction of both refit levels, read -15.4 ps of
+setup on one slice's outputs and 76.7 ps of clock transition at that
+slice's root buffer, both listed with their cause in `signoff/pending`.
+Release 1.0 therefore stays at `780e745`, and the refit top is not signed
+off at any one commit. To rebuild: `make signoff`, then `make handoff` for
+the views of both databases in `build/handoff/` (GDS, LEF, Liberty at three
+corners, netlists, SPEF and both modes' SDC for each).
 
 The outline, with its arithmetic in the specification's Floorplan section:
 
@@ -61,10 +81,10 @@ the full page):
 
 | Target | Limit | Base | Refit | State |
 |---|---|---|---|---|
-| Setup, slow corner | met | slice +17.4, top +33.5, flat +6.0 ps | slice +19.3, top +19.4, flat -1.3 ps | refit flat open |
+| Setup, slow corner | met | slice +17.4, top +33.5, flat +6.0 ps | slice +19.3, top +19.4, flat -1.3 ps; at `1eeec0f` top +18.1 (refit-top-10), flat -15.4 ps | refit flat open |
 | Hold, both corners | met | slice +8.1, top +8.9, flat +7.3 ps | slice +9.2, top +7.8, flat +3.9 ps | met |
-| Data slew | 150 ps | met | slice met; top 290.7 ps at worst | refit top open |
-| Clock transition | 75 ps | 69.9 ps (flat) | 83.3 ps (flat) | refit open |
+| Data slew | 150 ps | met | slice met; top 290.7 ps at worst; at `1eeec0f` met (`electrical` group) | refit top met at `1eeec0f`, not in a whole run |
+| Clock transition | 75 ps | 69.9 ps (flat) | 83.3 ps (flat); at `1eeec0f` 76.7 ps (flat) | refit open |
 | Clock skew | 120 ps | clk 63.4, axi_clk 17.3 ps | clk 86.6, axi_clk 13.1 ps | met |
 | Insertion delay | 650 ps | at most 511.4 ps | at most 519.6 ps | met |
 | Static IR drop | 1% slice, 2% top | slice 0.90/0.97%, top 1.23/1.22% | slice 0.93/0.66%, top 1.25/1.15% | met |
@@ -93,9 +113,10 @@ levels, the refit slice signed off, the pin tables of both databases
 (`doc/pins_base.rst`, `doc/pins_refit.rst`), the pin-by-pin comparison of
 the two outlines, the hand-off views and the idle power of both databases.
 
-Open: the refit top's slew and its flat timing (above), and the outline's
-aspect ratio and the top's utilization, which follow from the measured cell
-counts with one column of slices (`signoff/pending`). CI builds and checks
+Open: the refit top's whole sign-off at one commit (its layout at `1eeec0f`
+passes every group run so far, above), the refit's flat timing, and the
+outline's aspect ratio and the top's utilization, which follow from the
+measured cell counts with one column of slices (`signoff/pending`). CI builds and checks
 the base database only (it took 79 minutes of its 180); the refit's two
 levels add their build and two whole sign-offs (about 20 and 65 minutes in
 the release run), so only `make signoff` builds them. The
