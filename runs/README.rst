@@ -60,6 +60,7 @@ refit-top-8    top    3b345a3         ECO        -10.2     -57.5     +7.9       
 refit-top-9    top    after 5a3b0e8   ECO        -10.7     not read  +7.9       not read  24       not read
 refit-top-10   top    a74ef3a         ECO        +16.8     0         +8.3       not read  0        not read
 refit-top-11   top    see record      ECO        +13.1     0         +6.9       not read  0        not read
+refit-top-12   top    see record      ECO        +15.2     0         +8.3       not read  0        not read
 =============  =====  ==============  =========  ========  ========  =========  ========  =======  ==========
 
 From slice-9 and top-14 on, slack is that of the extracted layout with

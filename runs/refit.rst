@@ -447,6 +447,19 @@ whole sign-offs were not run. In the same clone:
 
 The picture ``mfw_top_refit_route.png`` is now this run's.
 
+refit-top-12 (trial)
+--------------------
+
+On refit-top-10 in the working build, the first slew round also destroyed
+the wire of every clock net of one driver and one load whose wire ran over
+twice its pins' span and 10 um more, and routed it again. Only the leaf net
+of ``u_slice6`` qualified (75.0 um for a span of 24.3 um); the router gave
+it 74.9 um again. The flow's final report read setup +15.2 ps and hold
++8.3 ps, and flat timing from the flow's own extraction still read -14.3 ps
+on the ``ha6_hdr`` outputs, with ``u_slice6`` clocked at 476.2 ps at least.
+The detour is not a chance of the first route but the path that the router
+finds to that pin, which was not read further. The change was not kept.
+
 Not run
 =======
 
