@@ -51,7 +51,7 @@ Open, each a row of ``signoff/pending`` with its cause:
   lie 31 um apart, and two clock leaf inputs 94 um from their branch's
   BUFx24. At commit 1eeec0f a long branch is split before global route and
   two slew rounds follow the shift round; sign-off's groups on that layout
-  passed (lock, placement, size, structure, design, equiv, frozen, grid, crossings, parasitics, electrical, slack, corners, macros and lvs passed; rtl, routing, power, ir, gatesim, constrained, exceptions, clocks, sdc and goals had not reported when this was written), but no whole sign-off of the refit top has been
+  passed (22 groups passed (lock, placement, size, structure, design, equiv, frozen, grid, crossings, parasitics, electrical, slack with setup +18.1 ps and hold +8.3 ps, corners, macros, lvs, rtl, routing, gatesim, constrained, exceptions, clocks, sdc); power and ir could not run without the refit slice's whole run, and goals without the bench's figures (excerpt in runs/signoff_mfw_top_refit_1eeec0f_partial.txt)), but no whole sign-off of the refit top has been
   run at one commit (``runs/refit.rst``, second clean run).
 * The refit's flat timing: -1.3 ps of setup and the 83.3 ps leaf input
   above in the release run; at 1eeec0f -15.4 ps of setup and 76.7 ps at one

@@ -430,7 +430,7 @@ whole sign-offs were not run. In the same clone:
 
 * ``signoff run signoff/mfw_top_refit.toml --only`` with every group but
   drc, bench, coverage, mutants and levels (levels needs the refit slice's
-  whole run): lock, placement, size, structure, design, equiv, frozen, grid, crossings, parasitics, electrical, slack, corners, macros and lvs passed; rtl, routing, power, ir, gatesim, constrained, exceptions, clocks, sdc and goals had not reported when this was written.
+  whole run): 22 groups passed (lock, placement, size, structure, design, equiv, frozen, grid, crossings, parasitics, electrical, slack with setup +18.1 ps and hold +8.3 ps, corners, macros, lvs, rtl, routing, gatesim, constrained, exceptions, clocks, sdc); power and ir could not run without the refit slice's whole run, and goals without the bench's figures (excerpt in runs/signoff_mfw_top_refit_1eeec0f_partial.txt).
   Its setup and hold reports at each mode and corner read the same worst
   slacks as the slack and electrical groups run on refit-top-10 in the
   working build, whose figures were setup +18.1 ps and hold +8.3 ps.

@@ -50,7 +50,7 @@ layouts and gave:
 | `mfw_slice` | SIGNOFF PASS, the release's figures (setup +17.4, hold +8.1 ps) |
 | `mfw_top` | SIGNOFF PASS, the release's figures (setup +33.5, hold +8.9 ps) |
 | `mfw_slice_refit` | rebuilt; its flow inputs differ from the release's only by ECO code that it does not run, and its whole sign-off was not run again |
-| `mfw_top_refit` | not a whole sign-off: lock, placement, size, structure, design, equiv, frozen, grid, crossings, parasitics, electrical, slack, corners, macros and lvs passed; rtl, routing, power, ir, gatesim, constrained, exceptions, clocks, sdc and goals had not reported when this was written |
+| `mfw_top_refit` | not a whole sign-off (drc, bench, coverage, mutants and levels left out): 22 groups passed (lock, placement, size, structure, design, equiv, frozen, grid, crossings, parasitics, electrical, slack with setup +18.1 ps and hold +8.3 ps, corners, macros, lvs, rtl, routing, gatesim, constrained, exceptions, clocks, sdc); power and ir could not run without the refit slice's whole run, and goals without the bench's figures (excerpt in runs/signoff_mfw_top_refit_1eeec0f_partial.txt) |
 
 The whole run was stopped after `mfw_top`: on this machine its sign-off took
 about twice as long as in the release run (the constraint groups ended at
@@ -114,9 +114,11 @@ levels, the refit slice signed off, the pin tables of both databases
 the two outlines, the hand-off views and the idle power of both databases.
 
 Open: the refit top's whole sign-off at one commit (its layout at `1eeec0f`
-passes every group run so far, above), the refit's flat timing, and the
-outline's aspect ratio and the top's utilization, which follow from the
-measured cell counts with one column of slices (`signoff/pending`). CI builds and checks
+passed 22 groups; drc, the bench groups and levels were not run, and power,
+ir and goals could not run without the refit slice's whole run and the
+bench), the refit's flat timing, and the outline's aspect ratio and the
+top's utilization, which follow from the measured cell counts with one
+column of slices (`signoff/pending`). CI builds and checks
 the base database only (it took 79 minutes of its 180); the refit's two
 levels add their build and two whole sign-offs (about 20 and 65 minutes in
 the release run), so only `make signoff` builds them. The
