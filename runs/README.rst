@@ -129,6 +129,7 @@ Record                       Subject
 ``closure.rst``              the top's IR drop, slew on ``test_mode`` and clock transition,
                              each with its cause, fix and figures
 ``signoff_mfw_*.txt``        the verdict of each level's whole sign-off run, one line a
-                             group with its failing items; the file named ``_partial``
-                             is the refit top's run of chosen groups at 1eeec0f
+                             group with its failing items; files named ``_1eeec0f`` are from
+                             the clean clone of that commit, ``_partial`` a run of chosen
+                             groups
 ===========================  ==============================================================

@@ -426,7 +426,7 @@ final report (setup +16.8 ps, hold +8.3 ps, slew rounds of 7 and 2 nets).
 ``mfw_slice`` and ``mfw_top`` gave SIGNOFF PASS with the release run's
 figures. The run was stopped after ``mfw_top``, whose whole sign-off took
 about twice the release run's time on this machine, so the refit's two
-whole sign-offs were not run. In the same clone:
+whole sign-offs were not run within it. In the same clone:
 
 * ``signoff run signoff/mfw_top_refit.toml --only`` with every group but
   drc, bench, coverage, mutants and levels (levels needs the refit slice's
@@ -444,6 +444,11 @@ whole sign-offs were not run. In the same clone:
 * ``make pins-refit slvt-top-refit utilization-top-refit
   channels-top-refit``: no pin moved, SLVT 15.2%, the top's own cells at
   39.9% of its rows (listed), channels 1.080 um.
+
+* ``make signoff-slice-refit``, after the runs above: SIGNOFF PASS
+  mfw_slice_refit, setup +19.3 ps, hold +9.2 ps, die 9,870.5 um2, as in the
+  release run. The refit top's whole sign-off, which power, ir and levels
+  wait for, was not run.
 
 The picture ``mfw_top_refit_route.png`` is now this run's.
 

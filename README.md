@@ -49,7 +49,7 @@ layouts and gave:
 |---|---|
 | `mfw_slice` | SIGNOFF PASS, the release's figures (setup +17.4, hold +8.1 ps) |
 | `mfw_top` | SIGNOFF PASS, the release's figures (setup +33.5, hold +8.9 ps) |
-| `mfw_slice_refit` | rebuilt; its flow inputs differ from the release's only by ECO code that it does not run, and its whole sign-off was not run again |
+| `mfw_slice_refit` | SIGNOFF PASS, run alone in the same clone after the whole run was stopped (setup +19.3, hold +9.2 ps, 9,870.5 um², as in the release; `runs/signoff_mfw_slice_refit_1eeec0f.txt`) |
 | `mfw_top_refit` | not a whole sign-off (drc, bench, coverage, mutants and levels left out): 22 groups passed (lock, placement, size, structure, design, equiv, frozen, grid, crossings, parasitics, electrical, slack with setup +18.1 ps and hold +8.3 ps, corners, macros, lvs, rtl, routing, gatesim, constrained, exceptions, clocks, sdc); power and ir could not run without the refit slice's whole run, and goals without the bench's figures (excerpt in runs/signoff_mfw_top_refit_1eeec0f_partial.txt) |
 
 The whole run was stopped after `mfw_top`: on this machine its sign-off took
