@@ -7,6 +7,12 @@ SHELL   = /bin/bash
 PYTHON ?= python3
 SIGNOFF = signoff
 
+# Cores of each whole sign-off run. The base slice's run goes beside the
+# refit's builds (eight threads); the others run with the machine to
+# themselves, and their decks and mutants spread over twelve cores.
+SIGNOFF_JOBS_BESIDE = 6
+SIGNOFF_JOBS_ALONE  = 12
+
 include tools/flow.mk
 include flow/flow.mk
 include flow/trial_2col/trial.mk
@@ -128,12 +134,12 @@ top-routed: slice-routed
 SIGNOFF_EXCERPT = grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF) |^ +(fail|error) '
 
 signoff-slice:
-	set -o pipefail; $(SIGNOFF) run signoff/mfw_slice.toml -j 6 --record --out $(SIGNOFF_SLICE) \
+	set -o pipefail; $(SIGNOFF) run signoff/mfw_slice.toml -j $(SIGNOFF_JOBS_BESIDE) --record --out $(SIGNOFF_SLICE) \
 	  | tee $(SIGNOFF_SLICE).log; status=$$?; \
 	  $(SIGNOFF_EXCERPT) $(SIGNOFF_SLICE).log > runs/signoff_mfw_slice.txt; exit $$status
 
 signoff-top:
-	set -o pipefail; $(SIGNOFF) run signoff/mfw_top.toml -j 6 --record --out $(SIGNOFF_TOP) \
+	set -o pipefail; $(SIGNOFF) run signoff/mfw_top.toml -j $(SIGNOFF_JOBS_ALONE) --record --out $(SIGNOFF_TOP) \
 	  | tee $(SIGNOFF_TOP).log; status=$$?; \
 	  $(SIGNOFF_EXCERPT) $(SIGNOFF_TOP).log > runs/signoff_mfw_top.txt; exit $$status
 

@@ -256,12 +256,12 @@ SIGNOFF_TOP_REFIT   = build/signoff_top_refit
 .PHONY: signoff-slice-refit signoff-top-refit
 
 signoff-slice-refit:
-	set -o pipefail; $(SIGNOFF) run signoff/mfw_slice_refit.toml -j 6 --record --out $(SIGNOFF_SLICE_REFIT) \
+	set -o pipefail; $(SIGNOFF) run signoff/mfw_slice_refit.toml -j $(SIGNOFF_JOBS_ALONE) --record --out $(SIGNOFF_SLICE_REFIT) \
 	  | tee $(SIGNOFF_SLICE_REFIT).log; status=$$?; \
 	  $(SIGNOFF_EXCERPT) $(SIGNOFF_SLICE_REFIT).log > runs/signoff_mfw_slice_refit.txt; exit $$status
 
 signoff-top-refit:
-	set -o pipefail; $(SIGNOFF) run signoff/mfw_top_refit.toml -j 6 --record --out $(SIGNOFF_TOP_REFIT) \
+	set -o pipefail; $(SIGNOFF) run signoff/mfw_top_refit.toml -j $(SIGNOFF_JOBS_ALONE) --record --out $(SIGNOFF_TOP_REFIT) \
 	  | tee $(SIGNOFF_TOP_REFIT).log; status=$$?; \
 	  $(SIGNOFF_EXCERPT) $(SIGNOFF_TOP_REFIT).log > runs/signoff_mfw_top_refit.txt; exit $$status
 
