@@ -175,6 +175,17 @@ refit-top-final:
 # log register, whose clocks part at the test clock mux in shift, and the
 # routed top read -7.4 ps of hold there at the fast corner.
 #
+# A detour round follows (ECO_CLOCK_DETOURS): a clock buffer whose one load
+# is a slice's clock pin, and whose net the router took far round, stands
+# beside that pin, and nothing is repaired in that round. In refit-top-10
+# the net to u_slice6's clock pin ran 75 um for a span of 24 um, and flat
+# timing read -15.4 ps on that slice's outputs. Two port rounds then repair
+# the clk outputs against budgets 20 ps later than the SDC's
+# (ECO_FLAT_PORT_SHIFT), since flat timing, whose mean clock arrival has the
+# slices' registers, gives every output about 19 ps less than the top alone
+# (runs/refit.rst, refit-top-13). The second round repairs the timing that
+# the first one's wires leave.
+#
 # Two slew rounds follow, from the func constraints, which leave timing as
 # it is. The wires that a round routes again can take a detour: in the
 # release's refit top the shift round left a net of 164.6 um from a slice
@@ -217,8 +228,11 @@ refit-top-eco:
 	  ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=0 run
 	test -f $(REFIT_TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report
-	$(call refit_top_late_round,4,ECO_SLEW_ONLY=1)
-	$(call refit_top_late_round,5,ECO_SLEW_ONLY=1)
+	$(call refit_top_late_round,4,ECO_SLEW_ONLY=1 ECO_CLOCK_DETOURS=1)
+	$(call refit_top_late_round,5,ECO_FLAT_PORT_SHIFT=20 ECO_SLEW_FIRST=1)
+	$(call refit_top_late_round,6,ECO_FLAT_PORT_SHIFT=20 ECO_SLEW_FIRST=1)
+	$(call refit_top_late_round,7,ECO_SLEW_ONLY=1)
+	$(call refit_top_late_round,8,ECO_SLEW_ONLY=1)
 	$(TOP_ECO_ORFS) do-gds
 	cp $(REFIT_TOP_ECO_RESULTS)/6_final.def $(REFIT_TOP_BUILD)/final.def
 	cp $(REFIT_TOP_ECO_RESULTS)/6_final.gds $(REFIT_TOP_BUILD)/final.gds
