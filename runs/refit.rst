@@ -465,6 +465,81 @@ on the ``ha6_hdr`` outputs, with ``u_slice6`` clocked at 476.2 ps at least.
 The detour is not a chance of the first route but the path that the router
 finds to that pin, which was not read further. The change was not kept.
 
+refit-top-13
+------------
+
+The third attempt at the flat miss, kept in the flow from commit 7a7e931.
+Two causes were read in the flat timing of the clean clone of 1eeec0f
+(sign-off's extraction of both refit levels):
+
+* The top's mean clock arrival alone has only its 17,415 registers; flat,
+  it also has the slices' 44,152, which the tree clocks earlier. The flat
+  mean stood 19.0 ps before the top's own (478.6 against 497.6 ps), and
+  the SDC takes every port budget from it, so each clk output had about
+  19 ps less setup flat than alone. The 20 worst flat paths were all
+  slice outputs to the home-agent ports, with output buffers as small as
+  HB1xp67 that the top alone had no reason to grow.
+* The leaf net of ``u_slice6`` (above, refit-top-11 and -12) clocked that
+  slice about 20 ps after the other slices of its branch.
+
+The ECO gains three kinds of round after the shift round
+(``flow/eco_repair.tcl``, ``flow/refit.mk``):
+
+* A detour round: a clock buffer whose one load is a slice's clock pin, and
+  whose net ran over twice its pins' span and 10 um more, stands beside
+  that pin; the round repairs nothing, since the moved nets' parasitics are
+  those of the old wires. Only ``clkbuf_leaf_1_clk`` qualified (75.0 um for
+  24.3 um); its net is now 0.6 um long.
+* Two port rounds: the clk outputs are repaired against budgets 20 ps later
+  than the SDC's (390 ps for the home agent, 340 for the rest), and slew is
+  repaired before timing as well as after it.
+* The two slew rounds, as before.
+
+Three variants were run in the working build at eight threads before the
+kept one, each read from the flow's own extraction:
+
+* 13a: the home-agent outputs 20 ps later, and every clk input's hold
+  budget 20 ps earlier, in one port round. The top alone read +6.7 ps, since
+  32 input paths were buffered for hold and lost 10 ps of setup; flat timing
+  read -6.3 ps on ``ha7_hdr`` and -5.5 ps on ``fab2_rsp_hdr``.
+* 13b: every clk output 20 ps later and no hold shift, in one port round.
+  The slew round after it stood three buffers on a detoured net to
+  ``u_slice0/in_req_hdr[89]``, and the top alone read -18.0 ps.
+* 13c: as 13b with a second port round. That net's slew repair, run after
+  the round's setup repair, left -19.4 ps alone.
+* 13d, kept: as 13c with slew also repaired ahead of timing in the port
+  rounds. The top alone read +17.0 ps of setup and +8.3 ps of hold, with no
+  slew over its limit; flat timing read -2.9 ps on ``ha7_hdr``.
+
+On 13d, ``signoff run signoff/mfw_top_refit.toml --only
+parasitics,slack,electrical,clocks`` in the working build passed parasitics,
+slack and electrical, with setup +19.1 ps (func, slow) and hold +8.3 ps
+(fast), against +18.1 and +8.3 for refit-top-10. Flat timing on sign-off's
+extraction of that layout and of the refit slice of 1eeec0f (the same
+slice as at 7a7e931):
+
+=================================  ==================  ==================
+Figure (flat, sign-off's SPEF)     refit-top-10        refit-top-13
+=================================  ==================  ==================
+Setup, func slow (ps)              -15.4               -1.3
+Total negative setup (ps)          -140.2              -2.9
+Hold, func slow / fast (ps)        +0.5 / +8.3         +0.3 / +8.3
+Hold, shift slow / fast (ps)       n/a                 +2.6 / +8.3
+Clock transition (ps)              76.7                74.3
+Clock mean, ``u_slice6`` (ps)      495.8               472.3
+=================================  ==================  ==================
+
+The base top's ECO and the refit slice's ECO run the same script with none
+of the new rounds. Both were run again at 7a7e931 in the working build and
+wrote the same DEF, byte for byte, as the clean run of commit 71cbc9d.
+
+The three remaining flat misses are slice outputs to ``ha1_hdr[30]``
+(-1.3 ps), ``ha1_hdr[8]`` (-1.1 ps) and ``ha3_hdr[85]`` (-0.4 ps), whose
+top part is only the port buffer; the port rounds could not close them
+alone. Moving the leaf buffer lengthened its input net, and ``u_slice7`` on
+the same driver is now clocked 9 ps later (486.8 ps mean). The clocks group
+of that run had not ended when these figures were taken.
+
 Not run
 =======
 
