@@ -61,6 +61,7 @@ refit-top-9    top    after 5a3b0e8   ECO        -10.7     not read  +7.9       
 refit-top-10   top    a74ef3a         ECO        +16.8     0         +8.3       not read  0        not read
 refit-top-11   top    see record      ECO        +13.1     0         +6.9       not read  0        not read
 refit-top-12   top    see record      ECO        +15.2     0         +8.3       not read  0        not read
+refit-top-13   top    7a7e931         ECO        +17.0     0         +8.3       not read  0        not read
 =============  =====  ==============  =========  ========  ========  =========  ========  =======  ==========
 
 From slice-9 and top-14 on, slack is that of the extracted layout with
@@ -129,7 +130,8 @@ Record                       Subject
 ``closure.rst``              the top's IR drop, slew on ``test_mode`` and clock transition,
                              each with its cause, fix and figures
 ``signoff_mfw_*.txt``        the verdict of each level's whole sign-off run, one line a
-                             group with its failing items; files named ``_1eeec0f`` are from
-                             the clean clone of that commit, ``_partial`` a run of chosen
-                             groups
+                             group with its failing items: those with no suffix from the
+                             clean clone of commit 71cbc9d (release 1.0), those named
+                             ``_1eeec0f`` from that of 1eeec0f, ``_partial`` a run of
+                             chosen groups
 ===========================  ==============================================================

@@ -465,6 +465,22 @@ on the ``ha6_hdr`` outputs, with ``u_slice6`` clocked at 476.2 ps at least.
 The detour is not a chance of the first route but the path that the router
 finds to that pin, which was not read further. The change was not kept.
 
+Third clean run (71cbc9d), release 1.0
+--------------------------------------
+
+``make signoff`` in a clean clone of commit 71cbc9d, whose only change from
+1eeec0f gives the sign-off runs that have the machine to themselves twelve
+cores, ended with ``SIGNOFF STEPS PASSED`` in 3 h 50 min. It rebuilt all
+four layouts, and the refit levels' DEFs were those of the clone of
+1eeec0f, byte for byte. ``mfw_slice``, ``mfw_top``, ``mfw_slice_refit``
+and ``mfw_top_refit`` each gave SIGNOFF PASS; the refit top's whole run took
+4,355 s, with setup +18.1 ps, hold +8.3 ps, IR drop 1.25% (VDD) and 1.15%
+(VSS), and 475.5 mW. The refit's own checks read as in the second clean
+run: pins, scan shift, four-state, SLVT (slice 20.8%, top 15.2%), slice
+utilization (63.8%), channels (1.080 um) and idle power (13.6%) passed;
+the top's utilization (39.9%) and flat timing (-15.4 ps of setup, hold
++0.5 ps at the slow corner, 76.7 ps of clock transition) read listed items.
+
 refit-top-13
 ------------
 

@@ -20,50 +20,57 @@ north edge.
 
 ## Release 1.0
 
-**Release 1.0 is commit `780e745`**, as built and signed off by one
-`make signoff` in a clean clone: it rebuilt both databases, the base and the
-refit (the outline shortened by 6% along its south edge), from the RTL and
-the frozen netlists, and ran the four whole sign-offs, slice before top and
-base before refit, and the own checks of each database.
+**Release 1.0 is commit `71cbc9d`**, as built and signed off by one
+`make signoff` in a clean clone of that commit (3 h 50 min on this machine,
+at eight threads for the layouts). It rebuilt both databases, the base and
+the refit (the outline shortened by 6% along its south edge), from the RTL
+and the frozen netlists, ran the four whole sign-offs, slice before top and
+base before refit, and the own checks of each database, and ended with
+`SIGNOFF STEPS PASSED`. `make handoff` then wrote both databases' views from
+the same build.
 
-| Level | Verdict | Excerpt |
+| Level | Verdict at `71cbc9d` | Excerpt |
 |---|---|---|
-| `mfw_slice` | SIGNOFF PASS | `runs/signoff_mfw_slice.txt` |
-| `mfw_top` | SIGNOFF PASS | `runs/signoff_mfw_top.txt` |
-| `mfw_slice_refit` | SIGNOFF PASS | `runs/signoff_mfw_slice_refit.txt` |
-| `mfw_top_refit` | SIGNOFF FAIL, `electrical` only: 7 slew pins over, worst 290.7 ps against 150 | `runs/signoff_mfw_top_refit.txt` |
+| `mfw_slice` | SIGNOFF PASS, setup +17.4 ps, hold +8.1 ps | `runs/signoff_mfw_slice.txt` |
+| `mfw_top` | SIGNOFF PASS, setup +33.5 ps, hold +8.9 ps | `runs/signoff_mfw_top.txt` |
+| `mfw_slice_refit` | SIGNOFF PASS, setup +19.3 ps, hold +9.2 ps | `runs/signoff_mfw_slice_refit.txt` |
+| `mfw_top_refit` | SIGNOFF PASS, setup +18.1 ps, hold +8.3 ps | `runs/signoff_mfw_top_refit.txt` |
 
 Every own check of the base passed or read a listed item. Of the refit's,
-the flat timing failed (-1.3 ps of setup, one clock leaf input at 83.3 ps
-against 75); every other one passed or read a listed item.
+flat timing read -15.4 ps of setup on one slice's outputs to the home agent
+and 76.7 ps of clock transition at that slice's root buffer against 75 ps;
+both are listed in `signoff/pending` with their cause. Every other refit
+check passed or read a listed item. An earlier candidate, commit `780e745`,
+had the refit top failing `electrical` on slew; commits `a74ef3a` to
+`1eeec0f` fixed that (`runs/refit.rst`, refit-top-10).
 
-### After the release: the refit top's slew (commits a74ef3a to 1eeec0f)
+To rebuild: `make signoff`, then `make handoff` for the views of both
+databases in `build/handoff/` (GDS, LEF, Liberty at three corners,
+netlists, SPEF and both modes' SDC for each).
 
-The refit top now splits a long clock branch before global route, giving
-its far half a twin of its BUFx24 driver, and runs two slew-only ECO rounds
-after the shift round (`runs/refit.rst`, refit-top-10). A second
-`make signoff` in a clean clone of commit `1eeec0f` rebuilt all four
-layouts and gave:
+### After the release: the refit's flat timing (commit `7a7e931`)
 
-| Level | Result at `1eeec0f` |
-|---|---|
-| `mfw_slice` | SIGNOFF PASS, the release's figures (setup +17.4, hold +8.1 ps) |
-| `mfw_top` | SIGNOFF PASS, the release's figures (setup +33.5, hold +8.9 ps) |
-| `mfw_slice_refit` | SIGNOFF PASS, run alone in the same clone after the whole run was stopped (setup +19.3, hold +9.2 ps, 9,870.5 um², as in the release; `runs/signoff_mfw_slice_refit_1eeec0f.txt`) |
-| `mfw_top_refit` | not a whole sign-off (drc, bench, coverage, mutants and levels left out): 22 groups passed (lock, placement, size, structure, design, equiv, frozen, grid, crossings, parasitics, electrical, slack with setup +18.1 ps and hold +8.3 ps, corners, macros, lvs, rtl, routing, gatesim, constrained, exceptions, clocks, sdc); power and ir could not run without the refit slice's whole run, and goals without the bench's figures (excerpt in runs/signoff_mfw_top_refit_1eeec0f_partial.txt) |
+The refit top's ECO now has a detour round and two port rounds after its
+shift round (`runs/refit.rst`, refit-top-13, the third attempt at the flat
+miss). The detour round stands the clock leaf buffer of `u_slice6`, whose
+net ran 75 um for a span of 24 um, beside that slice's clock pin. The port
+rounds repair the clk outputs against budgets 20 ps later than the SDC's,
+since flat timing's mean clock arrival, which counts the slices' earlier
+registers, stood 19.0 ps before the top's own. The base levels and the
+refit slice do not use these rounds; their ECOs at `7a7e931` wrote the
+release run's DEFs again, byte for byte.
 
-The whole run was stopped after `mfw_top`: on this machine its sign-off took
-about twice as long as in the release run (the constraint groups ended at
-4,236 s against 1,828 s), and the refit's two whole sign-offs could not end
-in the time left. The refit's own checks at `1eeec0f`: pins, SLVT (15.2%),
-utilization (39.9%, listed) and channels (1.080 um) as in the release; flat
-timing, with sign-off's extraction of both refit levels, read -15.4 ps of
-setup on one slice's outputs and 76.7 ps of clock transition at that
-slice's root buffer, both listed with their cause in `signoff/pending`.
-Release 1.0 therefore stays at `780e745`, and the refit top is not signed
-off at any one commit. To rebuild: `make signoff`, then `make handoff` for
-the views of both databases in `build/handoff/` (GDS, LEF, Liberty at three
-corners, netlists, SPEF and both modes' SDC for each).
+| Figure, refit top | Release `71cbc9d` | `7a7e931`, working build |
+|---|---|---|
+| Sign-off setup / hold | +18.1 / +8.3 ps (whole run) | +19.1 / +8.3 ps (`parasitics`, `slack`, `electrical`, `clocks` passed) |
+| Flat setup, slow | -15.4 ps, -140.2 ps in total | -1.3 ps, -2.9 ps in total |
+| Flat hold, slow / fast | +0.5 / +8.3 ps | +0.3 / +8.3 ps |
+| Flat clock transition | 76.7 ps | 74.3 ps |
+
+Flat timing there used sign-off's extraction of both refit levels. The
+three flat misses left are slice outputs to `ha1_hdr[30]`, `ha1_hdr[8]`
+and `ha3_hdr[85]`, where the top has only the port buffer. This layout has
+no whole `make signoff` at one commit yet.
 
 The outline, with its arithmetic in the specification's Floorplan section:
 
@@ -81,16 +88,17 @@ the full page):
 
 | Target | Limit | Base | Refit | State |
 |---|---|---|---|---|
-| Setup, slow corner | met | slice +17.4, top +33.5, flat +6.0 ps | slice +19.3, top +19.4, flat -1.3 ps; at `1eeec0f` top +18.1 (refit-top-10), flat -15.4 ps | refit flat open |
-| Hold, both corners | met | slice +8.1, top +8.9, flat +7.3 ps | slice +9.2, top +7.8, flat +3.9 ps | met |
-| Data slew | 150 ps | met | slice met; top 290.7 ps at worst; at `1eeec0f` met (`electrical` group) | refit top met at `1eeec0f`, not in a whole run |
-| Clock transition | 75 ps | 69.9 ps (flat) | 83.3 ps (flat); at `1eeec0f` 76.7 ps (flat) | refit open |
-| Clock skew | 120 ps | clk 63.4, axi_clk 17.3 ps | clk 86.6, axi_clk 13.1 ps | met |
-| Insertion delay | 650 ps | at most 511.4 ps | at most 519.6 ps | met |
+| Sign-off verdict | SIGNOFF PASS | PASS slice, PASS top | PASS slice, PASS top | met |
+| Setup, slow corner | met | slice +17.4, top +33.5, flat +6.0 ps | slice +19.3, top +18.1, flat -15.4 ps (at `7a7e931` -1.3 ps) | refit flat open |
+| Hold, both corners | met | slice +8.1, top +8.9, flat +7.3 ps | slice +9.2, top +8.3, flat +0.5 ps | met |
+| Data slew | 150 ps | met | met | met |
+| Clock transition | 75 ps | 69.9 ps (flat) | 76.7 ps (flat; at `7a7e931` 74.3 ps) | refit open |
+| Clock skew | 120 ps | clk 63.4, axi_clk 17.3 ps | clk 92.0, axi_clk 13.6 ps | met |
+| Insertion delay | 650 ps | at most 511.4 ps | at most 527.3 ps | met |
 | Static IR drop | 1% slice, 2% top | slice 0.90/0.97%, top 1.23/1.22% | slice 0.93/0.66%, top 1.25/1.15% | met |
 | Die area | base 10,400 and 112,600; refit top 105,850 um² | 10,292 and 111,462 um² | 9,870.5 and 104,714 um² | met |
 | Idle power | 15% of full load | 13.3% | 13.6% | met |
-| SLVT share | 28% of cells | slice 17.5%, top 13.6% | slice 20.8%, top 14.2% | met |
+| SLVT share | 28% of cells | slice 17.5%, top 13.6% | slice 20.8%, top 15.2% | met |
 | Channels between slices | 12 um | 1.350 um | 1.080 um | met |
 | Throughput | 11.2 G checks/s | 11.20 G/s | 11.20 G/s | met |
 | Scan and four-state | every chain shifts | 4 chains a slice, 44 through the top | the same | met |
@@ -108,20 +116,20 @@ and all eight slices with the SRAMs left out, under the testbench's
 
 Closed: the specification, interface, review and integration documents, the
 reference and protocol models, the frozen RTL, a self-checking testbench of
-twelve runs, coverage and mutants, the base database signed off at both
-levels, the refit slice signed off, the pin tables of both databases
+twelve runs, coverage and mutants, both databases signed off at both levels
+by one `make signoff` at one commit, the pin tables of both databases
 (`doc/pins_base.rst`, `doc/pins_refit.rst`), the pin-by-pin comparison of
 the two outlines, the hand-off views and the idle power of both databases.
 
-Open: the refit top's whole sign-off at one commit (its layout at `1eeec0f`
-passed 22 groups; drc, the bench groups and levels were not run, and power,
-ir and goals could not run without the refit slice's whole run and the
-bench), the refit's flat timing, and the outline's aspect ratio and the
-top's utilization, which follow from the measured cell counts with one
-column of slices (`signoff/pending`). CI builds and checks
-the base database only (it took 79 minutes of its 180); the refit's two
-levels add their build and two whole sign-offs (about 20 and 65 minutes in
-the release run), so only `make signoff` builds them. The
+Open, each a row of `signoff/pending` with its best figure and cause: the
+refit's flat setup (-15.4 ps in the release, -1.3 ps at `7a7e931` after the
+third attempt) and, in the release, its flat clock transition (76.7 ps;
+74.3 ps at `7a7e931`); the outline's aspect ratio and the top's
+utilization, which follow from the measured cell counts with one column of
+slices. `7a7e931` has no whole `make signoff` yet. CI builds and checks the
+base database only (it took 95 minutes of its 180 at its last run); the
+refit's two levels add their build and two whole sign-offs (about 50, 20
+and 75 minutes in the release run), so only `make signoff` builds them. The
 surviving mutants, and why no run within the specification can show them,
 are in `runs/function.rst`.
 
