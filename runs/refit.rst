@@ -552,9 +552,16 @@ wrote the same DEF, byte for byte, as the clean run of commit 71cbc9d.
 The three remaining flat misses are slice outputs to ``ha1_hdr[30]``
 (-1.3 ps), ``ha1_hdr[8]`` (-1.1 ps) and ``ha3_hdr[85]`` (-0.4 ps), whose
 top part is only the port buffer; the port rounds could not close them
-alone. Moving the leaf buffer lengthened its input net, and ``u_slice7`` on
+alone. A whole ``make signoff-top-refit`` of that layout in the working
+build then gave SIGNOFF PASS (setup +19.1 ps, hold +8.3 ps, 475.5 mW,
+IR drop 1.25%; ``signoff_mfw_top_refit_7a7e931.txt``), against the refit
+slice's whole run of 71cbc9d. A first try of it failed ``levels`` only: the
+refit slice had been built again in that build, with the same DEF, and its
+GDS differed from the judged one in the dates of its BGNLIB and BGNSTR
+records alone; the judged GDS was put back before the second run. Moving
+the leaf buffer lengthened its input net, and ``u_slice7`` on
 the same driver is now clocked 9 ps later (486.8 ps mean). The clocks group
-of that run had not ended when these figures were taken.
+of the ``--only`` run passed as well.
 
 Not run
 =======

@@ -56,21 +56,26 @@ miss). The detour round stands the clock leaf buffer of `u_slice6`, whose
 net ran 75 um for a span of 24 um, beside that slice's clock pin. The port
 rounds repair the clk outputs against budgets 20 ps later than the SDC's,
 since flat timing's mean clock arrival, which counts the slices' earlier
-registers, stood 19.0 ps before the top's own. The base levels and the
-refit slice do not use these rounds; their ECOs at `7a7e931` wrote the
-release run's DEFs again, byte for byte.
+registers, stood 19.0 ps before the top's own. The base top's and the
+refit slice's ECOs run the same script without these rounds, and at
+`7a7e931` wrote the release run's DEFs again, byte for byte; the base slice
+does not run it.
 
 | Figure, refit top | Release `71cbc9d` | `7a7e931`, working build |
 |---|---|---|
-| Sign-off setup / hold | +18.1 / +8.3 ps (whole run) | +19.1 / +8.3 ps (`parasitics`, `slack`, `electrical`, `clocks` passed) |
+| Sign-off | SIGNOFF PASS, +18.1 / +8.3 ps | SIGNOFF PASS (whole run), +19.1 / +8.3 ps, 475.5 mW (`runs/signoff_mfw_top_refit_7a7e931.txt`) |
 | Flat setup, slow | -15.4 ps, -140.2 ps in total | -1.3 ps, -2.9 ps in total |
 | Flat hold, slow / fast | +0.5 / +8.3 ps | +0.3 / +8.3 ps |
 | Flat clock transition | 76.7 ps | 74.3 ps |
 
 Flat timing there used sign-off's extraction of both refit levels. The
 three flat misses left are slice outputs to `ha1_hdr[30]`, `ha1_hdr[8]`
-and `ha3_hdr[85]`, where the top has only the port buffer. This layout has
-no whole `make signoff` at one commit yet.
+and `ha3_hdr[85]`, where the top has only the port buffer. The whole
+sign-off of this layout ran in the working build, against the refit slice's
+whole run of the release (the same DEF; its GDS, whose record dates
+differed after a rebuild, was put back as that run judged it, since
+`levels` compares the file). A whole `make signoff` of `7a7e931` at one
+commit has not been run.
 
 The outline, with its arithmetic in the specification's Floorplan section:
 
@@ -126,7 +131,7 @@ refit's flat setup (-15.4 ps in the release, -1.3 ps at `7a7e931` after the
 third attempt) and, in the release, its flat clock transition (76.7 ps;
 74.3 ps at `7a7e931`); the outline's aspect ratio and the top's
 utilization, which follow from the measured cell counts with one column of
-slices. `7a7e931` has no whole `make signoff` yet. CI builds and checks the
+slices. `7a7e931` has no whole `make signoff` at one commit yet. CI builds and checks the
 base database only (it took 95 minutes of its 180 at its last run); the
 refit's two levels add their build and two whole sign-offs (about 50, 20
 and 75 minutes in the release run), so only `make signoff` builds them. The
