@@ -21,6 +21,16 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 
+# Constraints that the level's sign-off reads after its own
+# (ECO_EXTRA_SDC_FILES): the refit slice's home-agent output budgets, which
+# flat timing of the refit gives (constraints/mfw_slice_refit_home.sdc).
+if {[info exists ::env(ECO_EXTRA_SDC_FILES)]} {
+  foreach sdc $::env(ECO_EXTRA_SDC_FILES) {
+    read_sdc $sdc
+    utl::report "ECO: read $sdc"
+  }
+}
+
 # Output budgets as flat timing reads them (ECO_FLAT_PORT_SHIFT, in ps).
 # The SDC takes each budget from the mean clock arrival at the registers.
 # Alone, the top's mean has only its own registers; flat, it also has the

@@ -276,4 +276,77 @@ foreach {title paths} [list "Worst setup paths" $setup_paths "Worst hold paths" 
 }
 close $report
 
+# ----------------------------------------------------------------------------
+# Home-agent outputs by slice copy (HOME_TABLE_FILE)
+# ----------------------------------------------------------------------------
+# For each slice copy, the worst setup path from that copy to a home-agent
+# output port of the top, split where it leaves the copy: the launch clock's
+# latency, the arrival at the last pin inside the copy, and the part beyond
+# it (the slice's output wire, the top's port buffer and its wire to the
+# port). With the copy's mean register latency and the mean that the SDC's
+# port budgets count from, it gives the slice's home-agent output budget
+# that flat timing asks for (runs/refit.rst).
+
+if {[info exists ::env(HOME_TABLE_FILE)] && $::env(HOME_TABLE_FILE) ne ""} {
+  set flat_mean [mean_clock_arrival clk]
+  set home_ports [get_ports -filter "direction == output" ha*]
+  if {![llength $home_ports]} {
+    error "no home-agent output port"
+  }
+  set table [open $::env(HOME_TABLE_FILE) w]
+  puts $table [format "%-10s %8s %8s %8s %8s %8s %8s %8s  %s" copy mean offset slack launch inside beyond required endpoint]
+  set home_paths [find_timing_paths -path_delay max -to $home_ports -group_path_count [llength $home_ports] \
+                  -endpoint_path_count 1 -sort_by_slack]
+  set ports_file [open $::env(HOME_TABLE_FILE).ports w]
+  set worst_path [dict create]
+  foreach path $home_paths {
+    set level [level_of [get_full_name [$path startpoint]]]
+    puts $ports_file [format "%-16s %-10s %8.1f" [get_full_name [$path pin]] $level [sta::time_sta_ui [$path slack]]]
+    if {![dict exists $worst_path $level]} {
+      dict set worst_path $level $path
+    }
+  }
+  close $ports_file
+  foreach copy $copies {
+    set values [dict get $latency [list clk $copy]]
+    set copy_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    if {![dict exists $worst_path $copy]} {
+      error "no path from $copy to a home-agent output"
+    }
+    set path [dict get $worst_path $copy]
+    set port [get_full_name [$path pin]]
+    with_output_to_variable text {report_checks -path_delay max -to [get_ports $port] -digits 3}
+    set launch ""
+    set inside ""
+    set arrival ""
+    set required ""
+    foreach line [split $text \n] {
+      if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+clock network delay} $line -> delay time] && $launch eq ""} {
+        set launch $delay
+      } elseif {[regexp {^\s*([-0-9.]+)\s+data arrival time} $line -> time]} {
+        if {$arrival eq ""} {
+          set arrival $time
+        }
+      } elseif {[regexp {^\s*([-0-9.]+)\s+data required time} $line -> time]} {
+        if {$required eq ""} {
+          set required $time
+        }
+      } elseif {$arrival eq "" && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+[\^v]\s+(\S+)} $line -> delay time pin]} {
+        if {[string match "$copy/*" $pin]} {
+          set inside $time
+        }
+      }
+    }
+    if {$launch eq "" || $inside eq "" || $arrival eq "" || $required eq ""} {
+      error "path from $copy to $port not parsed"
+    }
+    puts $table [format "%-10s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f  %s" $copy $copy_mean \
+      [expr {$copy_mean - $flat_mean}] [sta::time_sta_ui [$path slack]] $launch $inside \
+      [expr {$arrival - $inside}] $required $port]
+  }
+  puts $table [format "flat mean clock arrival %.1f ps" $flat_mean]
+  close $table
+  puts [exec cat $::env(HOME_TABLE_FILE)]
+}
+
 puts [exec cat $::env(REPORT_FILE)]

@@ -79,7 +79,7 @@ slice-final:
 	$(SLICE_ROUTE_ORFS) do-finish
 	$(SLICE_ROUTE_ORFS) do-gds
 	cp $(SLICE_ROUTE_RESULTS)/6_final.def $(SLICE_BUILD)/final.def
-	cp $(SLICE_ROUTE_RESULTS)/6_final.gds $(SLICE_BUILD)/final.gds
+	$(PYTHON) scripts/gds_dates.py $(SLICE_ROUTE_RESULTS)/6_final.gds $(SLICE_BUILD)/final.gds
 	cp $(SLICE_ROUTE_RESULTS)/6_final.v $(SLICE_BUILD)/final.v
 	$(MAKE) $(addprefix -f ,$(MAKEFILE_LIST)) slice-final-timing
 	DEF_FILE=$(SLICE_BUILD)/final.def IMAGE_FILE=runs/mfw_slice_route.png $(PICTURE) flow/picture.tcl
@@ -88,7 +88,7 @@ slice-final-timing:
 	mkdir -p $(SLICE_BUILD)/reports/final
 	$(foreach mode,$(SLICE_MODES),$(foreach corner,$(SLICE_TIME_CORNERS), \
 	  REPORT_MODE=$(mode) REPORT_CORNER=$(corner) ODB_FILE=$(SLICE_ROUTE_RESULTS)/6_final.odb \
-	  SPEF_FILE=$(SLICE_ROUTE_RESULTS)/6_final.spef SDC_FILE=constraints/mfw_slice_$(mode).sdc \
+	  SPEF_FILE=$(SLICE_ROUTE_RESULTS)/6_final.spef SDC_FILE="constraints/mfw_slice_$(mode).sdc $(SLICE_EXTRA_SDC_$(mode))" \
 	  REPORT_FILE=$(SLICE_BUILD)/reports/final/$(mode)_$(corner).txt \
 	  $(PNR) flow/report_routed.tcl > $(SLICE_BUILD)/reports/final/$(mode)_$(corner).log 2>&1 \
 	  || (tail -20 $(SLICE_BUILD)/reports/final/$(mode)_$(corner).log; exit 1);))
@@ -225,7 +225,7 @@ top-final:
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	$(PYTHON) scripts/gds_dates.py $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
 	$(MAKE) $(addprefix -f ,$(MAKEFILE_LIST)) top-final-timing
 	DEF_FILE=$(TOP_BUILD)/final.def IMAGE_FILE=runs/mfw_top_route.png BLOCK_LEFS=$(TOP_SLICE_VIEWS)/mfw_slice.lef \
@@ -281,7 +281,7 @@ top-eco:
 	$(call top_eco_round,$(TOP_ECO_RESULTS),2)
 	$(TOP_ECO_ORFS) do-gds
 	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_BUILD)/final.def
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	$(PYTHON) scripts/gds_dates.py $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_BUILD)/final.v
 	$(MAKE) $(addprefix -f ,$(MAKEFILE_LIST)) top-final-timing TOP_TIMING_RESULTS=$(TOP_ECO_RESULTS)
 	DEF_FILE=$(TOP_BUILD)/final.def IMAGE_FILE=runs/mfw_top_route.png BLOCK_LEFS=$(TOP_SLICE_VIEWS)/mfw_slice.lef \
@@ -300,7 +300,7 @@ top-eco-signoff:
 	$(call top_eco_round,$(TOP_ECO_RESULTS),3,$(TOP_SIGNOFF_SPEF))
 	$(TOP_ECO_ORFS) do-gds
 	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_BUILD)/final.def
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	$(PYTHON) scripts/gds_dates.py $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_BUILD)/final.v
 	$(MAKE) $(addprefix -f ,$(MAKEFILE_LIST)) top-final-timing TOP_TIMING_RESULTS=$(TOP_ECO_RESULTS)
 	DEF_FILE=$(TOP_BUILD)/final.def IMAGE_FILE=runs/mfw_top_route.png BLOCK_LEFS=$(TOP_SLICE_VIEWS)/mfw_slice.lef \

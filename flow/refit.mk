@@ -21,6 +21,13 @@ REFIT_SLICE_RESULTS = $(REFIT_SLICE_BUILD)/results/asap7/mfw_slice/base
 REFIT_SLICE_VIEWS   = $(REFIT_SLICE_BUILD)/final_views
 REFIT_SLICE_ECO_RESULTS = $(REFIT_SLICE_BUILD)/results/asap7/mfw_slice/eco
 
+# The refit slice's home-agent output budgets, from flat timing of the
+# refit (scripts/home_budget.py, make home-budget-refit). Its sign-off reads
+# them after the slice's own constraints in the func mode, and the ECO
+# repairs against them; placement and routing keep the base's constraints,
+# as the slice keeps the base's logic and pins.
+REFIT_SLICE_HOME_SDC = constraints/mfw_slice_refit_home.sdc
+
 .PHONY: refit-slice-netlist refit-slice-place refit-slice-cts refit-slice-grt refit-slice-route \
         refit-slice-final refit-slice-eco refit-slice-views refit-slice-routed
 
@@ -63,7 +70,7 @@ refit-slice-final:
 	$(REFIT_SLICE_ORFS) do-finish
 	$(REFIT_SLICE_ORFS) do-gds
 	cp $(REFIT_SLICE_RESULTS)/6_final.def $(REFIT_SLICE_BUILD)/final.def
-	cp $(REFIT_SLICE_RESULTS)/6_final.gds $(REFIT_SLICE_BUILD)/final.gds
+	$(PYTHON) scripts/gds_dates.py $(REFIT_SLICE_RESULTS)/6_final.gds $(REFIT_SLICE_BUILD)/final.gds
 	cp $(REFIT_SLICE_RESULTS)/6_final.v $(REFIT_SLICE_BUILD)/final.v
 	$(REFIT_MAKE) slice-final-timing SLICE_BUILD=$(REFIT_SLICE_BUILD)
 	DEF_FILE=$(REFIT_SLICE_BUILD)/final.def IMAGE_FILE=$(REFIT_SLICE_BUILD)/route.png $(PICTURE) flow/picture.tcl
@@ -75,10 +82,14 @@ refit-slice-final:
 # clock gate's SE pin. The round repairs that net with the case analysis
 # lifted. Held to the base's logic, the tree also left a BUFx5 leaf driving
 # 11 registers over 33 um at 83.5 ps, against 75, so the round may also grow
-# small clock buffers whose nets break the limit.
+# small clock buffers whose nets break the limit. The round reads the
+# refit slice's home-agent budgets too: flat timing of the refit at commit
+# 7a7e931 missed by up to 1.3 ps on slice outputs that met the slice's own
+# 400 ps (runs/refit.rst, refit-top-14).
 refit-slice-eco: TOP_ECO_RESULTS = $(REFIT_SLICE_ECO_RESULTS)
 refit-slice-eco: TOP_ECO_ORFS    = $(REFIT_SLICE_ORFS) FLOW_VARIANT=eco SLICE_LATE_REPAIR=1 \
-                                  ECO_SMALL_CLOCK_BUFFERS="2 3 4 4f 5 6f 8"
+                                  ECO_SMALL_CLOCK_BUFFERS="2 3 4 4f 5 6f 8" \
+                                  ECO_EXTRA_SDC_FILES=$(CURDIR)/$(REFIT_SLICE_HOME_SDC)
 refit-slice-eco:
 	test -f $(REFIT_SLICE_RESULTS)/6_final.odb
 	mkdir -p $(REFIT_SLICE_ECO_RESULTS)
@@ -89,9 +100,10 @@ refit-slice-eco:
 	$(call top_eco_round,$(REFIT_SLICE_RESULTS),1)
 	$(TOP_ECO_ORFS) do-gds
 	cp $(REFIT_SLICE_ECO_RESULTS)/6_final.def $(REFIT_SLICE_BUILD)/final.def
-	cp $(REFIT_SLICE_ECO_RESULTS)/6_final.gds $(REFIT_SLICE_BUILD)/final.gds
+	$(PYTHON) scripts/gds_dates.py $(REFIT_SLICE_ECO_RESULTS)/6_final.gds $(REFIT_SLICE_BUILD)/final.gds
 	cp $(REFIT_SLICE_ECO_RESULTS)/6_final.v $(REFIT_SLICE_BUILD)/final.v
-	$(REFIT_MAKE) slice-final-timing SLICE_BUILD=$(REFIT_SLICE_BUILD) SLICE_ROUTE_RESULTS=$(REFIT_SLICE_ECO_RESULTS)
+	$(REFIT_MAKE) slice-final-timing SLICE_BUILD=$(REFIT_SLICE_BUILD) SLICE_ROUTE_RESULTS=$(REFIT_SLICE_ECO_RESULTS) \
+	  SLICE_EXTRA_SDC_func=$(REFIT_SLICE_HOME_SDC)
 	DEF_FILE=$(REFIT_SLICE_BUILD)/final.def IMAGE_FILE=$(REFIT_SLICE_BUILD)/route.png $(PICTURE) flow/picture.tcl
 
 # One session for each corner, as for the base slice, from the ECO's database
@@ -160,7 +172,7 @@ refit-top-final:
 	$(REFIT_TOP_ORFS) do-finish
 	$(REFIT_TOP_ORFS) do-gds
 	cp $(REFIT_TOP_RESULTS)/6_final.def $(REFIT_TOP_BUILD)/final.def
-	cp $(REFIT_TOP_RESULTS)/6_final.gds $(REFIT_TOP_BUILD)/final.gds
+	$(PYTHON) scripts/gds_dates.py $(REFIT_TOP_RESULTS)/6_final.gds $(REFIT_TOP_BUILD)/final.gds
 	cp $(REFIT_TOP_RESULTS)/6_final.v $(REFIT_TOP_BUILD)/final.v
 	$(REFIT_TOP_TIMING)
 	DEF_FILE=$(REFIT_TOP_BUILD)/final.def IMAGE_FILE=$(REFIT_TOP_BUILD)/route.png $(REFIT_TOP_PICTURE)
@@ -235,7 +247,7 @@ refit-top-eco:
 	$(call refit_top_late_round,8,ECO_SLEW_ONLY=1)
 	$(TOP_ECO_ORFS) do-gds
 	cp $(REFIT_TOP_ECO_RESULTS)/6_final.def $(REFIT_TOP_BUILD)/final.def
-	cp $(REFIT_TOP_ECO_RESULTS)/6_final.gds $(REFIT_TOP_BUILD)/final.gds
+	$(PYTHON) scripts/gds_dates.py $(REFIT_TOP_ECO_RESULTS)/6_final.gds $(REFIT_TOP_BUILD)/final.gds
 	cp $(REFIT_TOP_ECO_RESULTS)/6_final.v $(REFIT_TOP_BUILD)/final.v
 	$(REFIT_TOP_TIMING) TOP_TIMING_RESULTS=$(REFIT_TOP_ECO_RESULTS)
 	DEF_FILE=$(REFIT_TOP_BUILD)/final.def IMAGE_FILE=$(REFIT_TOP_BUILD)/route.png $(REFIT_TOP_PICTURE)
@@ -371,3 +383,75 @@ REFIT_RUNS       = signoff-slice-refit signoff-top-refit
 REFIT_OWN_CHECKS = pins-refit scan-slice-refit scan-top-refit xcheck-slice-refit xcheck-top-refit \
                    flat-timing-refit slvt-slice-refit slvt-top-refit utilization-slice-refit \
                    utilization-top-refit channels-top-refit idle-power-block-refit
+
+# ----------------------------------------------------------------------------
+# Refit slice home-agent budgets
+# ----------------------------------------------------------------------------
+# home-budget-tables-refit reads the whole runs of both refit levels: flat
+# timing of every slice copy's home-agent outputs (func, slow) and the slice
+# alone against its own 400 ps, into build/home_budget. home-budget-refit
+# writes the budgets from the tables kept in runs/home_budget, which the
+# committed constraints were generated from; those tables come from the
+# layouts before the budgets (the refit top of 7a7e931, on the refit slice
+# of 71cbc9d), so tables read from a layout repaired against them give
+# other budgets.
+
+HOME_BUDGET_BUILD = build/home_budget
+HOME_BUDGET_FLAT  = runs/home_budget/refit_7a7e931_flat_ports.txt
+HOME_BUDGET_ALONE = runs/home_budget/refit_slice_71cbc9d_alone.txt
+
+.PHONY: home-budget-tables-refit home-budget-refit
+
+home-budget-tables-refit:
+	test -f $(SIGNOFF_TOP_REFIT)/parasitics/SS.spef
+	test -f $(SIGNOFF_SLICE_REFIT)/parasitics/SS.spef
+	mkdir -p $(HOME_BUDGET_BUILD)
+	REPORT_MODE=func REPORT_CORNER=slow SDC_FILE=constraints/mfw_top_func.sdc \
+	  TOP_NETLIST=$(REFIT_TOP_NETLIST) SLICE_NETLIST=$(REFIT_SLICE_NETLIST) \
+	  TOP_SPEF=$(SIGNOFF_TOP_REFIT)/parasitics/SS.spef SLICE_SPEF=$(SIGNOFF_SLICE_REFIT)/parasitics/SS.spef \
+	  REPORT_FILE=$(HOME_BUDGET_BUILD)/flat_func_slow.txt HOME_TABLE_FILE=$(HOME_BUDGET_BUILD)/flat_copies.txt \
+	  $(PNR) flow/flat_timing.tcl > $(HOME_BUDGET_BUILD)/flat.log 2>&1 || (tail -20 $(HOME_BUDGET_BUILD)/flat.log; exit 1)
+	mv $(HOME_BUDGET_BUILD)/flat_copies.txt.ports $(HOME_BUDGET_BUILD)/flat_ports.txt
+	SLICE_NETLIST=$(REFIT_SLICE_NETLIST) SLICE_SPEF=$(SIGNOFF_SLICE_REFIT)/parasitics/SS.spef \
+	  SDC_FILES=constraints/mfw_slice_func.sdc HOME_ALONE_FILE=$(HOME_BUDGET_BUILD)/slice_alone.txt \
+	  $(PNR) flow/slice_home_timing.tcl > $(HOME_BUDGET_BUILD)/alone.log 2>&1 || (tail -20 $(HOME_BUDGET_BUILD)/alone.log; exit 1)
+	SLICE_NETLIST=$(REFIT_SLICE_NETLIST) SLICE_SPEF=$(SIGNOFF_SLICE_REFIT)/parasitics/SS.spef \
+	  SDC_FILES="constraints/mfw_slice_func.sdc $(REFIT_SLICE_HOME_SDC)" HOME_ALONE_FILE=$(HOME_BUDGET_BUILD)/slice_budgets.txt \
+	  $(PNR) flow/slice_home_timing.tcl > $(HOME_BUDGET_BUILD)/budgets.log 2>&1 || (tail -20 $(HOME_BUDGET_BUILD)/budgets.log; exit 1)
+	head -12 $(HOME_BUDGET_BUILD)/flat_copies.txt
+	tail -2 $(HOME_BUDGET_BUILD)/slice_alone.txt $(HOME_BUDGET_BUILD)/slice_budgets.txt
+
+home-budget-refit:
+	$(PYTHON) scripts/home_budget.py --alone $(HOME_BUDGET_ALONE) --flat $(HOME_BUDGET_FLAT) -o $(REFIT_SLICE_HOME_SDC)
+
+# ----------------------------------------------------------------------------
+# GDS reproducibility
+# ----------------------------------------------------------------------------
+# The refit slice's final DEF is streamed twice, in the variant repro beside
+# the ECO's (so that the technology file finds the LEFs as in the flow), and
+# then once more with one component moved by one site. With the dates fixed
+# (scripts/gds_dates.py), the first two must be the same file and the third
+# another. The record goes to runs/gds_repro.txt.
+
+GDS_REPRO         = build/gds_repro
+GDS_REPRO_RESULTS = $(REFIT_SLICE_BUILD)/results/asap7/mfw_slice/repro
+GDS_REPRO_ORFS    = $(REFIT_SLICE_ORFS) FLOW_VARIANT=repro
+
+.PHONY: gds-repro
+
+gds-repro:
+	test -f $(REFIT_SLICE_ECO_RESULTS)/6_final.def
+	rm -rf $(GDS_REPRO) $(GDS_REPRO_RESULTS) $(REFIT_SLICE_BUILD)/logs/asap7/mfw_slice/repro
+	mkdir -p $(GDS_REPRO) $(GDS_REPRO_RESULTS) $(REFIT_SLICE_BUILD)/logs/asap7/mfw_slice/repro
+	cp $(REFIT_SLICE_ECO_RESULTS)/6_final.def $(GDS_REPRO_RESULTS)/6_final.def
+	$(GDS_REPRO_ORFS) do-klayout_tech do-klayout do-klayout_wrap
+	$(GDS_REPRO_ORFS) do-gds-merged
+	cp $(GDS_REPRO_RESULTS)/6_1_merged.gds $(GDS_REPRO)/first.raw.gds
+	sleep 2
+	$(GDS_REPRO_ORFS) do-gds-merged
+	cp $(GDS_REPRO_RESULTS)/6_1_merged.gds $(GDS_REPRO)/second.raw.gds
+	$(PYTHON) scripts/def_nudge.py $(REFIT_SLICE_ECO_RESULTS)/6_final.def $(GDS_REPRO_RESULTS)/6_final.def
+	$(GDS_REPRO_ORFS) do-gds-merged
+	cp $(GDS_REPRO_RESULTS)/6_1_merged.gds $(GDS_REPRO)/changed.raw.gds
+	$(foreach name,first second changed,$(PYTHON) scripts/gds_dates.py $(GDS_REPRO)/$(name).raw.gds $(GDS_REPRO)/$(name).gds && ) true
+	$(PYTHON) scripts/gds_repro.py $(GDS_REPRO) > runs/gds_repro.txt; status=$$?; cat runs/gds_repro.txt; exit $$status

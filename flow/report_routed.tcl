@@ -26,7 +26,9 @@ foreach pattern [expr {[info exists ::env(BLOCK_VIEWS)] ? $::env(BLOCK_VIEWS) : 
 read_db $::env(ODB_FILE)
 read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+foreach sdc $::env(SDC_FILE) {
+  read_sdc $sdc
+}
 
 # ----------------------------------------------------------------------------
 # Clock arrival at the registers
