@@ -21,12 +21,13 @@ REFIT_SLICE_RESULTS = $(REFIT_SLICE_BUILD)/results/asap7/mfw_slice/base
 REFIT_SLICE_VIEWS   = $(REFIT_SLICE_BUILD)/final_views
 REFIT_SLICE_ECO_RESULTS = $(REFIT_SLICE_BUILD)/results/asap7/mfw_slice/eco
 
-# The refit slice's home-agent output budgets, from flat timing of the
-# refit (scripts/home_budget.py, make home-budget-refit). Its sign-off reads
-# them after the slice's own constraints in the func mode, and the ECO
-# repairs against them; placement and routing keep the base's constraints,
-# as the slice keeps the base's logic and pins.
-REFIT_SLICE_HOME_SDC = constraints/mfw_slice_refit_home.sdc
+# Home-agent output budgets of the refit slice, from flat timing of the
+# refit (scripts/home_budget.py, make home-budget-refit). The attempt
+# refit-top-14 read them in the slice's sign-off and ECO (REFIT_HOME_BUDGETS=1
+# here); it met flat setup but opened flat clock transition and shift hold,
+# so the flow does not read them (runs/refit.rst, refit-top-14).
+REFIT_SLICE_HOME_SDC = runs/home_budget/mfw_slice_refit_home.sdc
+REFIT_HOME_BUDGETS  ?= 0
 
 .PHONY: refit-slice-netlist refit-slice-place refit-slice-cts refit-slice-grt refit-slice-route \
         refit-slice-final refit-slice-eco refit-slice-views refit-slice-routed
@@ -82,14 +83,12 @@ refit-slice-final:
 # clock gate's SE pin. The round repairs that net with the case analysis
 # lifted. Held to the base's logic, the tree also left a BUFx5 leaf driving
 # 11 registers over 33 um at 83.5 ps, against 75, so the round may also grow
-# small clock buffers whose nets break the limit. The round reads the
-# refit slice's home-agent budgets too: flat timing of the refit at commit
-# 7a7e931 missed by up to 1.3 ps on slice outputs that met the slice's own
-# 400 ps (runs/refit.rst, refit-top-14).
+# small clock buffers whose nets break the limit. With REFIT_HOME_BUDGETS=1
+# the round also repairs against the home-agent budgets (refit-top-14).
 refit-slice-eco: TOP_ECO_RESULTS = $(REFIT_SLICE_ECO_RESULTS)
 refit-slice-eco: TOP_ECO_ORFS    = $(REFIT_SLICE_ORFS) FLOW_VARIANT=eco SLICE_LATE_REPAIR=1 \
                                   ECO_SMALL_CLOCK_BUFFERS="2 3 4 4f 5 6f 8" \
-                                  ECO_EXTRA_SDC_FILES=$(CURDIR)/$(REFIT_SLICE_HOME_SDC)
+                                  $(if $(filter 1,$(REFIT_HOME_BUDGETS)),ECO_EXTRA_SDC_FILES=$(CURDIR)/$(REFIT_SLICE_HOME_SDC))
 refit-slice-eco:
 	test -f $(REFIT_SLICE_RESULTS)/6_final.odb
 	mkdir -p $(REFIT_SLICE_ECO_RESULTS)
@@ -103,7 +102,7 @@ refit-slice-eco:
 	$(PYTHON) scripts/gds_dates.py $(REFIT_SLICE_ECO_RESULTS)/6_final.gds $(REFIT_SLICE_BUILD)/final.gds
 	cp $(REFIT_SLICE_ECO_RESULTS)/6_final.v $(REFIT_SLICE_BUILD)/final.v
 	$(REFIT_MAKE) slice-final-timing SLICE_BUILD=$(REFIT_SLICE_BUILD) SLICE_ROUTE_RESULTS=$(REFIT_SLICE_ECO_RESULTS) \
-	  SLICE_EXTRA_SDC_func=$(REFIT_SLICE_HOME_SDC)
+	  $(if $(filter 1,$(REFIT_HOME_BUDGETS)),SLICE_EXTRA_SDC_func=$(REFIT_SLICE_HOME_SDC))
 	DEF_FILE=$(REFIT_SLICE_BUILD)/final.def IMAGE_FILE=$(REFIT_SLICE_BUILD)/route.png $(PICTURE) flow/picture.tcl
 
 # One session for each corner, as for the base slice, from the ECO's database

@@ -66,7 +66,7 @@ load_ff   = 4.0
 # Modes
 [[mode]]
 name = "func"
-sdc  = ["constraints/mfw_slice_func.sdc", "constraints/mfw_slice_refit_home.sdc"]
+sdc  = ["constraints/mfw_slice_func.sdc"]
 
 [[mode]]
 name = "shift"
