@@ -563,6 +563,113 @@ the leaf buffer lengthened its input net, and ``u_slice7`` on
 the same driver is now clocked 9 ps later (486.8 ps mean). The clocks group
 of the ``--only`` run passed as well.
 
+refit-top-14 (trial): home-agent budgets in the refit slice
+------------------------------------------------------------
+
+The fourth attempt at the flat setup miss, at its cause between the levels,
+in the working build. It is not kept in the flow.
+
+The paths read
+~~~~~~~~~~~~~~
+
+``flow/flat_timing.tcl`` with ``HOME_TABLE_FILE`` lists, for each slice
+copy, its worst path to a home-agent output of the top, and every
+home-agent port's worst flat slack; ``flow/slice_home_timing.tcl`` lists the
+slice alone's slack at each home-agent output against its own 400 ps. Both
+ran on sign-off's extraction (func, slow) of three databases: the refit of
+7a7e931 (the refit slice of 71cbc9d), the refit of the release 1.0 and the
+base of the release 1.0. The tables are in ``runs/home_budget/``.
+
+For a slice port p of copy i, flat slack(i, p) = slack alone(p) - gap(i, p).
+The slice's budget assumes a gap of at most zero: 30 ps for the top's port
+buffer and the same mean clock arrival flat as alone.
+
+========================================  ================  ================  ================
+Figure (func, slow)                       refit 7a7e931     refit 71cbc9d     base 71cbc9d
+========================================  ================  ================  ================
+Flat mean clock arrival (ps)              477.1             478.6             475.7
+Copy means less the flat mean (ps)        -22.1 to +8.8     -24.1 to +17.2    -14.3 to +1.2
+Top's part of a copy's worst path (ps)    21.6 to 136.6     25.3 to 136.6     40.2 to 136.2
+Gap over all 784 ports (ps)               -17.5 to 90.6     -28.2 to 89.4     -16.7 to 121.1
+Slice alone, worst home-agent (ps)        +18.9             +18.9             +47.9
+Flat, worst home-agent (ps)               -1.3              -15.4             +6.0
+========================================  ================  ================  ================
+
+So the slice's 400 ps holds for no copy: the top's part runs up to
+136.6 ps where the slice allows 30, and the copies' means spread over
+31 ps round the flat mean. Flat timing passes only where the slice's slack
+covers its gap. The base slice keeps at least 47.9 ps at these ports, and
+its flat worst is +6.0 ps, so the base was left as it is.
+
+The change
+~~~~~~~~~~
+
+``scripts/home_budget.py`` gives each of the 98 home-agent outputs of the
+refit slice 400 ps plus its largest gap over the eight copies of 7a7e931 and
+5 ps, rounded up to 5 ps: 13 budgets from 430 to 500 ps
+(``runs/home_budget/mfw_slice_refit_home.sdc``, ``make home-budget-refit``).
+Against them, the slice as built had 25 ports short, by up to 11.1 ps. The
+refit slice's sign-off read the file after its own constraints, and its ECO
+round repaired against them (sizes and buffers; logic and pins kept). A
+session with both files read exactly the budget's difference from the
+slice's own slack at every port, so the later output delay replaces the
+earlier.
+
+Results
+~~~~~~~
+
+* Refit slice after its ECO: ``signoff run --only
+  parasitics,slack,electrical`` passed, setup +16.9 ps and hold +9.2 ps
+  (against +19.3 and +9.2). The flow's own report read +1.5 ps.
+* That slice under the top of 7a7e931, flat: setup +0.8 ps, hold -0.3 ps
+  (``fab1_req_hdr[26]``, a top input), clock transition 74.3 ps.
+* The refit top rebuilt on that slice's views (30 min at eight threads):
+  its ``--only parasitics,slack,electrical`` passed. Flat timing on
+  sign-off's extraction of both levels:
+
+=================================  ==================  ==================
+Figure (flat, sign-off's SPEF)     refit-top-13        refit-top-14
+=================================  ==================  ==================
+Setup, func slow (ps)              -1.3                +0.6
+Hold, func slow / fast (ps)        +0.3 / +8.3         +3.1 / +8.3
+Hold, shift slow / fast (ps)       +2.6 / +8.3         +3.7 / -0.5
+Clock transition, slow (ps)        74.3                93.6
+=================================  ==================  ==================
+
+The shift miss is ``axi_wdata[31]`` into the top's register file. The
+clock transition is at ``clkbuf_leaf_7_clk/A``, the far end of
+``clknet_1_1__f_clk``: one BUFx24 at (44.6, 268.9) um drives six buffers
+from y = 205 to 341 um, over 28 fF of wire. A session of the top alone in
+the flow's timer read the same 93.6 ps there, while sign-off's electrical
+group passed the top alone against the same 75 ps clock limit; the two
+timers were not compared further. The detour round found no net in this
+layout, and the port rounds repaired the clk outputs as before.
+
+What the trial showed
+~~~~~~~~~~~~~~~~~~~~~
+
+* The gap is not a property of the top alone. With the top unchanged,
+  ``ha7_hdr[16]`` went from +28.4 to +0.8 ps flat while its data path moved
+  by 0.7 ps. Every budget counts from one reference register, the one whose
+  arrival lies nearest the mean, and a path's clock reconvergence credit is
+  what its launch tree shares with that register's. Under the old slice the
+  flat reference register stood in ``u_slice7``
+  (``u_wb_queue.header[1][6]``), and ``u_slice7``'s outputs had 34.8 ps of
+  credit; under the new one it stood in ``u_slice2``, and they had 8.5 ps.
+* The slice alone moves the same way: the flow's timer took
+  ``u_req_poison.entry[6][18]`` as the reference and read +5.8 ps worst
+  against the budgets, and sign-off took ``u_req_poison.entry[6][7]`` and
+  read +16.9 ps. The two registers' arrivals lie 0.02 ps apart.
+* So a margin of 5 ps over a gap read on one layout does not hold once
+  either level changes, and rebuilding the top on the repaired slice's
+  views gave a new tree with misses of its own.
+
+The flow returned to the layout of 7a7e931 (commit ca7acc0): the budgets
+are read only with ``REFIT_HOME_BUDGETS=1`` and a sign-off file that lists
+them. The flat setup row of ``signoff/pending`` keeps its best figure,
+-1.3 ps, and this cause.
+
+
 Not run
 =======
 
