@@ -3,7 +3,8 @@ Penzance-MFW closure summary
 #################################
 
 Every figure below comes from one ``make signoff`` in a clean clone of
-commit ``71cbc9d`` (release 1.0), which rebuilt the base and the refit
+commit ``ca7acc0`` (release 1.1; 3 h 16 min on a machine of 15 cores),
+which rebuilt the base and the refit
 databases from the RTL and the frozen netlists, ran the whole sign-off of
 ``mfw_slice``, ``mfw_top``, ``mfw_slice_refit`` and ``mfw_top_refit`` in
 that order, and ran the own checks on each database. ``make handoff`` then
@@ -16,17 +17,16 @@ flat timing of the top with all eight slices and sign-off's extraction.
 Target                  Limit                   Base                              Refit
 ======================  ======================  ================================  ================================
 Sign-off verdict        SIGNOFF PASS            PASS slice, PASS top              PASS slice, PASS top
-Setup, slow             met                     slice +17.4, top +33.5,           slice +19.3, top +18.1,
-                                                flat +6.0 ps                      flat -15.4 ps (listed)
+Setup, slow             met                     slice +17.4, top +33.5,           slice +19.3, top +19.1,
+                                                flat +6.0 ps                      flat -1.3 ps (listed)
 Hold, both corners      met                     slice +8.1, top +8.9,             slice +9.2, top +8.3,
-                                                flat +7.3 ps                      flat +0.5 ps
+                                                flat +7.3 ps                      flat +0.3 ps
 Data slew               150 ps                  met at both levels                met at both levels
-Clock transition        75 ps                   69.9 ps (flat)                    76.7 ps at one slice's root
-                                                                                  buffer (flat, listed)
-Clock skew              120 ps                  clk 63.4, axi_clk 17.3 ps         clk 92.0, axi_clk 13.6 ps
-Insertion delay         650 ps                  at most 511.4 ps                  at most 527.3 ps
+Clock transition        75 ps                   69.9 ps (flat)                    74.3 ps (flat)
+Clock skew              120 ps                  clk 63.4, axi_clk 17.3 ps         clk 90.6, axi_clk 13.5 ps
+Insertion delay         650 ps                  at most 511.4 ps                  at most 526.4 ps
 Static IR drop          1% slice, 2% top        slice 0.90 / 0.97%,               slice 0.93 / 0.66%,
-                                                top 1.23 / 1.22%                  top 1.25 / 1.15%
+                                                top 1.23 / 1.22%                  top 1.25%
 Die area                slice 10,400, top       10,292 and 111,462 um2            9,870.5 and 104,714 um2
                         112,600, refit 105,850
 Idle power              15% of full load        13.3%                             13.6%
@@ -44,17 +44,16 @@ Aspect ratio            near-square (1.3)       1.35 (listed)                   
 
 Open, each a row of ``signoff/pending`` with its cause:
 
-* The refit's flat timing: -15.4 ps of setup on ``u_slice6``'s outputs to
-  the home agent, and 76.7 ps of clock transition at that slice's root
-  buffer. The top's net to that slice's clock pin ran 75 um for a span of
-  25 um, and the flat mean clock arrival, which counts the slices' earlier
-  registers, gives every clk output 19 ps less than the top alone. After the
-  release, commit 7a7e931 (refit-top-13, the third attempt) stands that
-  leaf buffer beside its pin and repairs the clk outputs against the flat
-  budgets: on that layout, built in the working build, flat timing read
-  -1.3 ps of setup and 74.3 ps of clock transition, and a whole sign-off of
-  the refit top gave SIGNOFF PASS (setup +19.1 ps, hold +8.3 ps). That
-  commit has no whole ``make signoff`` at one commit yet (``runs/refit.rst``).
+* The refit's flat setup: -1.3 ps (-2.9 ps in total) on three slice
+  outputs to the home agent (``ha1_hdr[30]``, ``ha1_hdr[8]``,
+  ``ha3_hdr[85]``), where both levels alone pass. The slice meets these
+  ports against 400 ps from its own mean clock arrival; flat timing counts
+  from the flat mean and times the top's part as routed, up to 90.6 ps more
+  than the slice allows for it, and each budget's clock credit follows the
+  one reference register that the mean picks. Of four attempts
+  (``runs/refit.rst``, refit-top-11 to -14), the third gave this figure and
+  is kept; the fourth, per-port budgets in the refit slice, met flat setup
+  but opened flat clock transition and shift hold in the rebuilt top.
 * The top's outline: aspect 1.35 and its own cells at 36.8% (refit 39.9%)
   of its rows against 60%, after three outlines were tried.
 

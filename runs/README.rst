@@ -62,6 +62,7 @@ refit-top-10   top    a74ef3a         ECO        +16.8     0         +8.3       
 refit-top-11   top    see record      ECO        +13.1     0         +6.9       not read  0        not read
 refit-top-12   top    see record      ECO        +15.2     0         +8.3       not read  0        not read
 refit-top-13   top    7a7e931         ECO        +17.0     0         +8.3       not read  0        not read
+refit-top-14   top    see record      ECO        +17.6     0         not read   not read  unread   not read
 =============  =====  ==============  =========  ========  ========  =========  ========  =======  ==========
 
 From slice-9 and top-14 on, slack is that of the extracted layout with
@@ -127,11 +128,15 @@ Record                       Subject
                              overflow and home-agent paths, the column kept
 ``refit.rst``                refit of both levels: memory feed repeaters, pins against the
                              top's grid, clock trunks, shift-mode hold
+``gds_repro.txt``            one DEF streamed twice and once changed, with fixed dates
+                             (``make gds-repro``, in the clean clone of ca7acc0)
+``home_budget/``             home-agent path tables of both databases and the budgets of
+                             refit-top-14, with their generators
 ``closure.rst``              the top's IR drop, slew on ``test_mode`` and clock transition,
                              each with its cause, fix and figures
 ``signoff_mfw_*.txt``        the verdict of each level's whole sign-off run, one line a
                              group with its failing items: those with no suffix from the
-                             clean clone of commit 71cbc9d (release 1.0), those named
+                             clean clone of commit ca7acc0 (release 1.1), those named
                              ``_1eeec0f`` from that of 1eeec0f, ``_partial`` a run of
                              chosen groups
 ===========================  ==============================================================

@@ -563,6 +563,25 @@ the leaf buffer lengthened its input net, and ``u_slice7`` on
 the same driver is now clocked 9 ps later (486.8 ps mean). The clocks group
 of the ``--only`` run passed as well.
 
+Fourth clean run (ca7acc0), release 1.1
+---------------------------------------
+
+One ``make signoff`` in a clean clone of commit ca7acc0, the refit top of
+refit-top-13 with fixed GDS dates, took 3 h 16 min on this machine (15
+cores) and ended with ``SIGNOFF STEPS PASSED``. The refit slice's whole run
+gave SIGNOFF PASS (+19.3 / +9.2 ps) and the refit top's SIGNOFF PASS
+(+19.1 / +8.3 ps, 475.5 mW, IR drop 1.25%), the same figures as the working
+build's runs of that layout. Flat timing on sign-off's extraction of both
+refit levels read setup -1.3 ps (-2.9 ps in total), hold +0.3 / +8.3 ps
+(func, slow / fast) and +2.6 / +8.3 ps (shift), clock transition 74.3 ps at
+``clkbuf_4_6_0_clk/A``, clk skew 90.6 ps and at most 526.4 ps of insertion.
+Every other refit own check passed or read a listed item, and the pin
+tables of both databases, regenerated from that build, equal those of
+release 1.0. ``make gds-repro`` in that clone wrote the same GDS twice from
+the refit slice's DEF and another from the changed DEF
+(``runs/gds_repro.txt``).
+
+
 refit-top-14 (trial): home-agent budgets in the refit slice
 ------------------------------------------------------------
 

@@ -62,7 +62,7 @@ mfw_top_refit,bench_idle_end_ns,2086
 mfw_top_refit,bench_idle_start_ns,658
 mfw_top_refit,bench_workload_end_ns,2303
 mfw_top_refit,bench_workload_start_ns,841
-mfw_top_refit,cell_area_um2,11710.1
+mfw_top_refit,cell_area_um2,11711
 mfw_top_refit,core_area_um2,104714
 mfw_top_refit,die_area_um2,104714
 mfw_top_refit,excepted_endpoints,58
@@ -72,8 +72,8 @@ mfw_top_refit,hold_slack_ns,0.008275
 mfw_top_refit,max_delays_ns,0.15
 mfw_top_refit,multicycles,3
 mfw_top_refit,period_ns,0.714
-mfw_top_refit,power_mw,475.55
-mfw_top_refit,setup_slack_ns,0.018055
+mfw_top_refit,power_mw,475.548
+mfw_top_refit,setup_slack_ns,0.019093
 mfw_top_refit,synth_cells,41163
 mfw_top_refit,timed_endpoints,77748
-mfw_top_refit,wire_length_um,1.01877e+06
+mfw_top_refit,wire_length_um,1.01884e+06

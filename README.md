@@ -18,64 +18,66 @@ top's own logic in the west band, and the home-agent port buffers in the
 narrow east strip. Each slice carries its eight banks in one row along its
 north edge.
 
-## Release 1.0
+## Release 1.1
 
-**Release 1.0 is commit `71cbc9d`**, as built and signed off by one
-`make signoff` in a clean clone of that commit (3 h 50 min on this machine,
-at eight threads for the layouts). It rebuilt both databases, the base and
-the refit (the outline shortened by 6% along its south edge), from the RTL
-and the frozen netlists, ran the four whole sign-offs, slice before top and
-base before refit, and the own checks of each database, and ended with
-`SIGNOFF STEPS PASSED`. `make handoff` then wrote both databases' views from
-the same build.
+**Release 1.1 is commit `ca7acc0`**, as built and signed off by one
+`make signoff` in a clean clone of that commit (3 h 16 min on this machine,
+15 cores and 48 GiB, at eight threads for the layouts and twelve jobs for
+the whole sign-offs that have the machine to themselves). It rebuilt both
+databases, the base and the refit (the outline shortened by 6% along its
+south edge), from the RTL and the frozen netlists, ran the four whole
+sign-offs, slice before top and base before refit, and the own checks of
+each database, and ended with `SIGNOFF STEPS PASSED`. `make handoff` then
+wrote both databases' views from the same build.
 
-| Level | Verdict at `71cbc9d` | Excerpt |
+| Level | Verdict at `ca7acc0` | Excerpt |
 |---|---|---|
 | `mfw_slice` | SIGNOFF PASS, setup +17.4 ps, hold +8.1 ps | `runs/signoff_mfw_slice.txt` |
 | `mfw_top` | SIGNOFF PASS, setup +33.5 ps, hold +8.9 ps | `runs/signoff_mfw_top.txt` |
 | `mfw_slice_refit` | SIGNOFF PASS, setup +19.3 ps, hold +9.2 ps | `runs/signoff_mfw_slice_refit.txt` |
-| `mfw_top_refit` | SIGNOFF PASS, setup +18.1 ps, hold +8.3 ps | `runs/signoff_mfw_top_refit.txt` |
+| `mfw_top_refit` | SIGNOFF PASS, setup +19.1 ps, hold +8.3 ps | `runs/signoff_mfw_top_refit.txt` |
 
-Every own check of the base passed or read a listed item. Of the refit's,
-flat timing read -15.4 ps of setup on one slice's outputs to the home agent
-and 76.7 ps of clock transition at that slice's root buffer against 75 ps;
-both are listed in `signoff/pending` with their cause. Every other refit
-check passed or read a listed item. An earlier candidate, commit `780e745`,
-had the refit top failing `electrical` on slew; commits `a74ef3a` to
-`1eeec0f` fixed that (`runs/refit.rst`, refit-top-10).
+Every own check of both databases passed or read a listed item. The one
+timing item open is the refit's flat setup: -1.3 ps (-2.9 ps in
+total) on three slice outputs to the home agent, listed in
+`signoff/pending` with its cause and four attempts. The refit's flat hold
+read +0.3 ps (slow) and +8.3 ps (fast) in the func mode and +2.6 and +8.3 ps
+in shift, and its flat clock transition 74.3 ps against 75.
+
+Changes since release 1.0 (`71cbc9d`):
+
+- The refit top's ECO has a detour round and two port rounds after its
+  shift round (commit `7a7e931`, `runs/refit.rst`, refit-top-13): flat
+  setup from -15.4 to -1.3 ps, flat clock transition from 76.7 to
+  74.3 ps, which now meets its limit. The two clock-transition rows have
+  left `signoff/pending`.
+- Every `final.gds` is written with fixed BGNLIB and BGNSTR dates
+  (`scripts/gds_dates.py`), so one DEF gives one file, byte for byte:
+  `make gds-repro` streams one DEF twice and a DEF with one cell moved by
+  one site (`runs/gds_repro.txt`). A rebuilt slice GDS had failed the top's
+  `levels` check once on its dates alone.
+- Flat timing lists each slice copy's home-agent paths
+  (`flow/flat_timing.tcl`, `runs/home_budget/`). A fourth attempt at the
+  flat setup, per-port home-agent budgets in the refit slice
+  (refit-top-14), met flat setup at +0.6 ps but opened flat clock transition
+  (93.6 ps) and shift hold (-0.5 ps) in the top rebuilt on it, and is not
+  kept (`runs/refit.rst`).
+- No pin moved on any edge of either database: the pin tables regenerated
+  from the release run equal those of release 1.0 (`doc/pins_base.rst`,
+  `doc/pins_refit.rst`).
 
 To rebuild: `make signoff`, then `make handoff` for the views of both
-databases in `build/handoff/` (GDS, LEF, Liberty at three corners,
-netlists, SPEF and both modes' SDC for each).
+databases in `build/handoff/` (GDS, LEF, Liberty at three corners, each
+written in a session of its own, netlists, SPEF and both modes' SDC for
+each).
 
-### After the release: the refit's flat timing (commit `7a7e931`)
+### Release 1.0
 
-The refit top's ECO now has a detour round and two port rounds after its
-shift round (`runs/refit.rst`, refit-top-13, the third attempt at the flat
-miss). The detour round stands the clock leaf buffer of `u_slice6`, whose
-net ran 75 um for a span of 24 um, beside that slice's clock pin. The port
-rounds repair the clk outputs against budgets 20 ps later than the SDC's,
-since flat timing's mean clock arrival, which counts the slices' earlier
-registers, stood 19.0 ps before the top's own. The base top's and the
-refit slice's ECOs run the same script without these rounds, and at
-`7a7e931` wrote the release run's DEFs again, byte for byte; the base slice
-does not run it.
-
-| Figure, refit top | Release `71cbc9d` | `7a7e931`, working build |
-|---|---|---|
-| Sign-off | SIGNOFF PASS, +18.1 / +8.3 ps | SIGNOFF PASS (whole run), +19.1 / +8.3 ps, 475.5 mW (`runs/signoff_mfw_top_refit_7a7e931.txt`) |
-| Flat setup, slow | -15.4 ps, -140.2 ps in total | -1.3 ps, -2.9 ps in total |
-| Flat hold, slow / fast | +0.5 / +8.3 ps | +0.3 / +8.3 ps |
-| Flat clock transition | 76.7 ps | 74.3 ps |
-
-Flat timing there used sign-off's extraction of both refit levels. The
-three flat misses left are slice outputs to `ha1_hdr[30]`, `ha1_hdr[8]`
-and `ha3_hdr[85]`, where the top has only the port buffer. The whole
-sign-off of this layout ran in the working build, against the refit slice's
-whole run of the release (the same DEF; its GDS, whose record dates
-differed after a rebuild, was put back as that run judged it, since
-`levels` compares the file). A whole `make signoff` of `7a7e931` at one
-commit has not been run.
+Release 1.0 is commit `71cbc9d`, signed off by one `make signoff` in a
+clean clone (3 h 50 min on this machine): SIGNOFF PASS at `mfw_slice`
+(+17.4 / +8.1 ps), `mfw_top` (+33.5 / +8.9), `mfw_slice_refit`
+(+19.3 / +9.2) and `mfw_top_refit` (+18.1 / +8.3). The refit's flat timing
+there read -15.4 ps of setup and 76.7 ps of clock transition, both listed.
 
 The outline, with its arithmetic in the specification's Floorplan section:
 
@@ -94,13 +96,13 @@ the full page):
 | Target | Limit | Base | Refit | State |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS slice, PASS top | PASS slice, PASS top | met |
-| Setup, slow corner | met | slice +17.4, top +33.5, flat +6.0 ps | slice +19.3, top +18.1, flat -15.4 ps (at `7a7e931` -1.3 ps) | refit flat open |
-| Hold, both corners | met | slice +8.1, top +8.9, flat +7.3 ps | slice +9.2, top +8.3, flat +0.5 ps | met |
+| Setup, slow corner | met | slice +17.4, top +33.5, flat +6.0 ps | slice +19.3, top +19.1, flat -1.3 ps (listed) | refit flat open |
+| Hold, both corners | met | slice +8.1, top +8.9, flat +7.3 ps | slice +9.2, top +8.3, flat +0.3 ps | met |
 | Data slew | 150 ps | met | met | met |
-| Clock transition | 75 ps | 69.9 ps (flat) | 76.7 ps (flat; at `7a7e931` 74.3 ps) | refit open |
-| Clock skew | 120 ps | clk 63.4, axi_clk 17.3 ps | clk 92.0, axi_clk 13.6 ps | met |
-| Insertion delay | 650 ps | at most 511.4 ps | at most 527.3 ps | met |
-| Static IR drop | 1% slice, 2% top | slice 0.90/0.97%, top 1.23/1.22% | slice 0.93/0.66%, top 1.25/1.15% | met |
+| Clock transition | 75 ps | 69.9 ps (flat) | 74.3 ps (flat) | met |
+| Clock skew | 120 ps | clk 63.4, axi_clk 17.3 ps | clk 90.6, axi_clk 13.5 ps | met |
+| Insertion delay | 650 ps | at most 511.4 ps | at most 526.4 ps | met |
+| Static IR drop | 1% slice, 2% top | slice 0.90/0.97%, top 1.23/1.22% | slice 0.93/0.66%, top 1.25% | met |
 | Die area | base 10,400 and 112,600; refit top 105,850 um² | 10,292 and 111,462 um² | 9,870.5 and 104,714 um² | met |
 | Idle power | 15% of full load | 13.3% | 13.6% | met |
 | SLVT share | 28% of cells | slice 17.5%, top 13.6% | slice 20.8%, top 15.2% | met |
@@ -127,14 +129,14 @@ by one `make signoff` at one commit, the pin tables of both databases
 the two outlines, the hand-off views and the idle power of both databases.
 
 Open, each a row of `signoff/pending` with its best figure and cause: the
-refit's flat setup (-15.4 ps in the release, -1.3 ps at `7a7e931` after the
-third attempt) and, in the release, its flat clock transition (76.7 ps;
-74.3 ps at `7a7e931`); the outline's aspect ratio and the top's
+refit's flat setup (-1.3 ps in the release run, after four attempts:
+-15.4 ps in release 1.0), and the outline's aspect ratio and the top's
 utilization, which follow from the measured cell counts with one column of
-slices. `7a7e931` has no whole `make signoff` at one commit yet. CI builds and checks the
-base database only (it took 95 minutes of its 180 at its last run); the
-refit's two levels add their build and two whole sign-offs (about 50, 20
-and 75 minutes in the release run), so only `make signoff` builds them. The
+slices. CI builds and checks the base database only (it took 88 minutes of
+its 180 at its last run); the refit's two levels add their build and two
+whole sign-offs (about 38, 10 and 62 minutes in the release run of
+1.1), so only
+`make signoff` builds them. The
 surviving mutants, and why no run within the specification can show them,
 are in `runs/function.rst`.
 
