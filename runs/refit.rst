@@ -579,7 +579,8 @@ Every other refit own check passed or read a listed item, and the pin
 tables of both databases, regenerated from that build, equal those of
 release 1.0. ``make gds-repro`` in that clone wrote the same GDS twice from
 the refit slice's DEF and another from the changed DEF
-(``runs/gds_repro.txt``).
+(``runs/gds_repro.txt``). The picture ``mfw_top_refit_route.png`` is now
+this run's.
 
 
 refit-top-14 (trial): home-agent budgets in the refit slice
