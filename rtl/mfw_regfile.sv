@@ -85,6 +85,8 @@ module mfw_regfile
   logic                    core_free;
   logic                    write_ok;
   logic                    read_ok;
+  logic                    write_taken;
+  logic                    read_taken;
   logic [AXI_DATA_W-1:0]   read_value;
 
   // Registers of the AXI domain
@@ -152,6 +154,14 @@ module mfw_regfile
   assign core_free = core_ready & ~core_busy;
   assign write_ok  = axi_awvalid & axi_wvalid & (~is_core_write(axi_awaddr[AXI_ADDR_W-1:2]) | core_free);
   assign read_ok   = axi_arvalid & (~is_core_read(axi_araddr[AXI_ADDR_W-1:2]) | core_free);
+
+  // Handshake edges
+  // A master that goes into reset after ready is raised drops its valids, and
+  // the access is then dropped with no effect. The output force needs no term
+  // here, because it is low in an accept state only at the edge that applies
+  // the AXI reset.
+  assign write_taken = (state_q == STATE_WRITE_ACCEPT) & axi_awvalid & axi_wvalid;
+  assign read_taken  = (state_q == STATE_READ_ACCEPT) & axi_arvalid;
 
   // ---------------------------------------------------------------------------
   // Check bits
@@ -234,7 +244,9 @@ module mfw_regfile
         STATE_WRITE_ACCEPT: begin
           awready_q <= 1'b0;
           wready_q  <= 1'b0;
-          if (is_core_write(address_q)) begin
+          if (!write_taken) begin
+            state_q <= STATE_IDLE;
+          end else if (is_core_write(address_q)) begin
             request_q    <= 1'b1;
             core_write_q <= 1'b1;
             state_q      <= STATE_CORE_WAIT;
@@ -247,7 +259,9 @@ module mfw_regfile
 
         STATE_READ_ACCEPT: begin
           arready_q <= 1'b0;
-          if (is_core_read(address_q)) begin
+          if (!read_taken) begin
+            state_q <= STATE_IDLE;
+          end else if (is_core_read(address_q)) begin
             request_q    <= 1'b1;
             core_write_q <= 1'b0;
             state_q      <= STATE_CORE_WAIT;
@@ -312,8 +326,8 @@ module mfw_regfile
 
   // Fields are held while the request is raised
   always_ff @(posedge axi_clk) begin
-    if ((state_q == STATE_WRITE_ACCEPT && is_core_write(address_q))
-        || (state_q == STATE_READ_ACCEPT && is_core_read(address_q))) begin
+    if ((write_taken && is_core_write(address_q))
+        || (read_taken && is_core_read(address_q))) begin
       request_write_q  <= (state_q == STATE_WRITE_ACCEPT);
       request_word_q   <= word;
       request_data_q   <= wdata_q[3:0];
@@ -361,7 +375,7 @@ module mfw_regfile
       wdata1_q     <= '0;
       inject0_q    <= '0;
       inject1_q    <= '0;
-    end else if (state_q == STATE_WRITE_ACCEPT && mapped) begin
+    end else if (write_taken && mapped) begin
       case (word)
         WORD_IRQ_EN: begin
           if (wstrb_q[0]) begin
@@ -434,7 +448,7 @@ module mfw_regfile
       rdata_result_q <= '0;
       rstat_result_q <= '0;
     end else begin
-      if (state_q == STATE_WRITE_ACCEPT) begin
+      if (write_taken) begin
         table_read_q <= (word == WORD_TBL_CMD) & ~command[0] & (command[1] | command[2]);
       end
       if (state_q == STATE_CORE_WAIT && core_done && table_read_q && core_write_q) begin
