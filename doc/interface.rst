@@ -197,12 +197,16 @@ Bus behaviour
 -------------
 
 The slave takes one access at a time and answers each one before it accepts
-the next. It accepts a write when both ``axi_awvalid`` and ``axi_wvalid`` are
-high, raising ``axi_awready`` and ``axi_wready`` together for one cycle, and a
-read with ``axi_arready``. When a write and a read are both waiting, the slave
-takes the kind that it did not take last, and a write first after reset. The
-address bits [1:0] are ignored, so each access is to a whole 32-bit
-register. The responses are as follows.
+the next. When both ``axi_awvalid`` and ``axi_wvalid`` are high it raises
+``axi_awready`` and ``axi_wready`` together for one cycle, and for a read it
+raises ``axi_arready`` for one cycle. An access is accepted only at the rising
+edge of ``axi_clk`` at which its valid and ready signals are all high. If the
+valids are low at the edge that ends the ready cycle, as they are when the
+master has gone into reset, nothing is accepted and the access has no effect.
+When a write and a read are both waiting, the slave takes the kind that it
+did not take last, and a write first after reset. The address bits [1:0] are
+ignored, so each access is to a whole 32-bit register. The responses are as
+follows.
 
 =======================================================  ===========  =========
 Access                                                   Response     Effect

@@ -641,9 +641,12 @@ AXI reset
 A reset of the AXI domain alone ends any bus transfer in progress. Traffic,
 the tables, the log and the core-domain registers stay as they were. A
 core-domain operation accepted before the reset is carried out in the core
-domain, and its response, including any read result, is discarded. New
-core-domain accesses are held until that operation has finished in every
-slice. AXI-domain registers return to their reset values.
+domain, and its response, including any read result, is discarded. An access
+counts as accepted only at its handshake edge, as the interface description,
+section "Bus behaviour", defines it, so an access whose ready was raised but
+whose master went into reset before that edge has no effect. New core-domain
+accesses are held until an accepted operation has finished in every slice.
+AXI-domain registers return to their reset values.
 
 The AXI domain's internal reset is asserted while ``axi_aresetn`` is low and
 for the first two rising edges of ``axi_clk`` after the divider starts. The
