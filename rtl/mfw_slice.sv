@@ -147,6 +147,8 @@ module mfw_slice
   // Reset, control input and root clock gate (ungated)
   // ------------------------------------------------------------------------
 
+  // The gate enable takes rst_n straight from the port, one edge ahead of
+  // reset_n, so that the gate is open for both edges that sample reset_n low.
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
   end
@@ -162,7 +164,7 @@ module mfw_slice
                   | table_pending | table_busy | arbiter_busy | issue_valid | verdict_busy;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!rst_n) begin
       gate_enable <= 1'b1;
     end else begin
       gate_enable <= activity;
