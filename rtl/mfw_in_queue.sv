@@ -7,6 +7,7 @@ module mfw_in_queue
 (
   input  logic                     clk,
   input  logic                     reset_n,
+  input  logic                     early_reset_n,
 
   // Crossbar side
   input  logic                     in_valid,
@@ -203,10 +204,16 @@ module mfw_in_queue
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      owed      <= '0;
+      owed <= '0;
+    end else begin
+      owed <= owed_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!early_reset_n) begin
       in_credit <= 1'b0;
     end else begin
-      owed      <= owed_next;
       in_credit <= (owed != '0) | grant_normal | verdict_free;
     end
   end

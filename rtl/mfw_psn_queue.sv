@@ -8,6 +8,7 @@ module mfw_psn_queue
   input  logic             clk,
   input  logic             gated_clk,
   input  logic             reset_n,
+  input  logic             early_reset_n,
 
   // Reservations
   input  logic             reserve,
@@ -75,11 +76,17 @@ module mfw_psn_queue
     if (!reset_n) begin
       read_pointer <= '0;
       landing      <= 3'(LANDING_DEPTH);
-      psn_valid    <= 1'b0;
     end else begin
       read_pointer <= read_pointer + PSN_INDEX_W'(send);
       landing      <= landing + 3'(credit_stage[1]) - 3'(send);
-      psn_valid    <= send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!early_reset_n) begin
+      psn_valid <= 1'b0;
+    end else begin
+      psn_valid <= send;
     end
   end
 

@@ -147,8 +147,10 @@ module mfw_slice
   // Reset, control input and root clock gate (ungated)
   // ------------------------------------------------------------------------
 
-  // The gate enable takes rst_n straight from the port, one edge ahead of
-  // reset_n, so that the gate is open for both edges that sample reset_n low.
+  // The output registers and the gate enable take rst_n straight from the
+  // port, one edge ahead of reset_n. Outputs are then low from the edge
+  // after the top's pin register samples the reset, and the gate is open
+  // for both edges that sample reset_n low.
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
   end
@@ -188,6 +190,7 @@ module mfw_slice
   mfw_in_queue u_req_queue (
     .clk              (clk),
     .reset_n          (reset_n),
+    .early_reset_n    (rst_n),
     .in_valid         (in_req_valid),
     .in_header        (in_req_hdr),
     .in_port          (in_req_port),
@@ -208,6 +211,7 @@ module mfw_slice
   mfw_in_queue u_wb_queue (
     .clk              (clk),
     .reset_n          (reset_n),
+    .early_reset_n    (rst_n),
     .in_valid         (in_wb_valid),
     .in_header        (in_wb_hdr),
     .in_port          (in_wb_port),
@@ -388,6 +392,7 @@ module mfw_slice
   mfw_verdict u_verdict (
     .gated_clk          (gated_clk),
     .reset_n            (reset_n),
+    .early_reset_n      (rst_n),
     .cfg_enable         (enable),
     .issue_valid        (issue_valid),
     .issue              (issue),
@@ -419,6 +424,7 @@ module mfw_slice
     .clk              (clk),
     .gated_clk        (gated_clk),
     .reset_n          (reset_n),
+    .early_reset_n    (rst_n),
     .reserve          (req_grant),
     .release_entry    (decision_req & decision_permit),
     .reservation_free (req_reservation_free),
@@ -433,6 +439,7 @@ module mfw_slice
     .clk              (clk),
     .gated_clk        (gated_clk),
     .reset_n          (reset_n),
+    .early_reset_n    (rst_n),
     .reserve          (wb_grant),
     .release_entry    (decision_wb & decision_permit),
     .reservation_free (wb_reservation_free),
@@ -451,6 +458,7 @@ module mfw_slice
     .clk                (clk),
     .gated_clk          (gated_clk),
     .reset_n            (reset_n),
+    .early_reset_n      (rst_n),
     .tbl_valid          (tbl_valid),
     .tbl_op             (tbl_op),
     .tbl_index          (tbl_index),
@@ -487,7 +495,7 @@ module mfw_slice
   // ------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!rst_n) begin
       slice_idle <= 1'b0;
     end else begin
       slice_idle <= !(req_occupied | wb_occupied | arbiter_busy | issue_valid | verdict_busy);

@@ -8,6 +8,7 @@ module mfw_tbl_port
   input  logic                  clk,
   input  logic                  gated_clk,
   input  logic                  reset_n,
+  input  logic                  early_reset_n,
 
   // Table bus
   input  logic                  tbl_valid,
@@ -135,13 +136,21 @@ module mfw_tbl_port
     if (!reset_n) begin
       walking  <= 1'b1;
       walk_row <= '0;
-      ready    <= 1'b0;
     end else if (walking) begin
       walk_row <= walk_row + 8'd1;
       if (walk_row == 8'hFF) begin
         walking <= 1'b0;
-        ready   <= 1'b1;
       end
+    end
+  end
+
+  // Ready sits on the free-running clock, so that a reset clears it even
+  // while the slice clock is stopped.
+  always_ff @(posedge clk) begin
+    if (!early_reset_n) begin
+      ready <= 1'b0;
+    end else if (walking && walk_row == 8'hFF) begin
+      ready <= 1'b1;
     end
   end
 
@@ -176,12 +185,18 @@ module mfw_tbl_port
       access_valid  <= 1'b0;
       capture_valid <= 1'b0;
       check_valid   <= 1'b0;
-      tbl_done      <= 1'b0;
     end else begin
       access_valid  <= table_grant;
       capture_valid <= access_valid;
       check_valid   <= capture_valid;
-      tbl_done      <= check_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!early_reset_n) begin
+      tbl_done <= 1'b0;
+    end else begin
+      tbl_done <= check_valid;
     end
   end
 

@@ -7,6 +7,7 @@ module mfw_verdict
 (
   input  logic                gated_clk,
   input  logic                reset_n,
+  input  logic                early_reset_n,
   input  logic                cfg_enable,
 
   // Segment stage
@@ -255,7 +256,7 @@ module mfw_verdict
   // ------------------------------------------------------------------------
 
   always_ff @(posedge gated_clk) begin
-    if (!reset_n) begin
+    if (!early_reset_n) begin
       ha_valid <= 1'b0;
       ha_wb    <= 1'b0;
     end else begin
