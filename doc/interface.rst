@@ -184,10 +184,13 @@ section 9.3). The block never sends a completion or a permitted header
 without a credit. A header that the fabric sends without a
 credit breaks the protocol, and the block's behaviour is then undefined.
 
-While ``rst_n`` is low, and from the second edge after it is sampled low, the
-block drives every credit output, ``fab{p}_rsp_valid`` and ``ha{s}_valid``
-low. Items inside the block at a core reset are dropped, so the fabric and the
-home agents must reset their own credit state with ``rst_n``.
+From the first edge after ``rst_n`` is sampled low, the block drives every
+credit output, ``fab{p}_rsp_valid`` and ``ha{s}_valid`` low. A partner
+therefore samples none of them high at edge R or later, until the block
+returns its fabric credits after the clearing walk or sends new traffic, even
+after the shortest reset of two cycles. Items inside the block at a core
+reset are dropped, so the fabric and the home agents must reset their own
+credit state with ``rst_n``.
 
 ============
 Register map
@@ -407,6 +410,13 @@ East-edge port            Dir   Width  Meaning
 ``ha_req_credit``         in    1      one pulse per home-agent request buffer freed
 ``ha_wb_credit``          in    1      one pulse per home-agent writeback buffer freed
 ========================  ====  =====  ===================================================
+
+The slice registers ``rst_n`` once more for its own logic, which therefore
+leaves reset one edge after the top's units. The registers behind
+``in_req_credit``, ``in_wb_credit``, ``psn_req_valid``, ``psn_wb_valid``,
+``tbl_done``, ``slice_ready``, ``slice_idle`` and ``ha_valid`` take the port
+directly, so these outputs are low from the first edge after the port is
+sampled low. The root clock gate is forced on from the same edge.
 
 The slice's landing credit counters start at LANDING_DEPTH (4). The top sends
 a slice no further ``tbl_valid`` before its ``tbl_done``, and it sends
