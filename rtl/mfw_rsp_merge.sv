@@ -37,6 +37,7 @@ module mfw_rsp_merge
   logic [NUM_PORTS-1:0][NUM_SLICES-1:0] request_wb;
   logic [NUM_PORTS-1:0]                 granted;
   logic [NUM_PORTS-1:0]                 grant_wb;
+  logic [NUM_PORTS-1:0]                 wb_last_q;
   logic [NUM_PORTS-1:0][NUM_SLICES-1:0] eligible;
   logic [NUM_PORTS-1:0][NUM_SLICES-1:0] eligible_after;
   logic [NUM_PORTS-1:0][NUM_SLICES-1:0] pick_after;
@@ -112,15 +113,17 @@ module mfw_rsp_merge
   // Response port arbiters
   // ---------------------------------------------------------------------------
 
-  // Writeback completions first, round robin over slices within a class.
-  // after_*_q marks the slices above the last grant of the class.
+  // The two classes take turns while both have a head for the port, because
+  // a head left waiting also blocks the other ports' records behind it in its
+  // landing buffer. Round robin over slices within a class, where after_*_q
+  // marks the slices above the last grant of the class.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     for (genvar s = 0; s < NUM_SLICES; s++) begin : g_slice
       assign request_req[p][s] = head_port_q[s][p];
       assign request_wb[p][s]  = head_port_q[NUM_SLICES + s][p];
     end
 
-    assign grant_wb[p]       = (request_wb[p] != '0);
+    assign grant_wb[p]       = (request_wb[p] != '0) && (request_req[p] == '0 || !wb_last_q[p]);
     assign eligible[p]       = (grant_wb[p] ? request_wb[p] : request_req[p]) & {NUM_SLICES{has_credit_q[p]}};
     assign eligible_after[p] = eligible[p] & (grant_wb[p] ? after_wb_q[p] : after_req_q[p]);
 
@@ -147,6 +150,14 @@ module mfw_rsp_merge
       end
       for (int b = 0; b < BUFFERS; b++) begin
         grant_rec[p] = grant_rec[p] | (head_rec[b] & {PSN_W{grant[p][b]}});
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        wb_last_q[p] <= 1'b0;
+      end else if (granted[p]) begin
+        wb_last_q[p] <= grant_wb[p];
       end
     end
 
