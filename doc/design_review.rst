@@ -37,8 +37,8 @@ and have had a whole sign-off run, and their records are kept in ``runs/``.
        denied requests behind a stalled response port fill a shared poison
        queue, so no writeback is granted.
      - serious
-     - Writeback passes and the writeback queue rank above requests, each
-       class has 8 poison entries, and ``rsp_merge`` serves writebacks first.
+     - Writeback passes and the writeback queue rank above requests, and
+       each class has 8 poison entries.
      - ``test=credits``, ``messages.m``, pass
    * - DR-03
      - A bucket rewritten between two passes of one header lets the header be

@@ -458,9 +458,19 @@ specification, sections 8 to 11.
      - Both pass in the same cycle, because each class has its own crossbar
        path and queue.
    * - Two slices' completions for one response port in one cycle
-     - Writeback completions go first, and among one class the slices are
-       served round robin, starting after the slice served last. The others
-       wait in their landing buffers.
+     - While both classes have a completion for the port, the classes take
+       turns, and among one class the slices are served round robin,
+       starting after the slice served last. The others wait in their
+       landing buffers. Every completion leaves within the bound of the
+       specification, section 7, while the ports return their credits.
+   * - Denied headers of one port and permitted headers of another port in
+       one slice and class
+     - They share the slice queue and the poison reservations. A denied
+       header holds its reservation until its completion leaves the slice,
+       so its port's response credits set the pace, and the permitted
+       headers are granted in queue order as reservations are released. The
+       permitted headers slow down but keep reaching the home agent
+       (specification, section 9.2).
    * - A credit pulse and the use of a credit in one cycle
      - Both take effect. The pulse is counted and the credit is used, and
        the count stays right.

@@ -342,10 +342,36 @@ enters it at the verdict and leaves toward ``rsp_merge`` through the slice's
 class. ``rsp_merge`` has a landing buffer of LANDING_DEPTH entries for each
 slice and class, written straight from the slice's port and read at its head
 only. Each response port takes at most one completion per cycle and needs a
-response credit for it. A port serves the landing heads addressed to it with
-writeback completions first, round robin over the slices, and then request
-completions, round robin over the slices. Each arbiter starts after the slice
-that it served last.
+response credit for it. While both classes have a landing head addressed to a
+port, the port serves them in turn, and otherwise it serves the class that
+has one. Within a class it serves the slices round robin, starting after the
+slice that it served last.
+
+A record at the head of its landing buffer therefore leaves at the latest
+with the 16th completion of its port, because at most seven other slices of
+its class go first and each of them, and the record itself, can be preceded
+by one completion of the other class. The landing buffers are shared by the
+four ports, so a record also waits for the records ahead of it. At its write
+into the poison queue it has at most PSN_DEPTH - 1 records ahead in that
+queue and LANDING_DEPTH in the landing buffer or on their way to it, so it is
+at most the 12th to leave. After each departure the next record reaches the
+head within 6 cycles (the landing loop of section 9.3). While every port with
+records ahead returns its credits, a record reaches the response pin at most
+12 x (6 + T) cycles after its write into the poison queue, where T is the
+longest time that one of those ports takes for 16 completions while it has
+records waiting. A port with n response credits and a credit loop of L
+cycles takes at most ceil(16 / n) x L cycles for them, and 16 cycles when n
+is at least L. The table gives the bound for two cases.
+
+=================  ===========  ==========  ================
+Response credits   Credit loop  T (cycles)  Bound (cycles)
+=================  ===========  ==========  ================
+5 or more          5            16          264
+2                  5            40          552
+=================  ===========  ==========  ================
+
+A port that holds its credits keeps its own records waiting, and with them
+the records of other ports behind them in the same landing buffers.
 
 Each completion sent on a response port is entered in the violation log in
 the same cycle. Up to four completions can be sent per cycle, and they are
@@ -497,6 +523,16 @@ took one. From the slice queue on, a denied header therefore never waits on
 a home-agent credit that a permitted one holds. Each class has PSN_DEPTH
 reservations, one per entry of its poison queue.
 
+The reservations of a class are shared by the four fabric ports. A denied
+header holds its reservation until its record is launched toward the landing
+buffer, so a port whose denied headers arrive faster than its response
+credits return can hold most reservations of a class in the slices that it
+sends to. Permitted headers of other ports in those slices then wait in the
+slice queue and are granted in queue order as reservations are released.
+Each such wait ends, because every record leaves within the bound of section
+7, but the permitted headers of that class are slowed to the rate at which
+the slow port takes its completions.
+
 The guarantee does not reach back into the top. While a home agent stalls,
 the permitted headers of its class stay in the slice queue, marked checked,
 and once the queue holds nothing else the crossbar has no credit for that
@@ -563,8 +599,9 @@ to 63. The landing loop needs 6 credits and LANDING_DEPTH gives 4, so one
 slice and class sends at most four completions in six cycles. A slice whose
 headers of one class are all denied therefore checks about 0.67 headers per
 cycle of that class, a rate at which the 9-cycle reservation loop of a denied
-header needs only 6 of the PSN_DEPTH reservations. Permitted traffic is not
-affected.
+header needs only 6 of the PSN_DEPTH reservations. The other reservations
+stay free for permitted headers as long as the response ports take the
+completions at that rate (section 9.2).
 
 After a core reset the crossbar counters start at QUEUE_DEPTH and the slice's
 landing counters at LANDING_DEPTH. The home-agent and response counters start
@@ -599,7 +636,8 @@ the interface description, section "Requests that meet".
 Writebacks never wait behind requests for a credit, a queue slot or a poison
 entry, because each class has its own. A writeback waits for a request only
 while a request's further pass holds the arbiter, at most five cycles
-(section 8.4). ``rsp_merge`` serves writeback completions first.
+(section 8.4). At a response port the two classes take turns (section 7),
+so neither class of completions can hold back the other without bound.
 
 ===================
 Resets and clearing
