@@ -90,6 +90,7 @@ module mfw_arbiter
   logic [ENTRIES-1:0]     in_class;
   logic                   class_wb;
   logic                   pass_pending;
+  logic                   last_pass;
   logic                   pick_issue;
   logic                   pick_entry;
   logic                   pick_index;
@@ -164,6 +165,12 @@ module mfw_arbiter
   // one cycle earlier has booked.
   assign pass_grant = pass_pending & !grant_valid;
 
+  // Only pass left, granted now
+  assign last_pass = !grant_valid
+                   & (  (candidate == 3'b100 & issue_count == 2'd2)
+                      | (candidate == 3'b001 & entry_remaining[0] == 2'd1)
+                      | (candidate == 3'b010 & entry_remaining[1] == 2'd1));
+
   always_comb begin
     pass            = '0;
     pass.range_read = 1'b1;
@@ -229,9 +236,10 @@ module mfw_arbiter
   // New headers and table operations
   // ------------------------------------------------------------------------
 
-  // No new header while a pass waits or a table operation is pending, so at
+  // A new header can follow the last pass into the next bank slot. Otherwise
+  // none is granted while a pass waits or a table operation is pending, so at
   // most two headers are ever between passes and each sees one table version.
-  assign new_allowed  = ready & !table_pending & !pass_pending;
+  assign new_allowed  = ready & !table_pending & (!pass_pending | last_pass);
   assign wb_eligible  = wb_candidate_valid & wb_reservation_free;
   assign req_eligible = req_candidate_valid & req_reservation_free;
   assign wb_grant     = new_allowed & wb_eligible;
