@@ -420,6 +420,7 @@ ruleset permit : boolean; operation : 0..6 do
     pass_class   : Class;
     pass_index   : RecordCount;
     grant_pass   : boolean;
+    last_pass    : boolean;
     new_class    : Class;
     new_index    : RecordCount;
     new_probe    : boolean;
@@ -435,6 +436,7 @@ ruleset permit : boolean; operation : 0..6 do
     -- Arbiter decision from the registers before the edge
     grant_op := op_grantable();
     grant_pass := false;
+    last_pass := false;
     grant_new := false;
     undefine pass_class;
     undefine pass_index;
@@ -452,8 +454,13 @@ ruleset permit : boolean; operation : 0..6 do
           pass_class := REQ;
         end;
         pass_index := pass_candidate(pass_class);
+        last_pass := pass_waiting_count() = 1
+                     & headers[pass_class][pass_index].passes + 1 = headers[pass_class][pass_index].buckets;
       end;
-    elsif !grant_op & !op_pending then
+    end;
+
+    -- A new header can follow the last pass into the next slot
+    if !grant_op & !op_pending & (pass_waiting_count() = 0 | last_pass) then
       if normal_ready(WB) | probe_ready(WB) then
         grant_new := true;
         new_class := WB;
@@ -600,12 +607,15 @@ ruleset permit : boolean; operation : 0..6 do
         mark_stale(false);
         bucket_count[(operation - 1) / 3] := (operation - 1) % 3 + 1;
       end;
-    elsif grant_pass then
+    end;
+    if grant_pass then
       headers[pass_class][pass_index].passes := headers[pass_class][pass_index].passes + 1;
       header_stage(pass_stage, pass_class, pass_index);
-    elsif grant_new then
+    end;
+    if grant_new then
       cover "probe grant" new_probe;
       cover "checked header granted" !new_probe & headers[new_class][new_index].state = CHECKED;
+      cover "header granted with the last pass" grant_pass;
       grant_header(new_class, new_index, new_probe);
     end;
 
