@@ -479,7 +479,9 @@ specification, sections 8 to 11.
        Only the first pass takes a home-agent credit, a poison reservation
        and returns a queue credit. A pass that needs the bank slot already
        booked by a new header waits one cycle, and while it waits nothing
-       below it and no new header is granted.
+       below it and no new header is granted. The last waiting pass and a
+       new header can be granted in the same cycle (specification, section
+       8.4).
    * - A table write against traffic
      - In each slice, headers granted before the write use the old entry for
        all their passes and headers granted after it use the new one. New

@@ -454,20 +454,30 @@ Arbiter
 
 The arbiter makes one choice per cycle, in this order: a table operation, a
 writeback further pass, the writeback queue, a request further pass, the
-request queue. Between two waiting passes of one class, the older header's
-pass goes first. A queue grant is either normal or a probe (section 9.1).
+request queue. The one exception is a queue grant that goes with the last
+waiting pass (section 8.4). Between two waiting passes of one class, the
+older header's pass goes first. A queue grant is either normal or a probe
+(section 9.1).
 
 Bank read slots
 ---------------
 
 A new header granted at edge t books bank slot t+2, and a further pass
 granted at edge t uses slot t+1. A pass can be granted only when slot t+1 is
-free. While a pass waits, the arbiter grants nothing below it in the order
-and no new header of either class. At most two headers are therefore in the
-multi-pass state at a time, and the pass buffer has two entries. New header
-grants stop for at most five cycles in the worst case, two 3-bucket headers
-granted on consecutive edges t and t+1, whose four further passes are granted
-at edges t+3 to t+6.
+free, that is when no new header was granted at edge t-1. While a pass
+waits, the arbiter grants nothing below it in the order and no new header of
+either class. When the pass granted at edge t is the only one still waiting
+and the last of its header, a queue grant can be made at the same edge as
+well, and the new header reads the banks in slot t+2.
+
+No bank slot is therefore left empty while a pass or a grantable header
+waits. A stream of k-bucket headers into one slice is checked at 1/k headers
+per cycle (1, 0.5 and 0.333 for k = 1, 2 and 3), and a mixed stream uses
+every slot. At most two headers are in the multi-pass state at a time, and
+the pass buffer has two entries. New header grants stop for at most four
+cycles in the worst case, two 3-bucket headers granted on consecutive edges t
+and t+1, whose four further passes are granted at edges t+3 to t+6. The next
+queue grant is made at edge t+6 with the last of them.
 
 Table operations
 ----------------
@@ -635,7 +645,7 @@ the interface description, section "Requests that meet".
 
 Writebacks never wait behind requests for a credit, a queue slot or a poison
 entry, because each class has its own. A writeback waits for a request only
-while a request's further pass holds the arbiter, at most five cycles
+while a request's further pass holds the arbiter, at most four cycles
 (section 8.4). At a response port the two classes take turns (section 7),
 so neither class of completions can hold back the other without bound.
 
@@ -1185,7 +1195,7 @@ its slot booking, pass buffer, probes and table operations, and checks one
 bank read per slot, one table version per header, the home-agent order and
 the lone-header latencies of section 8.1.
 
-Both models pass, with 3,377,160 states for ``messages.m`` and 3,863,298 for
+Both models pass, with 3,377,160 states for ``messages.m`` and 4,986,306 for
 ``pipeline.m``. Five variants, each with one constant of a model changed,
 fail as expected and keep their counterexamples. One of them, which demands
 strict poison order, shows why section 10 keeps the order of poisoned
