@@ -274,6 +274,7 @@ module mfw_tb;
   int     rsp_init         [NUM_PORTS];
   bit     rsp_hold         [NUM_PORTS];
   int     rsp_budget       [NUM_PORTS];
+  int     rsp_delay        [NUM_PORTS];
   bit     idle_watch = 1'b0;
   bit     window_active = 1'b0;
   longint irq_high_cycles = 0;
@@ -291,6 +292,7 @@ module mfw_tb;
   longint ha_count         [NUM_SLICES][2];
   int     rsp_given        [NUM_PORTS];
   int     rsp_to_return    [NUM_PORTS];
+  longint rsp_due          [NUM_PORTS][$];
   longint rsp_count        [NUM_PORTS];
 
   // Reset tracking
@@ -615,6 +617,7 @@ module mfw_tb;
       foreach (rsp_given[p]) begin
         rsp_given[p] = 0;
         rsp_to_return[p] = 0;
+        rsp_due[p].delete();
       end
       log_response.delete();
       log_detail.delete();
@@ -727,12 +730,22 @@ module mfw_tb;
             rsp_given[p]--;
           end
           rsp_count[p]++;
-          rsp_to_return[p]++;
+
+          // Buffer freed rsp_delay cycles after its completion
+          if (rsp_delay[p] > 1) begin
+            rsp_due[p].push_back(cycle + rsp_delay[p] - 1);
+          end else begin
+            rsp_to_return[p]++;
+          end
           match_response(p, fab_rsp_hdr[p]);
           if (window_active) begin
             checked_in_window++;
           end
         end
+      end
+      while (rsp_due[p].size() != 0 && rsp_due[p][0] <= cycle) begin
+        void'(rsp_due[p].pop_front());
+        rsp_to_return[p]++;
       end
       if (rst_n && rsp_to_return[p] > 0 && (!rsp_hold[p] || rsp_budget[p] > 0)) begin
         pulse = 1'b1;
@@ -1565,6 +1578,7 @@ module mfw_tb;
     end
     foreach (rsp_init[p]) begin
       rsp_init[p] = 16;
+      rsp_delay[p] = 1;
     end
     foreach (chan_rate[c]) begin
       chan_rate[c] = 50;
