@@ -75,7 +75,8 @@
       "+test=log",
       "+test=basic",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=denied_flood"
     ]
   },
   "spec": "doc/specification.rst",

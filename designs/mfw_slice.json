@@ -68,7 +68,8 @@
       "+test=log",
       "+test=basic",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=denied_flood"
     ],
     "instance": "dut.u_slice0"
   },

@@ -1392,3 +1392,145 @@
     end
     check_log_status("after random traffic");
   endtask
+
+  // ==========================================================================
+  // denied_flood: one port's denied traffic beside another's permitted requests
+  // ==========================================================================
+
+  localparam int FLOOD_WINDOW      = 500;
+  localparam int FLOOD_PERMITTED   = 30;
+
+  // Port 1 offers 150 requests a window to eight slices that check one header
+  // per cycle each, and port 0 can take no more of their cycles than its
+  // response port lets out. Fair service therefore passes every request of
+  // port 1, and half of the offered count allows for the headers in flight at
+  // the window edges and for bunching.
+  localparam int FLOOD_PASS_MIN    = FLOOD_WINDOW * FLOOD_PERMITTED / 100 / 2;
+
+  // A request of port 1 has at most nine of its own channel ahead of it, each
+  // behind one round of four ports at the crossbar and a slice queue of eight,
+  // about 120 cycles. The bound leaves room for writebacks that go first.
+  localparam int FLOOD_WAIT_MAX    = 500;
+
+  // Port 0 can hold at most about 360 headers in the block (per class, its
+  // ingress FIFO and registers, and per slice a crossbar register, a queue of
+  // eight, eight poison reservations and a landing buffer of four). A fair
+  // service sends each of them within 360 cycles divided by the completions
+  // per cycle that its response port takes, which is 0.5 with two buffers
+  // returned after two cycles and 1 with 63. The bounds are twice that.
+  localparam int FLOOD_ANSWER_SLOW = 1440;
+  localparam int FLOOD_ANSWER_FAST = 720;
+
+  function automatic void keep_sent(ref int ids [$]);
+    int sent [$];
+    foreach (ids[i]) begin
+      if (sent_of.exists(ids[i])) begin
+        sent.push_back(ids[i]);
+      end
+    end
+    ids = sent;
+  endfunction
+
+  function automatic int oldest_wait(int ids [$]);
+    int worst = 0;
+    foreach (ids[i]) begin
+      int waited = -1;
+      if (outcome_of.exists(ids[i])) begin
+        waited = latency_of[ids[i]];
+      end else if (sent_of.exists(ids[i])) begin
+        waited = int'(cycle - sent_of[ids[i]]);
+      end
+      if (waited > worst) begin
+        worst = waited;
+      end
+    end
+    return worst;
+  endfunction
+
+  // Port 0 sends denied headers on its writeback channel whenever it holds a
+  // credit, and on its request channel in 20% of cycles or, with both set,
+  // whenever it holds a credit. Port 1 sends permitted requests in 30% of
+  // cycles to random slices.
+  task automatic denied_flood(input string name, input bit both, input int windows, input int answer_max);
+    int permitted [$];
+    int denied [$];
+    int passed_before = 0;
+    int low = FLOOD_WINDOW;
+
+    for (int window = 0; window < windows; window++) begin
+      int     passed;
+      int     waited;
+      int     answered;
+      longint completions = rsp_count[0];
+      for (int step = 0; step < FLOOD_WINDOW; step++) begin
+        @(negedge clk);
+        while (chan_queue[1].size() < 2) begin
+          denied.push_back(push_to(0, 1'b1, traffic_random.below(NUM_SLICES), SEG_INVALID, PAGE_RW));
+        end
+        if (both) begin
+          while (chan_queue[0].size() < 2) begin
+            denied.push_back(push_to(0, 1'b0, traffic_random.below(NUM_SLICES), SEG_INVALID, PAGE_RW));
+          end
+        end else if (chan_queue[0].size() == 0 && traffic_random.chance(20)) begin
+          denied.push_back(push_to(0, 1'b0, traffic_random.below(NUM_SLICES), SEG_INVALID, PAGE_RW));
+        end
+        if (traffic_random.chance(FLOOD_PERMITTED)) begin
+          permitted.push_back(push_to(1, 1'b0, traffic_random.below(NUM_SLICES), SEG_ONE, PAGE_RW));
+        end
+      end
+
+      passed = done_count(permitted) - passed_before;
+      passed_before += passed;
+      waited = oldest_wait(permitted);
+      answered = oldest_wait(denied);
+      low = passed < low ? passed : low;
+      completions = rsp_count[0] - completions;
+      $display("%s window %0d: port 1 requests at the home agents %0d (at least %0d), longest wait %0d (at most %0d)",
+               name, window, passed, FLOOD_PASS_MIN, waited, FLOOD_WAIT_MAX);
+      $display("%s window %0d: port 0 completions %0.3f per cycle, longest wait %0d (at most %0d)", name, window,
+               real'(completions) / FLOOD_WINDOW, answered, answer_max);
+      if (passed < FLOOD_PASS_MIN) begin
+        fail($sformatf("%s window %0d: %0d requests of port 1 reached the home agents, at least %0d expected", name,
+                       window, passed, FLOOD_PASS_MIN));
+      end
+      if (waited > FLOOD_WAIT_MAX) begin
+        fail($sformatf("%s window %0d: a request of port 1 waited %0d cycles for its home agent, at most %0d", name,
+                       window, waited, FLOOD_WAIT_MAX));
+      end
+      if (answered > answer_max) begin
+        fail($sformatf("%s window %0d: a completion of port 0 waited %0d cycles, at most %0d", name, window,
+                       answered, answer_max));
+      end
+    end
+
+    // Unsent headers are dropped, and everything sent must drain
+    chan_queue[0].delete();
+    chan_queue[1].delete();
+    chan_queue[2].delete();
+    keep_sent(denied);
+    keep_sent(permitted);
+    wait_drain(6000);
+    $display("%s: port 0 sent %0d denied headers, port 1 sent %0d requests, fewest passed in a window %0d",
+             name, done_count(denied), done_count(permitted), low);
+    expect_all(denied, REASON_SEGMENT);
+  endtask
+
+  task automatic test_denied_flood();
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      ha_init[s][0] = 63;
+      ha_init[s][1] = 63;
+    end
+    rsp_init[0] = 2;
+    rsp_delay[0] = 2;
+    start_up();
+    program_standard();
+    denied_flood("slow response port", 1'b0, 6, FLOOD_ANSWER_SLOW);
+
+    // A response port that takes one completion per cycle against two
+    rsp_init[0] = 63;
+    rsp_delay[0] = 1;
+    core_reset(12);
+    wait_core_ready();
+    program_standard();
+    denied_flood("both channels denied", 1'b1, 4, FLOOD_ANSWER_FAST);
+  endtask
