@@ -76,7 +76,8 @@
       "+test=basic",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=denied_flood"
+      "+test=denied_flood",
+      "+test=bucket_rate"
     ]
   },
   "spec": "doc/specification.rst",

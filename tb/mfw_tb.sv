@@ -1588,7 +1588,7 @@ module mfw_tb;
     traffic_random = new(seed);
     $display("test %s seed %0d period %0.3f ns W %0d", test_name, seed, period_ns, W);
     known_test = test_name inside {"workload", "idle", "tables", "ecc", "multibucket", "credits", "resets",
-                                   "addrmap", "log", "basic", "random", "denied_flood"};
+                                   "addrmap", "log", "basic", "random", "denied_flood", "bucket_rate"};
     if (!known_test) begin
       fail({"unknown test ", test_name});
       finish_run();
@@ -1688,6 +1688,14 @@ module mfw_tb;
     #1;
     if (test_name == "denied_flood") begin
       test_denied_flood();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "bucket_rate") begin
+      test_bucket_rate();
       finish_run();
     end
   end

@@ -1534,3 +1534,71 @@
     program_standard();
     denied_flood("both channels denied", 1'b1, 4, FLOOD_ANSWER_FAST);
   endtask
+
+  // ==========================================================================
+  // bucket_rate: streams of multi-bucket headers into one slice
+  // ==========================================================================
+
+  localparam int RATE_WARMUP   = 200;
+  localparam int RATE_WINDOW   = 1500;
+
+  // A k-bucket header takes k cycles of its slice, so the window holds exactly
+  // RATE_WINDOW / k of them, give or take a header cut at either edge.
+  localparam int RATE_SLACK    = 2;
+
+  // Header latency limit without contention, met by three buckets
+  localparam int LATENCY_LIMIT = 14;
+
+  task automatic bucket_stream(input int segment, input int buckets);
+    longint start_count;
+    int     passed;
+    int     expected = RATE_WINDOW / buckets;
+    int     ids [$];
+
+    for (int step = 0; step < RATE_WARMUP + RATE_WINDOW; step++) begin
+      @(negedge clk);
+      if (step == RATE_WARMUP) begin
+        start_count = ha_count[3][0];
+      end
+      for (int p = 0; p < 2; p++) begin
+        while (chan_queue[2 * p].size() < 2) begin
+          ids.push_back(push_to(p, 1'b0, 3, segment, 24'(24'h001000 + ids.size() * 64)));
+        end
+      end
+    end
+    passed = int'(ha_count[3][0] - start_count);
+    $display("bucket_rate: %0d buckets, %0d headers at home agent 3 in %0d cycles, %0.3f per cycle, expected %0d (%0.3f)",
+             buckets, passed, RATE_WINDOW, real'(passed) / RATE_WINDOW, expected, 1.0 / buckets);
+    if (passed < expected - RATE_SLACK || passed > expected + RATE_SLACK) begin
+      fail($sformatf("%0d-bucket headers reached home agent 3 at %0d in %0d cycles, expected %0d to %0d", buckets,
+                     passed, RATE_WINDOW, expected - RATE_SLACK, expected + RATE_SLACK));
+    end
+    chan_queue[0].delete();
+    chan_queue[2].delete();
+    keep_sent(ids);
+    wait_drain();
+    expect_all(ids, REASON_PERMIT);
+  endtask
+
+  task automatic test_bucket_rate();
+    int id;
+    start_up();
+    program_standard();
+    bucket_stream(SEG_TWO, 2);
+    bucket_stream(SEG_THREE, 3);
+
+    // Lone headers after the streams
+    for (int buckets = 2; buckets <= MAX_BUCKETS; buckets++) begin
+      id = push_to(buckets - 2, 1'b0, 3, SEG_ONE + buckets - 1, PAGE_RW);
+      expect_outcome(id, REASON_PERMIT);
+      if (outcome_of.exists(id)) begin
+        $display("bucket_rate: lone %0d-bucket header after %0d cycles (at most %0d)", buckets, latency_of[id],
+                 LATENCY_LIMIT);
+        if (latency_of[id] > LATENCY_LIMIT) begin
+          fail($sformatf("lone %0d-bucket header took %0d cycles, more than %0d", buckets, latency_of[id],
+                         LATENCY_LIMIT));
+        end
+      end
+      wait_cycles(20);
+    end
+  endtask
