@@ -265,12 +265,14 @@ module mfw_tb;
 
   // Knobs set by the tests
   bit     core_reset_hold = 1'b1;
+  int     short_reset_cycles = 0;
   int     chan_mode        [NUM_CHANNELS];
   bit     chan_pause       [NUM_CHANNELS];
   int     chan_rate        [NUM_CHANNELS];
   int     ha_init          [NUM_SLICES][2];
   bit     ha_hold          [NUM_SLICES][2];
   int     ha_budget        [NUM_SLICES][2];
+  int     ha_return_delay = 0;
   int     rsp_init         [NUM_PORTS];
   bit     rsp_hold         [NUM_PORTS];
   int     rsp_budget       [NUM_PORTS];
@@ -289,6 +291,7 @@ module mfw_tb;
   // Home agents and response ports
   int     ha_given         [NUM_SLICES][2];
   int     ha_to_return     [NUM_SLICES][2];
+  longint ha_return_due    [NUM_SLICES][2][$];
   longint ha_count         [NUM_SLICES][2];
   int     rsp_given        [NUM_PORTS];
   int     rsp_to_return    [NUM_PORTS];
@@ -296,7 +299,11 @@ module mfw_tb;
   longint rsp_count        [NUM_PORTS];
 
   // Reset tracking
+  // Edge L is the first edge that samples rst_n low. The power-up reset
+  // starts from unknown state, so its outputs are judged from edge 5.
   int     reset_age = 0;
+  longint reset_low_cycle = RESET_GRACE;
+  bit     sent_after_release = 1'b0;
   longint release_cycle = 0;
   longint first_credit_cycle = -1;
   int     axi_reset_age = 0;
@@ -573,18 +580,22 @@ module mfw_tb;
     logic  [NUM_CHANNELS-1:0] credit_pins;
     logic  [NUM_CHANNELS-1:0] send_valid;
     logic  [HDR_W-1:0]        send_header [NUM_CHANNELS];
-    bit                       quiet;
+    bit                       barred;
+    bit                       walking;
     bit                       grace;
 
     // Core reset
-    if (rst_n && core_reset_hold) begin
+    if (rst_n && (core_reset_hold || short_reset_cycles > 0)) begin
       rst_n = 1'b0;
       reset_age = 0;
+      reset_low_cycle = cycle + 1;
+      sent_after_release = 1'b0;
       foreach (fab_credits[c]) begin
         fab_credits[c] = 0;
       end
-    end else if (!rst_n && !core_reset_hold) begin
+    end else if (!rst_n && !core_reset_hold && reset_age >= short_reset_cycles) begin
       rst_n = 1'b1;
+      short_reset_cycles = 0;
       release_cycle = cycle;
       first_credit_cycle = -1;
       for (int s = 0; s < NUM_SLICES; s++) begin
@@ -599,9 +610,14 @@ module mfw_tb;
     if (!rst_n) begin
       reset_age++;
     end
-    quiet = !rst_n && reset_age > RESET_GRACE;
-    grace = !rst_n && !quiet;
-    if (!rst_n && reset_age == RESET_GRACE) begin
+
+    // Outputs launched from edge L+1 on must be low until traffic sent after
+    // the release, and the fabric credits until the table walk has ended.
+    // Outputs launched at edge L reach partners that are in reset themselves.
+    barred = cycle > reset_low_cycle && !sent_after_release;
+    walking = cycle > reset_low_cycle && (!rst_n || cycle < release_cycle + 1 + CLEAR_CYCLES);
+    grace = !rst_n && !barred;
+    if (!rst_n && reset_age == 2) begin
       drop_outstanding();
       foreach (fab_credits[c]) begin
         fab_credits[c] = 0;
@@ -610,6 +626,7 @@ module mfw_tb;
         for (int k = 0; k < 2; k++) begin
           ha_given[s][k] = 0;
           ha_to_return[s][k] = 0;
+          ha_return_due[s][k].delete();
         end
         model_corrected[s] = 0;
         model_uncorrectable[s] = 0;
@@ -637,9 +654,11 @@ module mfw_tb;
     end
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       if (credit_pins[c]) begin
-        if (quiet) begin
-          fail($sformatf("fabric channel %0d returned a credit during core reset", c));
-        end else if (rst_n) begin
+        if (walking) begin
+          fail($sformatf("fabric channel %0d got a credit at edge L+%0d of a core reset, before the table walk ended",
+                         c, cycle + 1 - reset_low_cycle));
+        end
+        if (rst_n) begin
           if (first_credit_cycle < 0) begin
             first_credit_cycle = cycle;
           end
@@ -667,6 +686,7 @@ module mfw_tb;
             send_header[c] = book[id].header;
             fab_credits[c]--;
             chan_sent[c]++;
+            sent_after_release = 1'b1;
           end
         end
       end
@@ -680,20 +700,28 @@ module mfw_tb;
 
     // Home agents
     for (int s = 0; s < NUM_SLICES; s++) begin
-      // Outputs are judged once the reset has reached every register
       if (ha_valid[s] && !grace) begin
         automatic int k = ha_wb[s] ? 1 : 0;
-        if (quiet) begin
-          fail($sformatf("home agent %0d got a header during core reset", s));
-        end else begin
+        if (barred) begin
+          fail($sformatf("home agent %0d sampled a header at edge L+%0d of a core reset, before any new traffic",
+                         s, cycle + 1 - reset_low_cycle));
+        end
+
+        // A home agent out of reset takes whatever it samples
+        if (rst_n) begin
           if (ha_given[s][k] <= 0) begin
             fail($sformatf("home agent %0d got a %s header with no credit", s, k ? "writeback" : "request"));
-          end else begin
-            ha_given[s][k]--;
           end
+          ha_given[s][k]--;
           ha_count[s][k]++;
-          ha_to_return[s][k]++;
-          match_home(s, ha_wb[s], ha_hdr[s]);
+          if (ha_return_delay == 0) begin
+            ha_to_return[s][k]++;
+          end else begin
+            ha_return_due[s][k].push_back(cycle + ha_return_delay);
+          end
+          if (!barred) begin
+            match_home(s, ha_wb[s], ha_hdr[s]);
+          end
           if (window_active) begin
             checked_in_window++;
           end
@@ -701,6 +729,10 @@ module mfw_tb;
       end
       for (int k = 0; k < 2; k++) begin
         automatic bit pulse = 1'b0;
+        while (ha_return_due[s][k].size() != 0 && ha_return_due[s][k][0] <= cycle) begin
+          void'(ha_return_due[s][k].pop_front());
+          ha_to_return[s][k]++;
+        end
         if (rst_n && ha_to_return[s][k] > 0 && (!ha_hold[s][k] || ha_budget[s][k] > 0)) begin
           pulse = 1'b1;
           ha_to_return[s][k]--;
@@ -721,14 +753,15 @@ module mfw_tb;
     for (int p = 0; p < NUM_PORTS; p++) begin
       automatic bit pulse = 1'b0;
       if (fab_rsp_valid[p] && !grace) begin
-        if (quiet) begin
-          fail($sformatf("response port %0d sent a completion during core reset", p));
-        end else begin
+        if (barred) begin
+          fail($sformatf("response port %0d sampled a completion at edge L+%0d of a core reset, before any new traffic",
+                         p, cycle + 1 - reset_low_cycle));
+        end
+        if (rst_n) begin
           if (rsp_given[p] <= 0) begin
             fail($sformatf("response port %0d sent a completion with no credit", p));
-          end else begin
-            rsp_given[p]--;
           end
+          rsp_given[p]--;
           rsp_count[p]++;
 
           // Buffer freed rsp_delay cycles after its completion
@@ -737,7 +770,9 @@ module mfw_tb;
           end else begin
             rsp_to_return[p]++;
           end
-          match_response(p, fab_rsp_hdr[p]);
+          if (!barred) begin
+            match_response(p, fab_rsp_hdr[p]);
+          end
           if (window_active) begin
             checked_in_window++;
           end
@@ -866,6 +901,23 @@ module mfw_tb;
   logic [1:0]  read_response;
   longint      read_answer_cycle;
 
+  // Core-domain accesses wait for the table walk after a core reset. One
+  // taken up to edge R is taken in reset and ends with SLVERR.
+  function automatic bit in_walk(longint edge_number);
+    return release_cycle >= reset_low_cycle && edge_number > release_cycle + 1
+           && edge_number < release_cycle + 1 + CLEAR_CYCLES;
+  endfunction
+
+  function automatic void check_core_hold(bit write, logic [15:0] address, longint edge_number);
+    logic [15:0] word = {address[15:2], 2'b00};
+    bit core = write ? word inside {REG_CTRL, REG_TBL_CMD, REG_LOG_CTRL}
+                     : word inside {REG_CTRL, REG_LOG_STATUS, REG_LOG_DATA0, REG_LOG_DATA1, REG_LOG_DATA2};
+    if (core && in_walk(edge_number)) begin
+      fail($sformatf("AXI %s of %h taken at edge R+%0d of a core reset, before the table walk ended",
+                     write ? "write" : "read", address, edge_number - release_cycle - 1));
+    end
+  endfunction
+
   task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            output logic [1:0] response, input int on_accept = ON_ACCEPT_NONE,
                            input bit immediate = 1'b0, input int ready_delay = 0);
@@ -921,6 +973,7 @@ module mfw_tb;
         end
       end
       write_accept_cycle = cycle;
+      check_core_hold(1'b1, job.address, write_accept_cycle);
       if (job.on_accept == ON_ACCEPT_CORE_RESET) begin
         core_reset_hold = 1'b1;
       end
@@ -965,6 +1018,7 @@ module mfw_tb;
     forever begin
       axi_job_t     job;
       automatic int waited = 0;
+      longint       accepted;
       while (read_jobs.size() == 0) begin
         @(negedge clk);
       end
@@ -988,6 +1042,8 @@ module mfw_tb;
         end
         if (seen_arready) begin
           axi_arvalid = 1'b0;
+          accepted = cycle;
+          check_core_hold(1'b0, job.address, accepted);
         end
         if (waited > AXI_TIMEOUT) begin
           fail($sformatf("AXI read %h not accepted", job.address));
@@ -1006,6 +1062,11 @@ module mfw_tb;
       read_data = seen_rdata;
       read_response = seen_rresp;
       read_answer_cycle = cycle;
+      if (job.address == REG_STATUS && read_data[0] && accepted >= reset_low_cycle + 3
+          && (release_cycle < reset_low_cycle || read_answer_cycle < release_cycle + 1 + CLEAR_CYCLES)) begin
+        fail($sformatf("STATUS read answered at edge L+%0d of a core reset shows ready, before the table walk ended",
+                       read_answer_cycle - reset_low_cycle));
+      end
 
       // Response held by the master
       if (job.ready_delay > 0) begin
