@@ -78,6 +78,7 @@
       "+test=random +seed=2",
       "+test=denied_flood",
       "+test=bucket_rate"
+      "+test=short_reset"
     ]
   },
   "spec": "doc/specification.rst",

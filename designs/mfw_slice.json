@@ -71,6 +71,7 @@
       "+test=random +seed=2",
       "+test=denied_flood",
       "+test=bucket_rate"
+      "+test=short_reset"
     ],
     "instance": "dut.u_slice0"
   },

@@ -1650,6 +1650,7 @@ module mfw_tb;
     $display("test %s seed %0d period %0.3f ns W %0d", test_name, seed, period_ns, W);
     known_test = test_name inside {"workload", "idle", "tables", "ecc", "multibucket", "credits", "resets",
                                    "addrmap", "log", "basic", "random", "denied_flood", "bucket_rate"};
+                                   "addrmap", "log", "basic", "random", "short_reset"};
     if (!known_test) begin
       fail({"unknown test ", test_name});
       finish_run();
@@ -1757,6 +1758,8 @@ module mfw_tb;
     #1;
     if (test_name == "bucket_rate") begin
       test_bucket_rate();
+    if (test_name == "short_reset") begin
+      test_short_reset();
       finish_run();
     end
   end

@@ -1516,6 +1516,96 @@
   endtask
 
   task automatic test_denied_flood();
+  // short_reset: core resets of exactly two cycles
+  // ==========================================================================
+
+  // Edge L falls on a rising edge of axi_clk in phase 0 and one clk edge
+  // after it in phase 1. With a negative poll delay, a table write of the
+  // staged entry is offered while rst_n is low. Otherwise STATUS is polled
+  // from that many cycles after the reset.
+  task automatic idle_short_reset(input int phase, input int poll_delay, input int index);
+    logic [25:0] payload = segment_payload(1'b1, 1 + index % 3, index, 14'(index));
+    logic [31:0] codeword = segment_encode(payload);
+    logic [31:0] status;
+    logic [63:0] entry;
+    logic [1:0]  entry_status;
+    logic [1:0]  response = 2'bxx;
+    int          polls = 0;
+    bit          with_write = poll_delay < 0;
+
+    stage(STAGE_SELECT, 32'(index));
+    stage(STAGE_DATA0, 32'(payload));
+
+    // Idle long enough for every root clock gate to close
+    wait_cycles(64);
+
+    axi_sync();
+    @(posedge clk);
+    if (phase == 1) begin
+      @(posedge clk);
+    end
+    short_reset_cycles = 2;
+    fork
+      begin
+        if (with_write) begin
+          if (phase == 0) begin
+            @(posedge clk);
+          end
+          axi_write(REG_TBL_CMD, 32'h1, 4'hF, response, ON_ACCEPT_NONE, 1'b1);
+        end
+      end
+      begin
+        wait (!rst_n);
+        if (!with_write) begin
+          wait_cycles(poll_delay);
+          do begin
+            reg_read(REG_STATUS, status);
+            polls++;
+          end while (!status[0] && polls < 200);
+        end
+      end
+    join
+
+    // Write held through the walk, then carried out
+    if (with_write) begin
+      if (response != RESP_OKAY) begin
+        fail($sformatf("phase %0d: table write offered in a two-cycle reset answered %b at edge R+%0d",
+                       phase, response, write_answer_cycle - release_cycle - 1));
+      end else begin
+        tables_now.write(1'b0, index, 64'(codeword));
+      end
+      if (write_accept_cycle - release_cycle - 1 < CLEAR_CYCLES) begin
+        fail($sformatf("phase %0d: table write offered in a two-cycle reset taken at edge R+%0d",
+                       phase, write_accept_cycle - release_cycle - 1));
+      end
+      for (int s = 0; s < NUM_SLICES; s += NUM_SLICES - 1) begin
+        table_read(s, 1'b0, index, 1'b1, entry, entry_status);
+        if (entry[31:0] != codeword) begin
+          fail($sformatf("phase %0d: slice %0d holds %h at segment %0d after the held write, expected %h",
+                         phase, s, entry[31:0], index, codeword));
+        end
+      end
+    end
+    wait_core_ready();
+  endtask
+
+  task automatic test_short_reset();
+    int index = 8'h30;
+    int in_flight = 0;
+    int ids [$];
+    start_up();
+    program_standard();
+
+    // Idle block, table write offered during the reset, STATUS polled
+    for (int phase = 0; phase < 2; phase++) begin
+      idle_short_reset(phase, -1, index++);
+      for (int delay = 0; delay < 8; delay += 2) begin
+        idle_short_reset(phase, delay, index++);
+      end
+    end
+
+    // Permitted traffic to every slice, home agents of 63 buffers that
+    // return a credit two cycles after each header
     for (int s = 0; s < NUM_SLICES; s++) begin
       ha_init[s][0] = 63;
       ha_init[s][1] = 63;
@@ -1601,4 +1691,55 @@
       end
       wait_cycles(20);
     end
+    ha_return_delay = 2;
+    core_reset(12);
+    wait_core_ready();
+    for (int offset = 0; offset < 4; offset++) begin
+      longint passed [NUM_SLICES][2];
+      program_workload();
+      passed = ha_count;
+      foreach (chan_mode[c]) begin
+        chan_mode[c] = 1;
+      end
+      wait_cycles(120 + offset);
+
+      // Each slice and class must keep passing headers after the walk
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        for (int k = 0; k < 2; k++) begin
+          if (ha_count[s][k] - passed[s][k] < 20) begin
+            fail($sformatf("home agent %0d got %0d %s headers in %0d cycles of full-rate traffic", s,
+                           ha_count[s][k] - passed[s][k], k ? "writeback" : "request", 120 + offset));
+          end
+        end
+      end
+
+      @(posedge clk);
+      short_reset_cycles = 2;
+      wait (!rst_n);
+      stop_traffic();
+
+      // Headers launched at edge L show that the pipelines were full
+      @(negedge clk);
+      foreach (ha_valid[s]) begin
+        in_flight += ha_valid[s];
+      end
+      wait_core_ready();
+    end
+    if (in_flight == 0) begin
+      fail("no two-cycle reset met a permitted header in flight");
+    end
+    program_workload();
+    foreach (chan_mode[c]) begin
+      chan_mode[c] = 1;
+    end
+
+    // Long enough at full rate for a wrapped credit counter to stall a slice
+    wait_cycles(300);
+    stop_traffic();
+    wait_drain();
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      ids.push_back(push_to(s % NUM_PORTS, s % 2, s, 8'h20, 24'h001000));
+    end
+    expect_all(ids, REASON_PERMIT);
+    wait_drain();
   endtask
