@@ -79,6 +79,8 @@
       "+test=denied_flood",
       "+test=bucket_rate"
       "+test=short_reset"
+      "+test=short_reset",
+      "+test=bus_abort"
     ]
   },
   "spec": "doc/specification.rst",

@@ -72,6 +72,8 @@
       "+test=denied_flood",
       "+test=bucket_rate"
       "+test=short_reset"
+      "+test=short_reset",
+      "+test=bus_abort"
     ],
     "instance": "dut.u_slice0"
   },

@@ -1651,6 +1651,7 @@ module mfw_tb;
     known_test = test_name inside {"workload", "idle", "tables", "ecc", "multibucket", "credits", "resets",
                                    "addrmap", "log", "basic", "random", "denied_flood", "bucket_rate"};
                                    "addrmap", "log", "basic", "random", "short_reset"};
+                                   "addrmap", "log", "basic", "random", "short_reset", "bus_abort"};
     if (!known_test) begin
       fail({"unknown test ", test_name});
       finish_run();
@@ -1760,6 +1761,14 @@ module mfw_tb;
       test_bucket_rate();
     if (test_name == "short_reset") begin
       test_short_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "bus_abort") begin
+      test_bus_abort();
       finish_run();
     end
   end

@@ -1743,3 +1743,128 @@
     expect_all(ids, REASON_PERMIT);
     wait_drain();
   endtask
+
+  // ==========================================================================
+  // bus_abort: bus transfers abandoned by an AXI reset
+  // ==========================================================================
+
+  // Offer an access and, right after the edge at which the block raises
+  // ready, put the master into reset for two axi_clk cycles, so that no
+  // edge sees valid and ready high together.
+  task automatic abandon_access(input bit write, input logic [15:0] address, input logic [31:0] data);
+    int waited = 0;
+    axi_sync();
+    if (write) begin
+      axi_awaddr = address;
+      axi_wdata = data;
+      axi_wstrb = 4'hF;
+      axi_bready = 1'b1;
+      axi_awvalid = 1'b1;
+      axi_wvalid = 1'b1;
+    end else begin
+      axi_araddr = address;
+      axi_rready = 1'b1;
+      axi_arvalid = 1'b1;
+    end
+    forever begin
+      axi_sync();
+      waited++;
+      if (write ? (seen_awready || seen_wready) : seen_arready) begin
+        fail($sformatf("access to %h was taken before it could be abandoned", address));
+        break;
+      end
+      if (write ? (axi_awready && axi_wready) : axi_arready) begin
+        break;
+      end
+      if (waited > 64) begin
+        fail($sformatf("access to %h never saw ready", address));
+        break;
+      end
+    end
+
+    axi_aresetn = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    axi_sync();
+    axi_sync();
+    axi_aresetn = 1'b1;
+    forget_staging();
+
+    // No answer to the abandoned access
+    for (int i = 0; i < 48; i++) begin
+      @(negedge clk);
+      if (axi_bvalid || axi_rvalid) begin
+        fail($sformatf("abandoned access to %h answered %0d cycles after the AXI reset", address, i));
+        break;
+      end
+    end
+  endtask
+
+  task automatic check_oldest_entry(input string what);
+    logic [31:0] word0;
+    logic [31:0] word1;
+    logic [31:0] word2;
+    reg_read(REG_LOG_DATA0, word0);
+    reg_read(REG_LOG_DATA1, word1);
+    reg_read(REG_LOG_DATA2, word2);
+    if ({word1, word0} != log_response[0] || word2[13:0] != log_detail[0][13:0]) begin
+      fail($sformatf("%s: oldest log entry %h %h, expected %h %h", what, {word1, word0}, word2,
+                     log_response[0], log_detail[0]));
+    end
+  endtask
+
+  task automatic test_bus_abort();
+    logic [25:0] seg_payload = segment_payload(1'b1, 1, 16, 14'h0);
+    logic [63:0] entry;
+    logic [1:0]  status;
+    int          ids [$];
+    start_up();
+    program_standard();
+
+    // Six entries in the log
+    for (int i = 0; i < 6; i++) begin
+      ids.push_back(push_to(i % NUM_PORTS, 1'b0, i, SEG_ONE, PAGE_NONE));
+    end
+    expect_all(ids, REASON_NO_HIT);
+    wait_drain();
+    check_log_status("six entries");
+
+    // Core-domain reads, the next access answered at once
+    abandon_access(1'b0, REG_LOG_STATUS, 32'h0);
+    check_log_status("after an abandoned LOG_STATUS read");
+    abandon_access(1'b0, REG_LOG_DATA0, 32'h0);
+    check_oldest_entry("after an abandoned LOG_DATA0 read");
+    check_log_status("after an abandoned LOG_DATA0 read");
+
+    // Pop
+    abandon_access(1'b1, REG_LOG_CTRL, 32'h1);
+    check_log_status("after an abandoned pop");
+    check_oldest_entry("after an abandoned pop");
+
+    // Table write
+    stage(STAGE_SELECT, 32'(SEG_ONE));
+    stage(STAGE_DATA0, 32'(segment_payload(1'b1, 3, 200, 14'h155)));
+    abandon_access(1'b1, REG_TBL_CMD, 32'h1);
+    for (int s = 0; s < NUM_SLICES; s += 3) begin
+      table_read(s, 1'b0, SEG_ONE, 1'b1, entry, status);
+      if (entry[31:0] != segment_encode(seg_payload) || status != 2'b00) begin
+        fail($sformatf("slice %0d holds %h at segment %0d after an abandoned table write, expected %h", s,
+                       entry[31:0], SEG_ONE, segment_encode(seg_payload)));
+      end
+    end
+    ids.delete();
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      ids.push_back(push_to(s % NUM_PORTS, s % 2, s, SEG_ONE, PAGE_RW));
+    end
+    expect_all(ids, REASON_PERMIT);
+    wait_drain();
+
+    // The log still pops in order
+    while (log_response.size() != 0) begin
+      pop_log_entry();
+    end
+    check_log_status("emptied");
+  endtask
