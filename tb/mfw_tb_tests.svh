@@ -1718,8 +1718,7 @@
       wait (!rst_n);
       stop_traffic();
 
-      // Headers launched at edge L show that the pipelines were full
-      @(negedge clk);
+      // Headers launched just before edge L show that the pipelines were full
       foreach (ha_valid[s]) begin
         in_flight += ha_valid[s];
       end
