@@ -75,12 +75,7 @@
       "+test=log",
       "+test=basic",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=denied_flood",
-      "+test=bucket_rate"
-      "+test=short_reset"
-      "+test=short_reset",
-      "+test=bus_abort"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -901,11 +901,12 @@ module mfw_tb;
   logic [1:0]  read_response;
   longint      read_answer_cycle;
 
-  // Core-domain accesses wait for the table walk after a core reset. One
-  // taken up to edge R is taken in reset and ends with SLVERR.
+  // Core-domain accesses wait for the table walk after a core reset. The bus
+  // side learns of the reset through registers on axi_clk, so one taken up to
+  // edge L+3, or up to edge R for a longer reset, ends with SLVERR.
   function automatic bit in_walk(longint edge_number);
     return release_cycle >= reset_low_cycle && edge_number > release_cycle + 1
-           && edge_number < release_cycle + 1 + CLEAR_CYCLES;
+           && edge_number > reset_low_cycle + 3 && edge_number < release_cycle + 1 + CLEAR_CYCLES;
   endfunction
 
   function automatic void check_core_hold(bit write, logic [15:0] address, longint edge_number);
@@ -1200,9 +1201,12 @@ module mfw_tb;
     logic [31:0] status;
     int          polls = 0;
     do begin
+      longint started = cycle;
       reg_read(REG_STATUS, status);
       polls++;
-      if (!status[0] && first_credit_cycle >= 0) begin
+
+      // A read issued after the first credit must show the core ready
+      if (!status[0] && first_credit_cycle >= 0 && first_credit_cycle < started) begin
         fail("a fabric credit came before STATUS showed the core ready");
       end
       if (polls > 200) begin
@@ -1632,26 +1636,42 @@ module mfw_tb;
   int  seed = 1;
   bit  known_test;
 
-  initial begin
+  // Agent settings of a run's start, also restored between two sequences
+  task automatic default_knobs();
     for (int s = 0; s < NUM_SLICES; s++) begin
       ha_init[s][0] = 24;
       ha_init[s][1] = 24;
+      ha_hold[s] = '{default: 1'b0};
     end
     foreach (rsp_init[p]) begin
       rsp_init[p] = 16;
       rsp_delay[p] = 1;
+      rsp_hold[p] = 1'b0;
     end
     foreach (chan_rate[c]) begin
       chan_rate[c] = 50;
+      chan_pause[c] = 1'b0;
+      chan_mode[c] = 0;
     end
+  endtask
+
+  // A second sequence in one run starts from drained traffic and the
+  // defaults, and applies its own settings with a core reset
+  task automatic next_sequence();
+    stop_traffic();
+    release_holds();
+    wait_drain();
+    default_knobs();
+  endtask
+
+  initial begin
+    default_knobs();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     traffic_random = new(seed);
     $display("test %s seed %0d period %0.3f ns W %0d", test_name, seed, period_ns, W);
     known_test = test_name inside {"workload", "idle", "tables", "ecc", "multibucket", "credits", "resets",
-                                   "addrmap", "log", "basic", "random", "denied_flood", "bucket_rate"};
-                                   "addrmap", "log", "basic", "random", "short_reset"};
-                                   "addrmap", "log", "basic", "random", "short_reset", "bus_abort"};
+                                   "addrmap", "log", "basic", "random"};
     if (!known_test) begin
       fail({"unknown test ", test_name});
       finish_run();
@@ -1695,6 +1715,8 @@ module mfw_tb;
     #1;
     if (test_name == "multibucket") begin
       test_multibucket();
+      next_sequence();
+      test_bucket_rate();
       finish_run();
     end
   end
@@ -1703,6 +1725,8 @@ module mfw_tb;
     #1;
     if (test_name == "credits") begin
       test_credits();
+      next_sequence();
+      test_denied_flood();
       finish_run();
     end
   end
@@ -1711,6 +1735,10 @@ module mfw_tb;
     #1;
     if (test_name == "resets") begin
       test_resets();
+      next_sequence();
+      test_short_reset();
+      next_sequence();
+      test_bus_abort();
       finish_run();
     end
   end
@@ -1743,32 +1771,6 @@ module mfw_tb;
     #1;
     if (test_name == "random") begin
       test_random(seed);
-      finish_run();
-    end
-  end
-
-  initial begin
-    #1;
-    if (test_name == "denied_flood") begin
-      test_denied_flood();
-      finish_run();
-    end
-  end
-
-  initial begin
-    #1;
-    if (test_name == "bucket_rate") begin
-      test_bucket_rate();
-    if (test_name == "short_reset") begin
-      test_short_reset();
-      finish_run();
-    end
-  end
-
-  initial begin
-    #1;
-    if (test_name == "bus_abort") begin
-      test_bus_abort();
       finish_run();
     end
   end

@@ -1394,128 +1394,6 @@
   endtask
 
   // ==========================================================================
-  // denied_flood: one port's denied traffic beside another's permitted requests
-  // ==========================================================================
-
-  localparam int FLOOD_WINDOW      = 500;
-  localparam int FLOOD_PERMITTED   = 30;
-
-  // Port 1 offers 150 requests a window to eight slices that check one header
-  // per cycle each, and port 0 can take no more of their cycles than its
-  // response port lets out. Fair service therefore passes every request of
-  // port 1, and half of the offered count allows for the headers in flight at
-  // the window edges and for bunching.
-  localparam int FLOOD_PASS_MIN    = FLOOD_WINDOW * FLOOD_PERMITTED / 100 / 2;
-
-  // A request of port 1 has at most nine of its own channel ahead of it, each
-  // behind one round of four ports at the crossbar and a slice queue of eight,
-  // about 120 cycles. The bound leaves room for writebacks that go first.
-  localparam int FLOOD_WAIT_MAX    = 500;
-
-  // Port 0 can hold at most about 360 headers in the block (per class, its
-  // ingress FIFO and registers, and per slice a crossbar register, a queue of
-  // eight, eight poison reservations and a landing buffer of four). A fair
-  // service sends each of them within 360 cycles divided by the completions
-  // per cycle that its response port takes, which is 0.5 with two buffers
-  // returned after two cycles and 1 with 63. The bounds are twice that.
-  localparam int FLOOD_ANSWER_SLOW = 1440;
-  localparam int FLOOD_ANSWER_FAST = 720;
-
-  function automatic void keep_sent(ref int ids [$]);
-    int sent [$];
-    foreach (ids[i]) begin
-      if (sent_of.exists(ids[i])) begin
-        sent.push_back(ids[i]);
-      end
-    end
-    ids = sent;
-  endfunction
-
-  function automatic int oldest_wait(int ids [$]);
-    int worst = 0;
-    foreach (ids[i]) begin
-      int waited = -1;
-      if (outcome_of.exists(ids[i])) begin
-        waited = latency_of[ids[i]];
-      end else if (sent_of.exists(ids[i])) begin
-        waited = int'(cycle - sent_of[ids[i]]);
-      end
-      if (waited > worst) begin
-        worst = waited;
-      end
-    end
-    return worst;
-  endfunction
-
-  // Port 0 sends denied headers on its writeback channel whenever it holds a
-  // credit, and on its request channel in 20% of cycles or, with both set,
-  // whenever it holds a credit. Port 1 sends permitted requests in 30% of
-  // cycles to random slices.
-  task automatic denied_flood(input string name, input bit both, input int windows, input int answer_max);
-    int permitted [$];
-    int denied [$];
-    int passed_before = 0;
-    int low = FLOOD_WINDOW;
-
-    for (int window = 0; window < windows; window++) begin
-      int     passed;
-      int     waited;
-      int     answered;
-      longint completions = rsp_count[0];
-      for (int step = 0; step < FLOOD_WINDOW; step++) begin
-        @(negedge clk);
-        while (chan_queue[1].size() < 2) begin
-          denied.push_back(push_to(0, 1'b1, traffic_random.below(NUM_SLICES), SEG_INVALID, PAGE_RW));
-        end
-        if (both) begin
-          while (chan_queue[0].size() < 2) begin
-            denied.push_back(push_to(0, 1'b0, traffic_random.below(NUM_SLICES), SEG_INVALID, PAGE_RW));
-          end
-        end else if (chan_queue[0].size() == 0 && traffic_random.chance(20)) begin
-          denied.push_back(push_to(0, 1'b0, traffic_random.below(NUM_SLICES), SEG_INVALID, PAGE_RW));
-        end
-        if (traffic_random.chance(FLOOD_PERMITTED)) begin
-          permitted.push_back(push_to(1, 1'b0, traffic_random.below(NUM_SLICES), SEG_ONE, PAGE_RW));
-        end
-      end
-
-      passed = done_count(permitted) - passed_before;
-      passed_before += passed;
-      waited = oldest_wait(permitted);
-      answered = oldest_wait(denied);
-      low = passed < low ? passed : low;
-      completions = rsp_count[0] - completions;
-      $display("%s window %0d: port 1 requests at the home agents %0d (at least %0d), longest wait %0d (at most %0d)",
-               name, window, passed, FLOOD_PASS_MIN, waited, FLOOD_WAIT_MAX);
-      $display("%s window %0d: port 0 completions %0.3f per cycle, longest wait %0d (at most %0d)", name, window,
-               real'(completions) / FLOOD_WINDOW, answered, answer_max);
-      if (passed < FLOOD_PASS_MIN) begin
-        fail($sformatf("%s window %0d: %0d requests of port 1 reached the home agents, at least %0d expected", name,
-                       window, passed, FLOOD_PASS_MIN));
-      end
-      if (waited > FLOOD_WAIT_MAX) begin
-        fail($sformatf("%s window %0d: a request of port 1 waited %0d cycles for its home agent, at most %0d", name,
-                       window, waited, FLOOD_WAIT_MAX));
-      end
-      if (answered > answer_max) begin
-        fail($sformatf("%s window %0d: a completion of port 0 waited %0d cycles, at most %0d", name, window,
-                       answered, answer_max));
-      end
-    end
-
-    // Unsent headers are dropped, and everything sent must drain
-    chan_queue[0].delete();
-    chan_queue[1].delete();
-    chan_queue[2].delete();
-    keep_sent(denied);
-    keep_sent(permitted);
-    wait_drain(6000);
-    $display("%s: port 0 sent %0d denied headers, port 1 sent %0d requests, fewest passed in a window %0d",
-             name, done_count(denied), done_count(permitted), low);
-    expect_all(denied, REASON_SEGMENT);
-  endtask
-
-  task automatic test_denied_flood();
   // short_reset: core resets of exactly two cycles
   // ==========================================================================
 
@@ -1566,22 +1444,33 @@
       end
     join
 
-    // Write held through the walk, then carried out
+    // A write taken by edge L+3 ends with SLVERR, and the walk then clears
+    // its row. A later one is held through the walk and carried out.
     if (with_write) begin
-      if (response != RESP_OKAY) begin
-        fail($sformatf("phase %0d: table write offered in a two-cycle reset answered %b at edge R+%0d",
-                       phase, response, write_answer_cycle - release_cycle - 1));
+      $display("phase %0d: table write offered in a two-cycle reset taken at edge L+%0d, answered %b", phase,
+               write_accept_cycle - reset_low_cycle, response);
+      if (write_accept_cycle <= reset_low_cycle + 3) begin
+        if (response != RESP_SLVERR) begin
+          fail($sformatf("phase %0d: table write taken at edge L+%0d of a two-cycle reset answered %b, expected SLVERR",
+                         phase, write_accept_cycle - reset_low_cycle, response));
+        end
+        codeword = '0;
       end else begin
-        tables_now.write(1'b0, index, 64'(codeword));
-      end
-      if (write_accept_cycle - release_cycle - 1 < CLEAR_CYCLES) begin
-        fail($sformatf("phase %0d: table write offered in a two-cycle reset taken at edge R+%0d",
-                       phase, write_accept_cycle - release_cycle - 1));
+        if (response != RESP_OKAY) begin
+          fail($sformatf("phase %0d: table write offered in a two-cycle reset answered %b at edge R+%0d",
+                         phase, response, write_answer_cycle - release_cycle - 1));
+        end else begin
+          tables_now.write(1'b0, index, 64'(codeword));
+        end
+        if (write_accept_cycle - release_cycle - 1 < CLEAR_CYCLES) begin
+          fail($sformatf("phase %0d: table write offered in a two-cycle reset taken at edge R+%0d",
+                         phase, write_accept_cycle - release_cycle - 1));
+        end
       end
       for (int s = 0; s < NUM_SLICES; s += NUM_SLICES - 1) begin
         table_read(s, 1'b0, index, 1'b1, entry, entry_status);
         if (entry[31:0] != codeword) begin
-          fail($sformatf("phase %0d: slice %0d holds %h at segment %0d after the held write, expected %h",
+          fail($sformatf("phase %0d: slice %0d holds %h at segment %0d after the write, expected %h",
                          phase, s, entry[31:0], index, codeword));
         end
       end
@@ -1593,7 +1482,8 @@
     int index = 8'h30;
     int in_flight = 0;
     int ids [$];
-    start_up();
+    core_reset(12);
+    wait_core_ready();
     program_standard();
 
     // Idle block, table write offered during the reset, STATUS polled
@@ -1609,87 +1499,6 @@
     for (int s = 0; s < NUM_SLICES; s++) begin
       ha_init[s][0] = 63;
       ha_init[s][1] = 63;
-    end
-    rsp_init[0] = 2;
-    rsp_delay[0] = 2;
-    start_up();
-    program_standard();
-    denied_flood("slow response port", 1'b0, 6, FLOOD_ANSWER_SLOW);
-
-    // A response port that takes one completion per cycle against two
-    rsp_init[0] = 63;
-    rsp_delay[0] = 1;
-    core_reset(12);
-    wait_core_ready();
-    program_standard();
-    denied_flood("both channels denied", 1'b1, 4, FLOOD_ANSWER_FAST);
-  endtask
-
-  // ==========================================================================
-  // bucket_rate: streams of multi-bucket headers into one slice
-  // ==========================================================================
-
-  localparam int RATE_WARMUP   = 200;
-  localparam int RATE_WINDOW   = 1500;
-
-  // A k-bucket header takes k cycles of its slice, so the window holds exactly
-  // RATE_WINDOW / k of them, give or take a header cut at either edge.
-  localparam int RATE_SLACK    = 2;
-
-  // Header latency limit without contention, met by three buckets
-  localparam int LATENCY_LIMIT = 14;
-
-  task automatic bucket_stream(input int segment, input int buckets);
-    longint start_count;
-    int     passed;
-    int     expected = RATE_WINDOW / buckets;
-    int     ids [$];
-
-    for (int step = 0; step < RATE_WARMUP + RATE_WINDOW; step++) begin
-      @(negedge clk);
-      if (step == RATE_WARMUP) begin
-        start_count = ha_count[3][0];
-      end
-      for (int p = 0; p < 2; p++) begin
-        while (chan_queue[2 * p].size() < 2) begin
-          ids.push_back(push_to(p, 1'b0, 3, segment, 24'(24'h001000 + ids.size() * 64)));
-        end
-      end
-    end
-    passed = int'(ha_count[3][0] - start_count);
-    $display("bucket_rate: %0d buckets, %0d headers at home agent 3 in %0d cycles, %0.3f per cycle, expected %0d (%0.3f)",
-             buckets, passed, RATE_WINDOW, real'(passed) / RATE_WINDOW, expected, 1.0 / buckets);
-    if (passed < expected - RATE_SLACK || passed > expected + RATE_SLACK) begin
-      fail($sformatf("%0d-bucket headers reached home agent 3 at %0d in %0d cycles, expected %0d to %0d", buckets,
-                     passed, RATE_WINDOW, expected - RATE_SLACK, expected + RATE_SLACK));
-    end
-    chan_queue[0].delete();
-    chan_queue[2].delete();
-    keep_sent(ids);
-    wait_drain();
-    expect_all(ids, REASON_PERMIT);
-  endtask
-
-  task automatic test_bucket_rate();
-    int id;
-    start_up();
-    program_standard();
-    bucket_stream(SEG_TWO, 2);
-    bucket_stream(SEG_THREE, 3);
-
-    // Lone headers after the streams
-    for (int buckets = 2; buckets <= MAX_BUCKETS; buckets++) begin
-      id = push_to(buckets - 2, 1'b0, 3, SEG_ONE + buckets - 1, PAGE_RW);
-      expect_outcome(id, REASON_PERMIT);
-      if (outcome_of.exists(id)) begin
-        $display("bucket_rate: lone %0d-bucket header after %0d cycles (at most %0d)", buckets, latency_of[id],
-                 LATENCY_LIMIT);
-        if (latency_of[id] > LATENCY_LIMIT) begin
-          fail($sformatf("lone %0d-bucket header took %0d cycles, more than %0d", buckets, latency_of[id],
-                         LATENCY_LIMIT));
-        end
-      end
-      wait_cycles(20);
     end
     ha_return_delay = 2;
     core_reset(12);
@@ -1820,7 +1629,8 @@
     logic [63:0] entry;
     logic [1:0]  status;
     int          ids [$];
-    start_up();
+    core_reset(12);
+    wait_core_ready();
     program_standard();
 
     // Six entries in the log
@@ -1866,4 +1676,216 @@
       pop_log_entry();
     end
     check_log_status("emptied");
+  endtask
+
+  // ==========================================================================
+  // denied_flood: one port's denied traffic beside another's permitted requests
+  // ==========================================================================
+
+  localparam int FLOOD_WINDOW      = 500;
+  localparam int FLOOD_PERMITTED   = 30;
+
+  // Port 1 offers 150 requests a window to eight slices that check one header
+  // per cycle each, and port 0 can take no more of their cycles than its
+  // response port lets out. Fair service therefore passes every request of
+  // port 1, and half of the offered count allows for the headers in flight at
+  // the window edges and for bunching.
+  localparam int FLOOD_PASS_MIN    = FLOOD_WINDOW * FLOOD_PERMITTED / 100 / 2;
+
+  // A request of port 1 has at most nine of its own channel ahead of it, each
+  // behind one round of four ports at the crossbar and a slice queue of eight,
+  // about 120 cycles. The bound leaves room for writebacks that go first.
+  localparam int FLOOD_WAIT_MAX    = 500;
+
+  // Port 0 can hold at most about 360 headers in the block (per class, its
+  // ingress FIFO and registers, and per slice a crossbar register, a queue of
+  // eight, eight poison reservations and a landing buffer of four). A fair
+  // service sends each of them within 360 cycles divided by the completions
+  // per cycle that its response port takes, which is 0.5 with two buffers
+  // returned after two cycles and 1 with 63. The bounds are twice that.
+  localparam int FLOOD_ANSWER_SLOW = 1440;
+  localparam int FLOOD_ANSWER_FAST = 720;
+
+  function automatic void keep_sent(ref int ids [$]);
+    int sent [$];
+    foreach (ids[i]) begin
+      if (sent_of.exists(ids[i])) begin
+        sent.push_back(ids[i]);
+      end
+    end
+    ids = sent;
+  endfunction
+
+  function automatic int oldest_wait(int ids [$]);
+    int worst = 0;
+    foreach (ids[i]) begin
+      int waited = -1;
+      if (outcome_of.exists(ids[i])) begin
+        waited = latency_of[ids[i]];
+      end else if (sent_of.exists(ids[i])) begin
+        waited = int'(cycle - sent_of[ids[i]]);
+      end
+      if (waited > worst) begin
+        worst = waited;
+      end
+    end
+    return worst;
+  endfunction
+
+  // Port 0 sends denied headers on its writeback channel whenever it holds a
+  // credit, and on its request channel in 20% of cycles or, with both set,
+  // whenever it holds a credit. Port 1 sends permitted requests in 30% of
+  // cycles to random slices.
+  task automatic denied_flood(input string name, input bit both, input int windows, input int answer_max);
+    int permitted [$];
+    int denied [$];
+    int passed_before = 0;
+    int low = FLOOD_WINDOW;
+
+    for (int window = 0; window < windows; window++) begin
+      int     passed;
+      int     waited;
+      int     answered;
+      longint completions = rsp_count[0];
+      for (int step = 0; step < FLOOD_WINDOW; step++) begin
+        @(negedge clk);
+        while (chan_queue[1].size() < 2) begin
+          denied.push_back(push_to(0, 1'b1, traffic_random.below(NUM_SLICES), SEG_INVALID, PAGE_RW));
+        end
+        if (both) begin
+          while (chan_queue[0].size() < 2) begin
+            denied.push_back(push_to(0, 1'b0, traffic_random.below(NUM_SLICES), SEG_INVALID, PAGE_RW));
+          end
+        end else if (chan_queue[0].size() == 0 && traffic_random.chance(20)) begin
+          denied.push_back(push_to(0, 1'b0, traffic_random.below(NUM_SLICES), SEG_INVALID, PAGE_RW));
+        end
+        if (traffic_random.chance(FLOOD_PERMITTED)) begin
+          permitted.push_back(push_to(1, 1'b0, traffic_random.below(NUM_SLICES), SEG_ONE, PAGE_RW));
+        end
+      end
+
+      passed = done_count(permitted) - passed_before;
+      passed_before += passed;
+      waited = oldest_wait(permitted);
+      answered = oldest_wait(denied);
+      low = passed < low ? passed : low;
+      completions = rsp_count[0] - completions;
+      $display("%s window %0d: port 1 requests at the home agents %0d (at least %0d), longest wait %0d (at most %0d)",
+               name, window, passed, FLOOD_PASS_MIN, waited, FLOOD_WAIT_MAX);
+      $display("%s window %0d: port 0 completions %0.3f per cycle, longest wait %0d (at most %0d)", name, window,
+               real'(completions) / FLOOD_WINDOW, answered, answer_max);
+      if (passed < FLOOD_PASS_MIN) begin
+        fail($sformatf("%s window %0d: %0d requests of port 1 reached the home agents, at least %0d expected", name,
+                       window, passed, FLOOD_PASS_MIN));
+      end
+      if (waited > FLOOD_WAIT_MAX) begin
+        fail($sformatf("%s window %0d: a request of port 1 waited %0d cycles for its home agent, at most %0d", name,
+                       window, waited, FLOOD_WAIT_MAX));
+      end
+      if (answered > answer_max) begin
+        fail($sformatf("%s window %0d: a completion of port 0 waited %0d cycles, at most %0d", name, window,
+                       answered, answer_max));
+      end
+    end
+
+    // Unsent headers are dropped, and everything sent must drain
+    chan_queue[0].delete();
+    chan_queue[1].delete();
+    chan_queue[2].delete();
+    keep_sent(denied);
+    keep_sent(permitted);
+    wait_drain(6000);
+    $display("%s: port 0 sent %0d denied headers, port 1 sent %0d requests, fewest passed in a window %0d",
+             name, done_count(denied), done_count(permitted), low);
+    expect_all(denied, REASON_SEGMENT);
+  endtask
+
+  task automatic test_denied_flood();
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      ha_init[s][0] = 63;
+      ha_init[s][1] = 63;
+    end
+    rsp_init[0] = 2;
+    rsp_delay[0] = 2;
+    core_reset(12);
+    wait_core_ready();
+    program_standard();
+    denied_flood("slow response port", 1'b0, 6, FLOOD_ANSWER_SLOW);
+
+    // A response port that takes one completion per cycle against two
+    rsp_init[0] = 63;
+    rsp_delay[0] = 1;
+    core_reset(12);
+    wait_core_ready();
+    program_standard();
+    denied_flood("both channels denied", 1'b1, 4, FLOOD_ANSWER_FAST);
+  endtask
+
+  // ==========================================================================
+  // bucket_rate: streams of multi-bucket headers into one slice
+  // ==========================================================================
+
+  localparam int RATE_WARMUP   = 200;
+  localparam int RATE_WINDOW   = 1500;
+
+  // A k-bucket header takes k cycles of its slice, so the window holds exactly
+  // RATE_WINDOW / k of them, give or take a header cut at either edge.
+  localparam int RATE_SLACK    = 2;
+
+  // Header latency limit without contention, met by three buckets
+  localparam int LATENCY_LIMIT = 14;
+
+  task automatic bucket_stream(input int segment, input int buckets);
+    longint start_count;
+    int     passed;
+    int     expected = RATE_WINDOW / buckets;
+    int     ids [$];
+
+    for (int step = 0; step < RATE_WARMUP + RATE_WINDOW; step++) begin
+      @(negedge clk);
+      if (step == RATE_WARMUP) begin
+        start_count = ha_count[3][0];
+      end
+      for (int p = 0; p < 2; p++) begin
+        while (chan_queue[2 * p].size() < 2) begin
+          ids.push_back(push_to(p, 1'b0, 3, segment, 24'(24'h001000 + ids.size() * 64)));
+        end
+      end
+    end
+    passed = int'(ha_count[3][0] - start_count);
+    $display("bucket_rate: %0d buckets, %0d headers at home agent 3 in %0d cycles, %0.3f per cycle, expected %0d (%0.3f)",
+             buckets, passed, RATE_WINDOW, real'(passed) / RATE_WINDOW, expected, 1.0 / buckets);
+    if (passed < expected - RATE_SLACK || passed > expected + RATE_SLACK) begin
+      fail($sformatf("%0d-bucket headers reached home agent 3 at %0d in %0d cycles, expected %0d to %0d", buckets,
+                     passed, RATE_WINDOW, expected - RATE_SLACK, expected + RATE_SLACK));
+    end
+    chan_queue[0].delete();
+    chan_queue[2].delete();
+    keep_sent(ids);
+    wait_drain();
+    expect_all(ids, REASON_PERMIT);
+  endtask
+
+  task automatic test_bucket_rate();
+    int id;
+    core_reset(12);
+    wait_core_ready();
+    program_standard();
+    bucket_stream(SEG_TWO, 2);
+    bucket_stream(SEG_THREE, 3);
+
+    // Lone headers after the streams
+    for (int buckets = 2; buckets <= MAX_BUCKETS; buckets++) begin
+      id = push_to(buckets - 2, 1'b0, 3, SEG_ONE + buckets - 1, PAGE_RW);
+      expect_outcome(id, REASON_PERMIT);
+      if (outcome_of.exists(id)) begin
+        $display("bucket_rate: lone %0d-bucket header after %0d cycles (at most %0d)", buckets, latency_of[id],
+                 LATENCY_LIMIT);
+        if (latency_of[id] > LATENCY_LIMIT) begin
+          fail($sformatf("lone %0d-bucket header took %0d cycles, more than %0d", buckets, latency_of[id],
+                         LATENCY_LIMIT));
+        end
+      end
+      wait_cycles(20);
+    end
   endtask
