@@ -416,7 +416,8 @@ leaves reset one edge after the top's units. The registers behind
 ``in_req_credit``, ``in_wb_credit``, ``psn_req_valid``, ``psn_wb_valid``,
 ``tbl_done``, ``slice_ready``, ``slice_idle`` and ``ha_valid`` take the port
 directly, so these outputs are low from the first edge after the port is
-sampled low. The root clock gate is forced on from the same edge.
+sampled low. The root clock gate is forced on from the same edge until one
+edge after the slice's own reset is released.
 
 The slice's landing credit counters start at LANDING_DEPTH (4). The top sends
 a slice no further ``tbl_valid`` before its ``tbl_done``, and it sends

@@ -670,9 +670,10 @@ from edge R+2. A slice's output registers and its root gate enable take the
 port without that second register. The credit and valid outputs of the block,
 and the credit, valid, done, ready and idle outputs of each slice, are
 therefore low from the first edge after ``rst_n`` is sampled low, even for the
-shortest reset of two cycles. The root gate is open at both edges that apply
-the slice's own reset, so no gated register keeps a value from before the
-reset. The registers that carry credit pulses from a pin to a counter have no
+shortest reset of two cycles. The root gate enable is held by either reset,
+so the gate is open at both edges that apply the slice's own reset and at the
+first edge after them, where the walk starts. No gated register keeps a value
+from before the reset. The registers that carry credit pulses from a pin to a counter have no
 reset, and a slice has two of them in a row. A pulse sampled at edge
 R or later is counted, and pulses sampled before edge R are ignored. A
 partner can therefore return credits from the cycle in which it releases

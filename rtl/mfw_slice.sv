@@ -149,8 +149,9 @@ module mfw_slice
 
   // The output registers and the gate enable take rst_n straight from the
   // port, one edge ahead of reset_n. Outputs are then low from the edge
-  // after the top's pin register samples the reset, and the gate is open
-  // for both edges that sample reset_n low.
+  // after the top's pin register samples the reset. The enable is held by
+  // either reset, so the gate is open for both edges that sample reset_n low
+  // and for the first edge after them, where the walk starts.
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
   end
@@ -166,7 +167,7 @@ module mfw_slice
                   | table_pending | table_busy | arbiter_busy | issue_valid | verdict_busy;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !reset_n) begin
       gate_enable <= 1'b1;
     end else begin
       gate_enable <= activity;
