@@ -222,6 +222,11 @@ write to a read-only register                            OKAY (00)    none
 read of a write-only register                            OKAY (00)    reads 0
 =======================================================  ===========  =========
 
+Let L be the first ``clk`` edge that samples ``rst_n`` low. A core-domain
+access whose handshake completes by edge L+3 ends with SLVERR, or with OKAY if
+it finished before the reset took hold. A read that ends OKAY returns the
+state before or after the reset. A later access is held until STATUS.ready.
+
 Read data is 0 with every SLVERR and DECERR. Write strobes are honoured per
 byte on RW registers. TBL_CMD and LOG_CTRL act only when ``axi_wstrb[0]`` is
 set. Reserved bits read as 0 and ignore writes.
@@ -318,7 +323,8 @@ to every CTRL write, whatever its strobes.
 
 LOG_DATA0 to LOG_DATA2 show the oldest entry and read as 0 when the log is
 empty. A pop of an empty log has no effect. A LOG_CTRL write with both bits
-set pops and clears.
+set pops and clears. A pop or clear has acted when the LOG_CTRL write
+response is given.
 
 Table operations
 ----------------
@@ -448,8 +454,9 @@ specification, sections 8 to 11.
    * - The same line twice on one channel
      - They reach the slice in channel order. If both are permitted they
        reach the home agent in that order. If both are denied, their
-       completions leave the slice in that order unless a table write falls
-       between the two verdicts (specification, section 10).
+       completions leave the slice in that order unless a table write is
+       accepted before the later completion leaves and answered after the
+       older header was sampled (specification, section 10).
    * - Two ports to one slice in one cycle, one class
      - The crossbar passes one per cycle, round robin, starting after the
        port served last. The other waits in its steering register, which also

@@ -468,7 +468,8 @@ free, that is when no new header was granted at edge t-1. While a pass
 waits, the arbiter grants nothing below it in the order and no new header of
 either class. When the pass granted at edge t is the only one still waiting
 and the last of its header, a queue grant can be made at the same edge as
-well, and the new header reads the banks in slot t+2.
+well, unless a table operation is pending, and the new header reads the banks
+in slot t+2.
 
 No bank slot is therefore left empty while a pass or a grantable header
 waits. A stream of k-bucket headers into one slice is checked at 1/k headers
@@ -631,8 +632,9 @@ free.
 
 Within a slice, permitted headers of one class to one segment reach the home
 agent in the order the slice received them. Poisoned completions of one class
-to one segment leave the slice in that order when no table write falls
-between their verdicts. Normal grants take the oldest header, probes take the
+to one segment leave the slice in that order unless a table write is
+accepted before the later completion leaves and answered after the older
+header was sampled. Normal grants take the oldest header, probes take the
 oldest unchecked one, and headers of one segment have one bucket count, so
 neither probes nor further passes reorder them. A table write can, however,
 turn a checked header into a denied one after a younger header of its class
@@ -643,11 +645,15 @@ a denied one. The outcome for
 each case in which two requests meet on one address or resource is listed in
 the interface description, section "Requests that meet".
 
-Writebacks never wait behind requests for a credit, a queue slot or a poison
-entry, because each class has its own. A writeback waits for a request only
-while a request's further pass holds the arbiter, at most four cycles
-(section 8.4). At a response port the two classes take turns (section 7),
-so neither class of completions can hold back the other without bound.
+Inside a slice, writebacks never wait behind requests for a credit, a queue
+slot or a poison entry, because each class has its own. A writeback waits
+for a request only while a request's further pass holds the arbiter, at most
+four cycles (section 8.4). The fabric response port and its credits are
+shared by both classes of its port, and there the classes take turns while
+both wait (section 7). A writeback completion can therefore follow at most
+one request completion of its port, and a slice's writeback poison entries
+are freed no slower than every second completion of that port. Neither class
+of completions can hold back the other without bound.
 
 ===================
 Resets and clearing
@@ -685,8 +691,10 @@ both tables and writes an all-zero codeword into every row, one row of every
 memory per cycle, 256 cycles in all. ``slice_ready`` rises when the walk has
 finished, and STATUS.ready rises when every slice is ready, at most 300
 cycles after edge R. Only then does the ingress return its first credit. A
-core-domain access that the bus had accepted before the reset ends with
-SLVERR, and one that arrives during the reset or the walk is held until
+core-domain access whose handshake completes by edge L+3, where L is the
+first ``clk`` edge that samples ``rst_n`` low, ends with SLVERR, or with OKAY
+if it finished before the reset took hold, because the bus side learns of
+the reset through registers on ``axi_clk``. A later one is held until
 STATUS.ready. AXI-domain registers keep their values, and ``axi_clk`` keeps
 running.
 
@@ -699,7 +707,9 @@ core-domain operation accepted before the reset is carried out in the core
 domain, and its response, including any read result, is discarded. An access
 counts as accepted only at its handshake edge, as the interface description,
 section "Bus behaviour", defines it, so an access whose ready was raised but
-whose master went into reset before that edge has no effect. New core-domain
+whose master went into reset before that edge has no effect. A handshake at
+the edge that first samples ``axi_aresetn`` low still counts as accepted,
+because the register file sees the reset only through its synchronizer. New core-domain
 accesses are held until an accepted operation has finished in every slice.
 AXI-domain registers return to their reset values.
 
@@ -707,8 +717,10 @@ The AXI domain's internal reset is asserted while ``axi_aresetn`` is low and
 for the first two rising edges of ``axi_clk`` after the divider starts. The
 outputs ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
 ``axi_rvalid`` and ``irq_violation`` are held low by a ``clk``-domain register
-whenever the divider is stopped or ``axi_aresetn`` is low, until that internal
-reset has ended.
+while the divider is stopped, and from the first rising edge of ``axi_clk``
+after ``axi_aresetn`` is sampled low (section 12), until that internal reset
+has ended. In the first two ``axi_clk`` cycles of an AXI reset they can still
+be high, and the master ignores them while its reset is asserted.
 
 Both resets
 -----------
@@ -1199,5 +1211,5 @@ the lone-header latencies of section 8.1.
 Both models pass, with 3,377,160 states for ``messages.m`` and 4,986,306 for
 ``pipeline.m``. Five variants, each with one constant of a model changed,
 fail as expected and keep their counterexamples. One of them, which demands
-strict poison order, shows why section 10 keeps the order of poisoned
-completions only when no table write falls between the two verdicts.
+strict poison order, shows why a table write can change the order of
+poisoned completions (section 10).
