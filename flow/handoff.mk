@@ -15,6 +15,28 @@ HANDOFF_DATABASES = base refit
 HANDOFF_CORNERS   = slow typical fast
 HANDOFF_MODES     = func shift
 
+# Constraints are handed over for each mode and sign-off corner, with each
+# port budget's reference register resolved on that database, so that they
+# load in a parent's timer on their own. Each file is read back alone and
+# the database timed with it.
+
+HANDOFF_SDC_CORNERS = slow fast
+HANDOFF_SPEF_NAME   = $(if $(filter slow,$(1)),SS,FF)
+
+# $(1) database, $(2) mode, $(3) corner, $(4) slice build, $(5) top sign-off run
+HANDOFF_SDC_ENV = HANDOFF_DATABASE=$(1) HANDOFF_CORNER=$(3) SLICE_LIB=$(4)/final_views/mfw_slice_$(3).lib \
+  TOP_NETLIST=$(5)/layout/final.v TOP_SPEF=$(5)/parasitics/$(call HANDOFF_SPEF_NAME,$(3)).spef
+HANDOFF_SDC_LOG = $(HANDOFF)/$(1)/work/sdc_$(2)_$(3)
+handoff_sdc = \
+  $(HANDOFF_SDC_ENV) SDC_FILE=constraints/mfw_top_$(2).sdc OUTPUT_SDC=$(HANDOFF)/$(1)/mfw_top_$(2)_$(3).sdc \
+    $(STA_TIMER) flow/handoff_sdc.tcl > $(HANDOFF_SDC_LOG).log 2>&1 \
+  && $(HANDOFF_SDC_ENV) CHECK_SDC=$(HANDOFF)/$(1)/mfw_top_$(2)_$(3).sdc \
+    $(STA_TIMER) flow/handoff_sdc.tcl > $(HANDOFF_SDC_LOG)_check.log 2>&1 \
+  && grep -E '^(loaded|worst)' $(HANDOFF_SDC_LOG)_check.log \
+  || { tail -20 $(HANDOFF_SDC_LOG).log $(HANDOFF_SDC_LOG)_check.log; exit 1; }
+
+STA_TIMER = sta -no_init -no_splash -exit
+
 # $(1) database, $(2) top build, $(3) slice build, $(4) top sign-off run,
 # $(5) slice sign-off run
 define handoff_database
@@ -36,7 +58,8 @@ define handoff_database
 	    if [ -f $$spef ]; then cp $$spef $(HANDOFF)/$(1)/mfw_$${level%%:*}_$$corner.spef; fi; \
 	  done; \
 	done
-	$(foreach mode,$(HANDOFF_MODES),cp constraints/mfw_top_$(mode).sdc $(HANDOFF)/$(1)/;)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS), \
+	  $(call handoff_sdc,$(1),$(mode),$(corner),$(3),$(4));))
 
 	grep -v '^set_driving_cell' constraints/mfw_top_func.sdc > $(HANDOFF)/$(1)/work/mfw_top_views.sdc
 	$(foreach corner,$(HANDOFF_CORNERS), \
