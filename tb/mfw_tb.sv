@@ -329,6 +329,8 @@ module mfw_tb;
   int      latency_of [int];
   longint  sent_of [int];
   int      order_last [int];
+  longint  table_write_accept [$];
+  longint  table_write_answer [$];
   int      next_id = 1;
   int      outstanding = 0;
   longint  checked_in_window = 0;
@@ -403,6 +405,18 @@ module mfw_tb;
     outstanding++;
   endfunction
 
+  // Completions of one channel, slice and segment may leave out of order
+  // when a table write was accepted before the later one left and answered
+  // after the older header was sampled
+  function automatic bit table_write_between(longint older_sent);
+    foreach (table_write_accept[i]) begin
+      if (table_write_accept[i] < cycle && (table_write_answer[i] < 0 || table_write_answer[i] > older_sent)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void complete(int id, int position, int outcome);
     expect_t     entry = book[id];
     logic [63:0] key = key_of_header(entry.header, entry.writeback);
@@ -412,7 +426,8 @@ module mfw_tb;
     if (waiting[key].size() == 0) begin
       waiting.delete(key);
     end
-    if (order_last.exists(order_key) && order_last[order_key] > entry.order) begin
+    if (order_last.exists(order_key) && order_last[order_key] > entry.order
+        && !(outcome != 0 && table_write_between(entry.sent_cycle))) begin
       fail($sformatf("order: header %h (port %0d class %0d slice %0d) passed an older one of its segment",
                      entry.header, entry.port, entry.writeback, entry.slice));
     end
@@ -975,12 +990,21 @@ module mfw_tb;
       end
       write_accept_cycle = cycle;
       check_core_hold(1'b1, job.address, write_accept_cycle);
+      if (job.address == REG_TBL_CMD && job.data[0]) begin
+        table_write_accept.push_back(cycle);
+        table_write_answer.push_back(-1);
+      end
       if (job.on_accept == ON_ACCEPT_CORE_RESET) begin
         core_reset_hold = 1'b1;
       end
       if (job.on_accept == ON_ACCEPT_AXI_RESET) begin
         axi_aresetn = 1'b0;
         axi_bready = 1'b0;
+
+        // No answer comes, and the operation ends within 32 axi_clk cycles
+        if (job.address == REG_TBL_CMD && job.data[0]) begin
+          table_write_answer[$] = cycle + 64;
+        end
       end else begin
         waited = 0;
         do begin
@@ -993,6 +1017,9 @@ module mfw_tb;
         end while (!seen_bvalid);
         write_response = seen_bresp;
         write_answer_cycle = cycle;
+        if (job.address == REG_TBL_CMD && job.data[0]) begin
+          table_write_answer[$] = cycle;
+        end
 
         // Response held by the master
         if (job.ready_delay > 0) begin
