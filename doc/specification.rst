@@ -1208,7 +1208,7 @@ its slot booking, pass buffer, probes and table operations, and checks one
 bank read per slot, one table version per header, the home-agent order and
 the lone-header latencies of section 8.1.
 
-Both models pass, with 3,377,160 states for ``messages.m`` and 4,986,306 for
+Both models pass, with 6,754,320 states for ``messages.m`` and 4,986,306 for
 ``pipeline.m``. Five variants, each with one constant of a model changed,
 fail as expected and keep their counterexamples. One of them, which demands
 strict poison order, shows why a table write can change the order of

@@ -78,6 +78,7 @@ var
   rsp_credit     : array [Port] of 0..RSP_BUFFERS;
   rsp_held       : array [Port] of 0..RSP_BUFFERS;
   rsp_return     : array [Port] of 0..RSP_BUFFERS;
+  rsp_wb_last    : array [Port] of boolean;
 
 -- =============================================================================
 -- Helpers
@@ -239,6 +240,7 @@ startstate "reset"
     rsp_credit[p] := 0;
     rsp_held[p] := 0;
     rsp_return[p] := RSP_BUFFERS;
+    rsp_wb_last[p] := false;
   end;
 
   for c : Class do
@@ -502,11 +504,13 @@ ruleset p : Port do
   ==>
   var c : Class;
   begin
-    if landing_head_for(WB, p) then
+    -- The classes take turns while both have a head for the port
+    if landing_head_for(WB, p) & (!landing_head_for(REQ, p) | !rsp_wb_last[p]) then
       c := WB;
     else
       c := REQ;
     end;
+    rsp_wb_last[p] := (c = WB);
     for i : 0..LANDING-1 do
       if i < LANDING - 1 then
         if i + 1 < landing_count[c] then
