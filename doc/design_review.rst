@@ -8,7 +8,11 @@ severity, the fix now in the specification or the reason for none, and the
 run, model or script that covers it. Testbench runs are named by their
 ``test=`` argument, and the Murphi models are run by ``make model``. Rows
 DR-17 to DR-21 come from a second review of the plan, made after the first
-fixes, and rows DR-22 to DR-29 from the integration of both levels.
+fixes, and rows DR-22 to DR-29 from the integration of both levels. Rows
+DR-30 to DR-36 come from a review of three later changes to the plan: the
+slice outputs and root gate taking the slice's reset port, response ports
+that serve the two classes in turn, and a queue grant beside the last further
+pass of a header.
 
 All twelve testbench runs pass, in the two-state and the four-state
 simulator, and both Murphi models pass. Both levels have been routed to GDS
@@ -240,3 +244,60 @@ and have had a whole sign-off run, and their records are kept in ``runs/``.
        is unchanged.
      - gate-level bench of the top's synthesized netlist from seeds 1 to 3,
        pass
+   * - DR-30
+     - With the root gate enable held only by the slice's reset port, edge
+       R+2, where the slice leaves reset and its table walk starts, depends
+       on an enable computed by logic still in reset.
+     - serious
+     - The enable is held by either reset, the port's or the slice's own, so
+       the gate is open from edge R to edge R+2.
+     - ``test=resets`` (two-cycle resets of an idle block), pass
+   * - DR-31
+     - A level output below the root gate keeps its value through edge L+1
+       of a core reset while the gate is closed, so the top could take a
+       stale ``slice_ready`` after a two-cycle reset.
+     - minor
+     - None needed. ``slice_ready`` and ``slice_idle`` are registered on the
+       ungated clock with the port's reset, and ``tbl_done`` and the valid
+       outputs are one-cycle pulses.
+     - ``test=resets``, pass
+   * - DR-32
+     - With the classes taking turns at a response port, a port that floods
+       denied writebacks and requests through two response buffers frees a
+       slice's writeback poison entries at half its rate, so a permitted
+       writeback of another port waits longer for a poison entry, paced by
+       request completions.
+     - serious
+     - Kept, because the response port and its credits are shared by both
+       classes of a fabric port, and any bound on request completions gives
+       them a share of a port that writebacks can fill. Inside a slice a
+       writeback still never waits for a request's credit, queue slot or
+       poison entry, and at the port a writeback completion follows at most
+       one request completion. The specification states both.
+     - ``test=credits`` (denied flood and writeback latency), pass
+   * - DR-33
+     - The message model still served writeback completions first.
+     - minor
+     - The model's response merge takes turns as the RTL does.
+     - ``make model``, pass
+   * - DR-34
+     - Two 16-bucket headers would stop new grants for 30 cycles, not four.
+     - minor
+     - None needed. A segment has at most 3 buckets, because its count field
+       has two bits and a count of 0 denies.
+     - ``test=multibucket``, pass
+   * - DR-35
+     - A queue grant made beside every last further pass could keep a
+       pending table operation waiting without bound.
+     - minor
+     - The grant beside the last pass is not made while a table operation is
+       pending, and the specification says so.
+     - ``test=random`` (table rewrites in flight) and ``test=multibucket``,
+       pass
+   * - DR-36
+     - The rule that an access is accepted only at its handshake edge leaves
+       open a handshake at the edge that first samples ``axi_aresetn`` low.
+     - minor
+     - That handshake counts as accepted, because the register file sees the
+       reset only through its synchronizer, and the specification says so.
+     - ``test=resets`` (accesses abandoned by an AXI reset), pass
