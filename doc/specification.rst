@@ -785,8 +785,8 @@ connect to top-level bits 12+4s to 15+4s, and no chain may hold more than
 ==========  ======  ======  ==================  ==========================
 Level       Flops   Chains  Flops per chain     Scan ports
 ==========  ======  ======  ==================  ==========================
-top         17,415  12      1,451 or 1,452      bits 0 to 11, south edge
-each slice  5,533   4       1,383 or 1,384      own ports, west edge
+top         17,420  12      1,451 or 1,452      bits 0 to 11, south edge
+each slice  5,510   4       1,377 or 1,378      own ports, west edge
 ==========  ======  ======  ==================  ==========================
 
 A slice's ``scan_en``, ``test_mode``, ``scan_in[3:0]`` and ``scan_out[3:0]``
@@ -831,14 +831,14 @@ above it, as the table shows.
 =========================  ===================  ==============================
 Quantity                   Plan                 Measured at synthesis
 =========================  ===================  ==============================
-cells per slice (W = 8)    35,000               13,676, of which 5,510 flops
-cells of the top's logic   30,000               41,214, of which 17,416 flops
+cells per slice (W = 8)    35,000               13,602, of which 5,510 flops
+cells of the top's logic   30,000               41,162, of which 17,420 flops
 SRAM macros                72 (9 per slice)     72
 cells in all               about 310,000        about 150,000
 =========================  ===================  ==============================
 
 W is already at its largest value of 8, so the estimate for the design is
-now about 13,700 cells a slice and 41,200 for the top's logic. Nothing was
+now about 13,600 cells a slice and 41,200 for the top's logic. Nothing was
 added to the logic or taken from it to approach the plan's figures.
 
 Slice
@@ -869,7 +869,8 @@ The width follows from 60% starting utilization (standard cells and macros
 over the core), with every flop counted as the scan flop it becomes:
 
 * macros: 8.36 x 42.0 + 8 x 16.72 x 21.6 = 351 + 2,889 = 3,240.3 um²
-* cells: 13,676 cells with scan flops = 2,932.7 um²
+* cells: 13,676 cells with scan flops at the synthesis that sized the
+  outline = 2,932.7 um²
 * core: (3,240.3 + 2,932.7) / 0.60 = 10,288.3 um²
 * width: 10,288.3 / 46.17 = 222.83 um, rounded up to 516 x 0.432 = 222.912 um
 
