@@ -89,6 +89,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(SLICE_DIR)/../clock_tree_pre.tcl
 export POST_CTS_TCL           = $(SLICE_DIR)/../clock_tree_post.tcl
 
+# Sign-off holds register clock pins to 60 ps at the typical corner, which
+# the 75 ps clock limit of the slow corner does not ensure: a gated branch
+# whose registers spread over 46 um read 78 ps slow and 63 ps typical. The
+# tree is given a 60 ps limit at the register pins, which it meets with some
+# margin at the slow corner.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_sink_slew 60
+
 # Hold inside a slice reads a few ps worse in flat timing than alone.
 export HOLD_SLACK_MARGIN      = 10
 
