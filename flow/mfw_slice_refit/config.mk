@@ -44,3 +44,12 @@ export MACRO_ROWS_HALO_Y = 2.16
 # ----------------------------------------------------------------------------
 
 export POST_CTS_TCL = $(REFIT_SLICE_DIR)/clock_tree_post.tcl
+
+# The refit's logic band is 7% lower than the base's, and every net from the
+# logic west of the segment memory to the banks crosses the memory on M6 or
+# in the one channel south of it. With the memory at 14% of the width the
+# queues and the verdict were placed on both sides of it, about 600 nets
+# crossed, and the router left shorts over it. Near the west edge only the
+# port nets cross it, and global routing fills at most 119% of what detailed
+# routing can.
+export SLICE_SEGMENT_AT = 0.025
