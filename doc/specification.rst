@@ -1018,7 +1018,11 @@ lays out the base slice's final netlist without its buffers, whose sized
 cells take 3,030.9 um² beside the SRAMs' 3,240.3 um², so its starting
 utilization is 63.5%, under the 64% allowed. The segment SRAM (42.0 um) and the row
 of banks with its keep-outs still fit, and the band south of the row is 1.9
-um lower. The north edge stays
+um lower. Every net from the logic west of the segment SRAM to the banks
+crosses the SRAM on M6 or in the one channel south of it, and in that lower
+band about 600 such nets left the router with shorts over the SRAM. The
+refit therefore places the segment SRAM 5.6 um from the west edge (2.5% of
+the width), so that only the port nets cross it. The north edge stays
 where it is, so slice s's top edge moves from row 10 + 176s to row
 9 + 168s below it. The rows that slice s covers in both outlines are the
 163 - 8s rows below its base top edge, 107 rows (28.9 um) for slice 7, which
