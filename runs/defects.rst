@@ -1,6 +1,6 @@
-############################################
-Release 1.2: RTL and hand-off defects mended
-############################################
+##################################
+RTL and hand-off defects mended
+##################################
 
 .. sectnum::
    :suffix: .
@@ -114,3 +114,55 @@ Found on the way
   simulator exits with 1 even on ``BENCH PASS``. The simulator's script reads
   the last line, and Verilator, which sign-off uses, does not report them.
   They were present in release 1.1 and are not mended.
+
+==============================
+Layout of the mended netlist
+==============================
+
+Both databases were built again from the mended RTL. The base slice closes,
+the refit slice routes, and both tops are still open, so release 1.1 remains
+the signed-off release. The figures below come from the builds named in the
+table, at eight threads unless stated.
+
+=====================  =============================  =====================================
+Level and commit       Run                            Result
+=====================  =============================  =====================================
+base slice, 6bb2fab    whole sign-off, clean clone    SIGNOFF FAIL, ``clocks``: 63.2 ps at
+                                                      23 register clock pins at the typical
+                                                      corner, against 60
+base slice, ca7b204    whole sign-off, clean clone    SIGNOFF PASS, setup +30.4 ps, hold
+                       (run at 9c3620e)               +7.6 ps
+refit slice, 6bb2fab   flow to GDS, four threads      19 router violations left, 12 shorts
+                                                      on M6 over the segment SRAM
+refit slice, ca7b204   flow to GDS                    236 router violations left
+refit slice, 9c3620e   flow to GDS                    no router violation, setup +15.5 ps,
+                                                      hold +7.6 ps in the flow's timing
+base top, 9c3620e      flow to GDS with the ECO       setup +13.1 ps, hold +17.1 ps, data
+                                                      slew up to 236.3 ps, clock slew up to
+                                                      130.6 ps in the flow's final report
+refit top, 9c3620e     flow to GDS with the ECO       setup -6.0 ps (``ha5_wb_credit``),
+                                                      clock slew 176.8 ps at
+                                                      ``clock_branch_twin_0``
+=====================  =============================  =====================================
+
+The slice's gated branch of one writeback queue entry had its registers
+spread over 46 um under one BUFx10, which read 78 ps at the slow corner in
+the flow and 63.2 ps at the typical corner in sign-off. The clock tree now
+aims at 60 ps at the register pins (``-max_sink_slew``), for 36 more clock
+buffers.
+
+In the refit, whose logic band is 1.9 um lower, about 600 nets crossed the
+segment SRAM, because the placer put each queue and the verdict on both sides
+of it. Global routing filled 136% of what detailed routing can over the SRAM.
+Two changes of the placement density and of the SRAM's orientation left it
+at 136% and 137%, and inclusive regions either side of the SRAM left no rows
+for the other cells. With the SRAM 5.6 um from the west edge only the port
+nets cross it, global routing fills at most 119%, and the router leaves no
+violation.
+
+At the base top, the trunk net ``clknet_4_1_0_clk`` is driven by a BUFx8
+over 137 um and reads 111.7 to 130.6 ps at its five loads. One ECO trial that
+let the tree's smaller buffers grow to BUFx12f brought the clock to 84.6 ps
+but left data slews of up to 264.7 ps at hold buffers after the ECO's routing.
+The refit top was not analysed further. Neither top has had a whole sign-off
+on the mended netlist.
