@@ -18,6 +18,43 @@ top's own logic in the west band, and the home-agent port buffers in the
 narrow east strip. Each slice carries its eight banks in one row along its
 north edge.
 
+## After release 1.1: mended RTL, layout open
+
+The RTL and the hand-off after release 1.1 mend six defects
+(`runs/defects.rst`):
+
+- A two-cycle core reset of an idle block no longer returns fabric credits or
+  reports ready during the table walk. The slice's output registers and its
+  root gate take the slice's reset port.
+- After a two-cycle core reset in mid-traffic, no dropped header reaches a
+  home agent.
+- A bus access acts only at its handshake edge, so one abandoned by an AXI
+  reset has no effect.
+- Response ports serve writeback and request completions in turn, so one
+  port's denied flood cannot stop other ports' permitted requests.
+- A queue grant goes with the last further pass of a header, so k-bucket
+  streams run at 1/k headers per cycle.
+- `make handoff` writes each database's constraints for each mode and
+  sign-off corner with every port budget's reference register named, and
+  reads each back alone.
+
+Each RTL defect has a testbench sequence that fails on the release 1.1 RTL
+and passes now, inside the existing twelve runs. All twelve runs pass in both
+simulators, with coverage and mutants through `signoff` at both levels, and
+both protocol models pass. A review of the three architecture changes gave
+rows DR-30 to DR-36 of `doc/design_review.rst`.
+
+The layout of the mended netlist is not closed, so **release 1.1 remains
+the signed-off release**, and its figures below are those of the netlist
+before the mends.
+
+| Level | State on the mended netlist (commit `9c3620e`) |
+|---|---|
+| `mfw_slice` | SIGNOFF PASS in a clean clone, setup +30.4 ps, hold +7.6 ps, after a 60 ps clock-slew limit at the register pins |
+| `mfw_slice_refit` | routed to GDS with no router violation (segment SRAM moved to the west edge), +15.5 / +7.6 ps in the flow's timing, no sign-off run |
+| `mfw_top` | SIGNOFF FAIL: `electrical` (data slew up to 243.4 ps on three pins) and `slack` (shift hold -6.5 ps at three scan inputs) |
+| `mfw_top_refit` | flow's final report: setup -6.0 ps and clock slew 176.8 ps, no sign-off run |
+
 ## Release 1.1
 
 **Release 1.1 is commit `ca7acc0`**, as built and signed off by one
@@ -66,6 +103,13 @@ Changes since release 1.0 (`71cbc9d`):
   from the release run equal those of release 1.0 (`doc/pins_base.rst`,
   `doc/pins_refit.rst`).
 
+Scripts outside the build, kept for reference: `make trial-2col-place` and
+`make trial-2col-grt` (`flow/trial_2col/`, the two-column outline trial,
+run at commit `d2afb1c`), the refit slice's home-agent budgets read with
+`REFIT_HOME_BUDGETS=1` (`runs/home_budget/`, run refit-top-14 at commit
+`83a45d3`), and `make top-eco-signoff`, an ECO round on sign-off's own
+extraction, written but never run.
+
 To rebuild: `make signoff`, then `make handoff` for the views of both
 databases in `build/handoff/` (GDS, LEF, Liberty at three corners, each
 written in a session of its own, netlists, SPEF and both modes' SDC for
@@ -86,7 +130,7 @@ The outline, with its arithmetic in the specification's Floorplan section:
 | `mfw_slice` | 222.912 x 46.170 um | 222.912 x 44.280 um | 13,676 (5,510 flops) and 9 SRAMs |
 | `mfw_top` | 287.280 x 387.990 um | 287.280 x 364.500 um | 41,163 own and 8 slices |
 
-**RTL freeze: commit `827e175`.** The SRAMs are the platform's abstract
+**RTL freeze of release 1.1: commit `827e175`.** The SRAMs are the platform's abstract
 memory models with one Liberty view each, so timing into and out of them and
 every power figure that includes them (1.2 mW an SRAM) are estimates.
 
@@ -122,18 +166,23 @@ and all eight slices with the SRAMs left out, under the testbench's
 ## Closed and open
 
 Closed: the specification, interface, review and integration documents, the
-reference and protocol models, the frozen RTL, a self-checking testbench of
-twelve runs, coverage and mutants, both databases signed off at both levels
+reference and protocol models, a self-checking testbench of twelve runs with
+coverage and mutants on the mended RTL, and, in release 1.1 (commit
+`ca7acc0`, the RTL before the mends), both databases signed off at both levels
 by one `make signoff` at one commit, the pin tables of both databases
 (`doc/pins_base.rst`, `doc/pins_refit.rst`), the pin-by-pin comparison of
 the two outlines, the hand-off views and the idle power of both databases.
 
-Open, each a row of `signoff/pending` with its best figure and cause: the
+Open on the mended netlist: the closure of both tops and the refit's
+sign-off runs (see above and `runs/defects.rst`), so no database of the
+mended RTL is handed over yet.
+
+Open in release 1.1, each a row of `signoff/pending` with its best figure and cause: the
 refit's flat setup (-1.3 ps in the release run, after four attempts:
 -15.4 ps in release 1.0), and the outline's aspect ratio and the top's
 utilization, which follow from the measured cell counts with one column of
-slices. CI builds and checks the base database only (it took 88 minutes of
-its 180 at its last run); the refit's two levels add their build and two
+slices. CI builds and checks the base database only (it took 77 minutes at
+its last run, on release 1.1); the refit's two levels add their build and two
 whole sign-offs (about 38, 10 and 62 minutes in the release run of
 1.1), so only
 `make signoff` builds them. The
