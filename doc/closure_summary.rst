@@ -10,6 +10,11 @@ databases from the RTL and the frozen netlists, ran the whole sign-off of
 that order, and ran the own checks on each database. ``make handoff`` then
 wrote both databases' views from the same build. The sign-off excerpts are
 in ``runs/signoff_*.txt`` and the recorded figures in ``runs/signoff.csv``.
+
+The RTL after release 1.1 mends six defects and changes the netlist. Its
+base slice is signed off and its refit slice routes, but neither top is
+closed yet ("RTL and hand-off defects mended", section 3, in ``runs/``), so
+this page describes release 1.1, which is still the design handed over.
 "Slice" and "top" name the level's own whole sign-off; "flat" names the
 flat timing of the top with all eight slices and sign-off's extraction.
 
