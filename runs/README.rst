@@ -63,6 +63,13 @@ refit-top-11   top    see record      ECO        +13.1     0         +6.9       
 refit-top-12   top    see record      ECO        +15.2     0         +8.3       not read  0        not read
 refit-top-13   top    7a7e931         ECO        +17.0     0         +8.3       not read  0        not read
 refit-top-14   top    see record      ECO        +17.6     0         not read   not read  unread   not read
+slice-11       slice  6bb2fab         final      +15.0     0         +16.0      not read  0        not read
+refit-slice-6  slice  6bb2fab         final      not run   not run   not run    1,228     19       not read
+slice-12       slice  ca7b204         final      +26.6     0         +17.3      not read  0        not read
+refit-slice-7  slice  ca7b204         route      not run   not run   not run    1,299     236      not read
+refit-slice-8  slice  9c3620e         final      +15.5     0         +7.6       1,311     0        not read
+top-21         top    9c3620e         ECO        +13.1     0         +17.1      not read  unread   not read
+refit-top-15   top    9c3620e         ECO        -6.0      -10.0     +18.7      not read  unread   not read
 =============  =====  ==============  =========  ========  ========  =========  ========  =======  ==========
 
 From slice-9 and top-14 on, slack is that of the extracted layout with
