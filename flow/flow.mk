@@ -268,6 +268,35 @@ define top_eco_round
 	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report
 endef
 
+# A round in the shift mode repairs the scan paths' hold, which the two func
+# rounds leave, and a slew round then repairs the slews that its own wires
+# leave, as on the refit top. On the mended netlist the two func rounds left
+# 6.5 ps of shift hold at three scan inputs of the log and three data nets
+# detoured to 111 um of wire beside the register file.
+define top_eco_shift_round
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_start.odb
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_start.spef
+	cp constraints/mfw_top_shift.sdc $(TOP_ECO_RESULTS)/6_eco_start.sdc
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_$(1) \
+	  LEVEL_SDC_FILE=$(CURDIR)/constraints/mfw_top_shift.sdc ECO_SPEF=$(CURDIR)/$(TOP_ECO_RESULTS)/6_eco_start.spef \
+	  ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=0 run
+	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report
+endef
+
+define top_eco_late_round
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_start.odb
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_start.spef
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_start.sdc
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco_$(1) \
+	  ECO_SPEF=$(CURDIR)/$(TOP_ECO_RESULTS)/6_eco_start.spef ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=0 \
+	  $(2) run
+	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report
+endef
+
 .PHONY: top-eco top-eco-signoff
 
 top-eco:
@@ -279,6 +308,8 @@ top-eco:
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(call top_eco_round,$(TOP_RESULTS),1)
 	$(call top_eco_round,$(TOP_ECO_RESULTS),2)
+	$(call top_eco_shift_round,3)
+	$(call top_eco_late_round,4,ECO_SLEW_ONLY=1)
 	$(TOP_ECO_ORFS) do-gds
 	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_BUILD)/final.def
 	$(PYTHON) scripts/gds_dates.py $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
