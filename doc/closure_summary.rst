@@ -12,7 +12,7 @@ wrote both databases' views from the same build. The sign-off excerpts are
 in ``runs/signoff_*.txt`` and the recorded figures in ``runs/signoff.csv``.
 
 The RTL after release 1.1 mends six defects and changes the netlist. Its
-base slice is signed off and its refit slice routes, but neither top is
+slices are signed off in both outlines, but neither top is
 closed yet ("RTL and hand-off defects mended", section 3, in ``runs/``), so
 this page describes release 1.1, which is still the design handed over.
 "Slice" and "top" name the level's own whole sign-off; "flat" names the

@@ -119,9 +119,9 @@ Found on the way
 Layout of the mended netlist
 ==============================
 
-Both databases were built again from the mended RTL. The base slice closes,
-the refit slice routes, and both tops are still open, so release 1.1 remains
-the signed-off release. The figures below come from the builds named in the
+Both databases were built again from the mended RTL. Both slices are signed
+off, and both tops are still open, so release 1.1 remains the signed-off
+release. The figures below come from the builds named in the
 table, at eight threads unless stated.
 
 =====================  =============================  =====================================
@@ -135,11 +135,14 @@ base slice, ca7b204    whole sign-off, clean clone    SIGNOFF PASS, setup +30.4 
 refit slice, 6bb2fab   flow to GDS, four threads      19 router violations left, 12 shorts
                                                       on M6 over the segment SRAM
 refit slice, ca7b204   flow to GDS                    236 router violations left
-refit slice, 9c3620e   flow to GDS                    no router violation, setup +15.5 ps,
-                                                      hold +7.6 ps in the flow's timing
-base top, 9c3620e      flow to GDS with the ECO       setup +13.1 ps, hold +17.1 ps, data
-                                                      slew up to 236.3 ps, clock slew up to
-                                                      130.6 ps in the flow's final report
+refit slice, 9c3620e   whole sign-off, clean clone    SIGNOFF PASS, setup +19.1 ps, hold
+                                                      +7.2 ps, no router violation
+base top, 9c3620e      whole sign-off, clean clone    SIGNOFF FAIL, ``electrical``: data
+                                                      slew up to 243.4 ps on three pins,
+                                                      ``slack``: shift hold -6.5 ps
+base top, ad94c18      ECO with a shift round and a   ``slack`` and ``electrical`` pass,
+                       slew round, two groups of      setup +12.7 ps, hold +6.4 ps
+                       sign-off
 refit top, 9c3620e     flow to GDS with the ECO       setup -6.0 ps (``ha5_wb_credit``),
                                                       clock slew 176.8 ps at
                                                       ``clock_branch_twin_0``
@@ -160,9 +163,11 @@ for the other cells. With the SRAM 5.6 um from the west edge only the port
 nets cross it, global routing fills at most 119%, and the router leaves no
 violation.
 
-At the base top, the trunk net ``clknet_4_1_0_clk`` is driven by a BUFx8
-over 137 um and reads 111.7 to 130.6 ps at its five loads. One ECO trial that
-let the tree's smaller buffers grow to BUFx12f brought the clock to 84.6 ps
-but left data slews of up to 264.7 ps at hold buffers after the ECO's routing.
-The refit top was not analysed further. Neither top has had a whole sign-off
-on the mended netlist.
+At the base top, the two func rounds of the ECO left 6.5 ps of shift hold
+at three scan inputs of the log and three data nets beside the register file
+whose wires the router had detoured to 111 um. A shift round and a slew
+round, as on the refit top, repair both, and sign-off's ``slack`` and
+``electrical`` groups then pass. The flow's own report still reads 111.7 to
+130.6 ps on the trunk net ``clknet_4_1_0_clk`` (a BUFx8 over 137 um), which
+sign-off's extraction did not flag. The refit top was not analysed further,
+and neither top has passed a whole sign-off on the mended netlist.

@@ -48,12 +48,12 @@ The layout of the mended netlist is not closed, so **release 1.1 remains
 the signed-off release**, and its figures below are those of the netlist
 before the mends.
 
-| Level | State on the mended netlist (commit `9c3620e`) |
-|---|---|
-| `mfw_slice` | SIGNOFF PASS in a clean clone, setup +30.4 ps, hold +7.6 ps, after a 60 ps clock-slew limit at the register pins |
-| `mfw_slice_refit` | routed to GDS with no router violation (segment SRAM moved to the west edge), +15.5 / +7.6 ps in the flow's timing, no sign-off run |
-| `mfw_top` | SIGNOFF FAIL: `electrical` (data slew up to 243.4 ps on three pins) and `slack` (shift hold -6.5 ps at three scan inputs) |
-| `mfw_top_refit` | flow's final report: setup -6.0 ps and clock slew 176.8 ps, no sign-off run |
+| Level | State on the mended netlist | Excerpt |
+|---|---|---|
+| `mfw_slice` | SIGNOFF PASS, setup +30.4 ps, hold +7.6 ps (`make signoff` in a clean clone of `9c3620e`), after a 60 ps clock-slew limit at the register pins | `runs/signoff_mfw_slice_9c3620e.txt` |
+| `mfw_slice_refit` | SIGNOFF PASS, setup +19.1 ps, hold +7.2 ps (same run), with the segment SRAM moved to the west edge | `runs/signoff_mfw_slice_refit_9c3620e.txt` |
+| `mfw_top` | SIGNOFF FAIL in that run (`electrical`: data slew up to 243.4 ps on three pins; `slack`: shift hold -6.5 ps); with a shift round and a slew round in its ECO (`ad94c18`), `slack` and `electrical` pass (+12.7 / +6.4 ps), whole sign-off not finished | `runs/signoff_mfw_top_9c3620e.txt`, `runs/signoff_mfw_top_ad94c18_partial.txt` |
+| `mfw_top_refit` | flow's final report: setup -6.0 ps and clock slew 176.8 ps; its sign-off was stopped | none |
 
 ## Release 1.1
 
