@@ -52,7 +52,7 @@ before the mends.
 |---|---|---|
 | `mfw_slice` | SIGNOFF PASS, setup +30.4 ps, hold +7.6 ps (`make signoff` in a clean clone of `9c3620e`), after a 60 ps clock-slew limit at the register pins | `runs/signoff_mfw_slice_9c3620e.txt` |
 | `mfw_slice_refit` | SIGNOFF PASS, setup +19.1 ps, hold +7.2 ps (same run), with the segment SRAM moved to the west edge | `runs/signoff_mfw_slice_refit_9c3620e.txt` |
-| `mfw_top` | SIGNOFF FAIL in that run (`electrical`: data slew up to 243.4 ps on three pins; `slack`: shift hold -6.5 ps); with a shift round and a slew round in its ECO (`ad94c18`), `slack` and `electrical` pass (+12.7 / +6.4 ps), whole sign-off not finished | `runs/signoff_mfw_top_9c3620e.txt`, `runs/signoff_mfw_top_ad94c18_partial.txt` |
+| `mfw_top` | SIGNOFF FAIL in that run (`electrical` data slew up to 243.4 ps, `slack` shift hold -6.5 ps); with a shift round and a slew round in its ECO, SIGNOFF PASS, setup +12.7 ps, hold +6.4 ps (whole sign-off at `ad94c18`, slice from the run of `9c3620e`, whose slice inputs are the same) | `runs/signoff_mfw_top_ad94c18.txt` |
 | `mfw_top_refit` | flow's final report: setup -6.0 ps and clock slew 176.8 ps; its sign-off was stopped | none |
 
 ## Release 1.1
