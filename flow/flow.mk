@@ -250,9 +250,14 @@ top-final-timing:
 # database, with its extracted parasitics, in the flow's variant eco. The
 # final report and the GDS are then made again from that variant, and its
 # files replace the top's final ones.
+#
+# Small clock buffers whose nets break the clock's slew limit may grow, as
+# in the refit slice: on the mended netlist the tree left a BUFx8 driving
+# five loads over 137 um of wire, and the flow read 111.7 ps at its output
+# and 130.5 ps at its far load, against the SDC's 75.
 
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/mfw_top/eco
-TOP_ECO_ORFS    = $(TOP_ORFS) FLOW_VARIANT=eco TOP_LATE_REPAIR=1
+TOP_ECO_ORFS    = $(TOP_ORFS) FLOW_VARIANT=eco TOP_LATE_REPAIR=1 ECO_SMALL_CLOCK_BUFFERS="2 3 4 4f 5 6f 8"
 
 # Each round starts from the last final database and its own extraction.
 # Cells that the legalizer moves in one round get new wires, whose slew the

@@ -23,9 +23,23 @@ set dbu   [$block getDbUnitsPerMicron]
 # route and the repair that follows it, a clock net whose driver is already
 # a BUFx24 and whose farthest load lies more than 75 um from it gets a twin
 # of its driver on the same input net: the loads are cut in two along the
-# longer side of their box, where the larger half is least wide, and each
-# driver stands at the centre of its half. Every load keeps the same number
-# of stages, so the branch stays balanced against the rest of the tree.
+# longer side of their box, where the larger half is least wide. Each
+# driver stands halfway between the driver of its input and the centre of its
+# half, so that its input net and its own net share the distance. Every load
+# keeps the same number of stages, so the branch stays balanced against the
+# rest of the tree.
+#
+# On the mended netlist the tree builder drove two level-3 buffers from a
+# level-2 buffer at y = 143 um, one at y = 29 um and one at y = 226 um whose
+# three loads reached 118 um. With each driver at the centre of its half, as
+# this step first stood, the twin went to y = 301 um, the level-2 net ran
+# 313 um to it, and sign-off read 182 ps at the twin's input against 150,
+# and 141 ps through the twin (refit-top-15). Halfway, the flow reads
+# 92.1 ps there and 87.8 ps at the level-2 net's south load. Splitting every
+# buffer's net of more than 75 um, from the root down, took those two under
+# the SDC's 75 ps but moved the slices' clock pins against the registers
+# that their port budgets refer to, and the flow read -12.6 ps on the
+# home-agent outputs, which the top cannot repair (refit-top-18).
 #
 # The nets are chosen and measured before any is split, and the split comes
 # before the root repeaters, so that a twin of a first-level buffer gets a
@@ -54,11 +68,13 @@ foreach net [$block getNets] {
   lappend branch_nets [list $net $loads $reach]
 }
 
-proc place_at_centre {inst points} {
+proc place_between {inst points from_x from_y} {
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - [[$inst getMaster] getWidth]) / 2}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] - [[$inst getMaster] getHeight]) / 2}]
+  set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set x [expr {($centre_x + $from_x - [[$inst getMaster] getWidth]) / 2}]
+  set y [expr {($centre_y + $from_y - [[$inst getMaster] getHeight]) / 2}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
@@ -90,6 +106,11 @@ foreach branch $branch_nets {
   set second [lrange $loads $best_cut end]
 
   set input_net [[$driver_inst findITerm A] getNet]
+  set input_driver [$input_net getFirstOutput]
+  if {$input_driver eq "NULL"} {
+    utl::error FLW 922 "Clock branch [$net getName]: its driver's input has no driving cell"
+  }
+  lassign [$input_driver getAvgXY] found from_x from_y
   set twin [odb::dbInst_create $block [$driver_inst getMaster] "clock_branch_twin_$twins"]
   set twin_net [odb::dbNet_create $block "clock_branch_twin_net_$twins"]
   $twin_net setSigType CLOCK
@@ -100,8 +121,8 @@ foreach branch $branch_nets {
     $iterm disconnect
     $iterm connect $twin_net
   }
-  place_at_centre $driver_inst $first
-  place_at_centre $twin $second
+  place_between $driver_inst $first $from_x $from_y
+  place_between $twin $second $from_x $from_y
   utl::report [format "Clock branch %s: %d loads up to %.1f um from [$driver_inst getName], %d moved to [$twin getName]" \
     [$net getName] [llength $loads] [expr {$reach / double($dbu)}] [llength $second]]
   incr twins
