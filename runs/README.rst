@@ -70,6 +70,11 @@ refit-slice-7  slice  ca7b204         route      not run   not run   not run    
 refit-slice-8  slice  9c3620e         final      +15.5     0         +7.6       1,311     0        not read
 top-21         top    9c3620e         ECO        +13.1     0         +17.1      not read  unread   not read
 refit-top-15   top    9c3620e         ECO        -6.0      -10.0     +18.7      not read  unread   not read
+refit-top-16   top    see record      ECO        +11.8     0         +9.5       not read  0        not read
+refit-top-17   top    see record      ECO        +7.4      0         +9.3       not read  0        not read
+refit-top-18   top    see record      ECO        -12.6     -91.4     +9.2       not read  0        not read
+top-22         top    4a2033d         ECO        +8.6      0         +7.4       not read  0        not read
+refit-top-19   top    4a2033d         ECO        +13.0     0         +7.4       not read  0        not read
 =============  =====  ==============  =========  ========  ========  =========  ========  =======  ==========
 
 From slice-9 and top-14 on, slack is that of the extracted layout with

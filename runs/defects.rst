@@ -167,7 +167,61 @@ At the base top, the two func rounds of the ECO left 6.5 ps of shift hold
 at three scan inputs of the log and three data nets beside the register file
 whose wires the router had detoured to 111 um. A shift round and a slew
 round, as on the refit top, repair both, and sign-off's ``slack`` and
-``electrical`` groups then pass. The flow's own report still reads 111.7 to
-130.6 ps on the trunk net ``clknet_4_1_0_clk`` (a BUFx8 over 137 um), which
-sign-off's extraction did not flag. The refit top was not analysed further,
-and neither top has passed a whole sign-off on the mended netlist.
+``electrical`` groups then pass.
+
+==========================
+Clock trees of both tops
+==========================
+
+The runs below came after the clean-clone run of 9c3620e, at eight threads,
+each from the routed database of the stage before the change.
+
+=============  ============================================  ======================================
+Run            Change                                        Result (flow's final report, slow
+                                                             corner; hold at the worse corner)
+=============  ============================================  ======================================
+top-22         base ECO may grow small clock buffers         setup +8.6 ps, hold +7.4 ps, clock
+               (BUFx2 to BUFx8 to BUFx12f), at 4a2033d       slew 84.6 ps at most (130.5 before);
+                                                             sign-off's ``slack`` and
+                                                             ``electrical`` pass, setup +7.6 ps,
+                                                             hold +6.4 ps
+refit-top-16   split drivers halfway between their input's   setup +11.8 ps, hold +9.5 ps, clock
+               driver and their half's centre, on the refit  slew 92.1 ps at the twin's input;
+               netlist of 9c3620e                            sign-off's ``slack`` and
+                                                             ``electrical`` pass, setup +11.7 ps,
+                                                             hold +9.2 ps
+refit-top-17   as refit-top-16, and nets of any buffer       setup +7.4 ps, hold +9.3 ps, clock
+               split beyond 100 um, from the root down       slew 87.1 ps on the first-level net
+refit-top-18   as refit-top-16, and nets of any buffer       setup -12.6 ps (``ha6_hdr[30]``),
+               split beyond 75 um, from the root down        hold +9.2 ps, no clock slew over 75 ps
+refit-top-19   refit-top-16's scripts on the refit netlist   setup +13.0 ps, hold +7.4 ps, clock
+               of top-22 (4a2033d, the whole chain)          slew 75.2 ps at most; sign-off's
+                                                             ``slack`` and ``electrical`` pass,
+                                                             setup +19.5 ps, hold +7.4 ps
+=============  ============================================  ======================================
+
+At the base top the tree left a BUFx8 driving five loads over 137 um of
+wire, and the flow read 111.7 ps at its output and 130.5 ps at its far load,
+against the SDC's 75 ps for clock pins. Sign-off holds every pin to the
+specification's 150 ps and did not flag it. The ECO rounds now let such a
+buffer grow, as the refit slice's round does.
+
+In the refit top of 9c3620e (refit-top-15) the tree builder drove two
+level-3 buffers from a level-2 buffer at y = 143 um, one at y = 29 um and
+one at y = 226 um whose three loads reached 118 um. The split of long BUFx24
+branches before global route put the twin at the centre of its half, at
+y = 301 um, so the level-2 net ran 313 um to it. Sign-off read 182 ps at the
+twin's input against 150 and 141 ps through the twin, and the north half of
+the top's registers came so late that their mean arrival, to which the port
+budgets refer, left -4.0 ps on ``ha5_wb_credit`` into slice 5. With each
+split driver halfway between its input's driver and its half's centre, both
+nets share the distance (refit-top-16). Splitting more nets (refit-top-17
+and -18) moved the slices' clock pins against the budgets' reference
+registers; refit-top-18 met the SDC's 75 ps on every clock pin but left
+-12.6 ps on home-agent outputs, which the top's own cells cannot repair, so
+neither was kept.
+
+The refit netlist is the base top's final netlist without its buffers and
+tree, and the base ECO's new sizes changed 319 of its cells. Refit-top-19
+is the whole chain at 4a2033d, the layout that the clean-clone run below
+builds.
