@@ -70,6 +70,66 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Hold cells on home-agent outputs (ECO_HOME_HOLD_BUFFERS = 1)
+# ----------------------------------------------------------------------------
+# The hold repair after the tree put chains of hold cells between slice
+# outputs and the home-agent ports, which the routed top no longer needs: at
+# top-22, four hold cells on ha3_hdr[42] stood on a path with 72 ps of hold
+# at the fast corner alone and 91 ps flat, and cost that output about 75 ps
+# of setup at the slow corner, where flat timing read -9.4 ps. A chain of n
+# cells from the slice pin towards the port's buffer is taken out when the
+# port's hold slack, the worse of both corners, is at least 15 ps plus 12 ps
+# for each cell (a hold cell here gives at most 10.5 ps at the fast corner).
+# The hold repair of the same round puts back what a path then needs, and
+# the setup repair and flat timing see the rest.
+
+set ::eco_merged_nets {}
+if {[info exists ::env(ECO_HOME_HOLD_BUFFERS)] && $::env(ECO_HOME_HOLD_BUFFERS)} {
+  set removable {}
+  foreach port [get_ports -filter "direction == output" ha*] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    # The port's own buffer stays; the chain starts at its input.
+    set chain {}
+    set inst [$driver getInst]
+    while {1} {
+      set input [$inst findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set previous [[$input getNet] getFirstOutput]
+      if {$previous eq "NULL"} break
+      set previous_inst [$previous getInst]
+      if {![string match hold* [$previous_inst getName]]} break
+      if {[llength [[$previous getNet] getITerms]] != 2} break
+      lappend chain $previous_inst
+      set inst $previous_inst
+    }
+    if {![llength $chain]} continue
+    set paths [find_timing_paths -path_delay min -to $port]
+    if {![llength $paths]} continue
+    set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
+    if {$slack < 15 + 12 * [llength $chain]} continue
+    foreach cell $chain {
+      lappend removable [$cell getName]
+      foreach iterm [$cell getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend ::eco_merged_nets [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  if {[llength $removable]} {
+    set cells [get_cells $removable]
+    if {[llength $cells] != [llength $removable]} {
+      utl::error FLW 941 "ECO: [llength $removable] hold cells listed, [llength $cells] found"
+    }
+    remove_buffers {*}$removable
+  }
+  utl::report "ECO: [llength $removable] hold cells taken out of home-agent output paths"
+}
+
+# ----------------------------------------------------------------------------
 # Clock detours
 # ----------------------------------------------------------------------------
 # ECO_CLOCK_DETOURS = 1: a clock buffer whose only load is a slice's clock
@@ -228,6 +288,12 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
     dict set changed_nets [$net getName] $net
+  }
+}
+foreach name $::eco_merged_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set changed_nets $name $net
   }
 }
 foreach net [dict values $changed_nets] {

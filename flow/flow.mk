@@ -290,6 +290,16 @@ define top_eco_shift_round
 	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report
 endef
 
+# Two port rounds then repair the clk outputs against budgets 23 ps later
+# than the SDC's, as on the refit top, and a slew round follows them. Flat
+# timing of top-22 with the slices (slow corner) put the flat mean clock
+# arrival 22.6 ps before the top's own, and read -21.1 ps on slice outputs
+# to the home agents; with the port rounds, -9.4 ps. Four hold cells from
+# the repair after the tree stood on each of those paths, where the routed
+# top alone reads 72 to 77 ps of hold at the fast corner and flat timing
+# about 91 ps, and the first port round takes such chains out
+# (ECO_HOME_HOLD_BUFFERS). The database before the port rounds is kept as
+# the refit top's start (6_refit_start.odb, flow/refit.mk).
 define top_eco_late_round
 	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_start.odb
 	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_start.spef
@@ -315,6 +325,10 @@ top-eco:
 	$(call top_eco_round,$(TOP_ECO_RESULTS),2)
 	$(call top_eco_shift_round,3)
 	$(call top_eco_late_round,4,ECO_SLEW_ONLY=1)
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_refit_start.odb
+	$(call top_eco_late_round,5,ECO_FLAT_PORT_SHIFT=23 ECO_SLEW_FIRST=1 ECO_HOME_HOLD_BUFFERS=1)
+	$(call top_eco_late_round,6,ECO_FLAT_PORT_SHIFT=23 ECO_SLEW_FIRST=1)
+	$(call top_eco_late_round,7,ECO_SLEW_ONLY=1)
 	$(TOP_ECO_ORFS) do-gds
 	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_BUILD)/final.def
 	$(PYTHON) scripts/gds_dates.py $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds

@@ -130,10 +130,17 @@ REFIT_TOP_PICTURE     = BLOCK_LEFS=$(REFIT_SLICE_VIEWS)/mfw_slice.lef $(PICTURE)
 .PHONY: refit-top-netlist refit-top-place refit-top-cts refit-top-grt refit-top-route refit-top-final \
         refit-top-eco refit-top-routed
 
+# The refit top starts from the base top's ECO database before its port
+# rounds (6_refit_start.odb), which repair the base's own paths to its ports
+# and have rounds of their own in the refit. Its logic is the base's final
+# logic but for sizes and buffers. The refit's tree follows small changes
+# of the netlist: on the netlist after the base's first port rounds
+# (refit-top-20) it read 137 ps of clock slew and -21.3 ps of setup, where
+# the netlist before them gave refit-top-19.
 refit-top-netlist:
-	test -f $(TOP_BUILD)/results/asap7/mfw_top/eco/6_final.odb
+	test -f $(TOP_BUILD)/results/asap7/mfw_top/eco/6_refit_start.odb
 	mkdir -p $(REFIT_TOP_BUILD)
-	BASE_ODB=$(TOP_BUILD)/results/asap7/mfw_top/eco/6_final.odb NETLIST_FILE=$(REFIT_TOP_BUILD)/netlist.v \
+	BASE_ODB=$(TOP_BUILD)/results/asap7/mfw_top/eco/6_refit_start.odb NETLIST_FILE=$(REFIT_TOP_BUILD)/netlist.v \
 	  $(PNR) flow/refit_netlist.tcl > $(REFIT_TOP_BUILD)/netlist.log 2>&1 \
 	  || (tail -20 $(REFIT_TOP_BUILD)/netlist.log; exit 1)
 	grep "Refit netlist" $(REFIT_TOP_BUILD)/netlist.log
