@@ -75,6 +75,8 @@ refit-top-17   top    see record      ECO        +7.4      0         +9.3       
 refit-top-18   top    see record      ECO        -12.6     -91.4     +9.2       not read  0        not read
 top-22         top    4a2033d         ECO        +8.6      0         +7.4       not read  0        not read
 refit-top-19   top    4a2033d         ECO        +13.0     0         +7.4       not read  0        not read
+refit-top-20   top    see record      ECO        -21.3     -110.4    +9.4       not read  0        not read
+top-23         top    4e62390         ECO        +15.0     0         +7.4       not read  0        not read
 =============  =====  ==============  =========  ========  ========  =========  ========  =======  ==========
 
 From slice-9 and top-14 on, slack is that of the extracted layout with

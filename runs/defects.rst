@@ -198,6 +198,14 @@ refit-top-19   refit-top-16's scripts on the refit netlist   setup +13.0 ps, hol
                of top-22 (4a2033d, the whole chain)          slew 75.2 ps at most; sign-off's
                                                              ``slack`` and ``electrical`` pass,
                                                              setup +19.5 ps, hold +7.4 ps
+top-23         base ECO with two port rounds against         setup +15.0 ps, hold +7.4 ps, clock
+               budgets 23 ps later, the first taking out     slew 84.6 ps; sign-off's ``slack``
+               hold-cell chains of home-agent outputs        and ``electrical`` pass, setup
+               (4e62390)                                     +14.2 ps, hold +6.4 ps; flat setup
+                                                             -2.4 ps, hold -1.4 ps
+refit-top-20   refit-top-19's scripts on the refit netlist   setup -21.3 ps, clock slew 137.0 ps
+               after the base's port rounds, without the
+               hold-cell step
 =============  ============================================  ======================================
 
 At the base top the tree left a BUFx8 driving five loads over 137 um of
@@ -221,7 +229,30 @@ registers; refit-top-18 met the SDC's 75 ps on every clock pin but left
 -12.6 ps on home-agent outputs, which the top's own cells cannot repair, so
 neither was kept.
 
-The refit netlist is the base top's final netlist without its buffers and
-tree, and the base ECO's new sizes changed 319 of its cells. Refit-top-19
-is the whole chain at 4a2033d, the layout that the clean-clone run below
-builds.
+The refit netlist is the base top's ECO database without its buffers and
+tree, and the base ECO's new sizes changed 319 of its cells between
+refit-top-16 and -19. Refit-top-19 is the whole chain at 4a2033d.
+
+Flat timing of top-22 with the slices (sign-off's extraction of both
+levels, slow corner) read -21.1 ps of setup on slice outputs to the home
+agents, 86.6 ps of clock transition and -0.4 ps of hold at fabric inputs.
+The flat mean clock arrival, from which the port budgets count, stood
+22.6 ps before the top's own registers' mean, and each failing output path
+held four hold cells and a hold cell as port buffer from the repair after
+the tree, where the routed top alone read 72 to 77 ps of hold at the fast
+corner and flat timing 91 ps. Two port rounds in the base ECO, as on the
+refit top, against budgets 23 ps later, took flat setup to -9.4 ps; taking
+out, in the first of them, every hold-cell chain whose port keeps 15 ps
+plus 12 ps a cell of hold (2,087 cells, of which the hold repair put one
+back) took it to -2.4 ps on one fabric credit output (top-23). The base's
+flat clock transition, 86.7 ps at a level-4 buffer's input, and its flat
+hold, -1.4 ps at three fabric inputs, stay open.
+
+The base's port rounds changed the refit netlist again, and the refit top
+built on it read -21.3 ps and 137.0 ps of clock slew (refit-top-20). The
+refit top now starts from the base ECO's database before the port rounds,
+which gives refit-top-19's netlist byte for byte. Flat timing of
+refit-top-19 reads -12.8 ps on ``ha5_hdr[30]`` and five more slices' bit 30,
+whose path inside the refit slice leaves a late verdict register through
+222 ps of the slice's own buffers, and 76.7 ps of clock transition; both
+are listed.
