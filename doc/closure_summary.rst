@@ -3,40 +3,35 @@ Penzance-MFW closure summary
 #################################
 
 Every figure below comes from one ``make signoff`` in a clean clone of
-commit ``ca7acc0`` (release 1.1; 3 h 16 min on a machine of 15 cores),
-which rebuilt the base and the refit
-databases from the RTL and the frozen netlists, ran the whole sign-off of
-``mfw_slice``, ``mfw_top``, ``mfw_slice_refit`` and ``mfw_top_refit`` in
-that order, and ran the own checks on each database. ``make handoff`` then
-wrote both databases' views from the same build. The sign-off excerpts are
-in ``runs/signoff_*.txt`` and the recorded figures in ``runs/signoff.csv``.
-
-The RTL after release 1.1 mends six defects and changes the netlist. Its
-slices are signed off in both outlines, but neither top is
-closed yet ("RTL and hand-off defects mended", section 3, in ``runs/``), so
-this page describes release 1.1, which is still the design handed over.
-"Slice" and "top" name the level's own whole sign-off; "flat" names the
-flat timing of the top with all eight slices and sign-off's extraction.
+commit ``4e62390`` (release 1.2; 2 h 4 min on a machine of 15 cores), which
+rebuilt the base and the refit databases from the RTL, ran the whole
+sign-off of ``mfw_slice``, ``mfw_top``, ``mfw_slice_refit`` and
+``mfw_top_refit`` in that order, and ran the own checks on each database.
+``make handoff`` then wrote both databases' views from the same build. The
+sign-off excerpts are in ``runs/signoff_*.txt`` and the recorded figures in
+``runs/signoff.csv``. "Slice" and "top" name the level's own whole
+sign-off; "flat" names the flat timing of the top with all eight slices and
+sign-off's extraction.
 
 ======================  ======================  ================================  ================================
 Target                  Limit                   Base                              Refit
 ======================  ======================  ================================  ================================
 Sign-off verdict        SIGNOFF PASS            PASS slice, PASS top              PASS slice, PASS top
-Setup, slow             met                     slice +17.4, top +33.5,           slice +19.3, top +19.1,
-                                                flat +6.0 ps                      flat -1.3 ps (listed)
-Hold, both corners      met                     slice +8.1, top +8.9,             slice +9.2, top +8.3,
-                                                flat +7.3 ps                      flat +0.3 ps
+Setup, slow             met                     slice +30.4, top +14.2,           slice +19.1, top +19.5,
+                                                flat -2.4 ps (listed)             flat -12.8 ps (listed)
+Hold, both corners      met                     slice +7.6, top +6.4,             slice +7.2, top +7.4,
+                                                flat -1.4 ps (listed)             flat +2.9 ps
 Data slew               150 ps                  met at both levels                met at both levels
-Clock transition        75 ps                   69.9 ps (flat)                    74.3 ps (flat)
-Clock skew              120 ps                  clk 63.4, axi_clk 17.3 ps         clk 90.6, axi_clk 13.5 ps
-Insertion delay         650 ps                  at most 511.4 ps                  at most 526.4 ps
-Static IR drop          1% slice, 2% top        slice 0.90 / 0.97%,               slice 0.93 / 0.66%,
-                                                top 1.23 / 1.22%                  top 1.25%
+Clock transition        75 ps                   86.7 ps (flat, listed)            76.7 ps (flat, listed)
+Clock skew              120 ps                  clk 94.6, axi_clk 4.0 ps          clk 89.7, axi_clk 6.7 ps
+Insertion delay         650 ps                  at most 537.6 ps                  at most 519.6 ps
+Static IR drop          1% slice, 2% top        slice 0.89 / 0.94%,               slice 0.79 / 0.77%,
+                                                top 1.48 / 1.46%                  top 1.26 / 1.16%
 Die area                slice 10,400, top       10,292 and 111,462 um2            9,870.5 and 104,714 um2
                         112,600, refit 105,850
-Idle power              15% of full load        13.3%                             13.6%
-SLVT share              28% of cells            slice 17.5%, top 13.6%            slice 20.8%, top 15.2%
-Starting utilization    60% (refit slice 64%)   slice 60.1%; top 36.8% (listed)   slice 63.8%; top 39.9% (listed)
+Idle power              15% of full load        12.2%                             11.9%
+SLVT share              28% of cells            slice 19.6%, top 16.0%            slice 23.8%, top 17.7%
+Starting utilization    60% (refit slice 64%)   slice 60.0%; top 36.8% (listed)   slice 63.7%; top 40.0% (listed)
 Channels                12 um                   1.350 um                          1.080 um
 Throughput              11.2 G checks/s         11.20 G/s                         11.20 G/s
 Coverage, mutants       90%; 85% and 70%        met at both levels                met at both levels
@@ -49,18 +44,22 @@ Aspect ratio            near-square (1.3)       1.35 (listed)                   
 
 Open, each a row of ``signoff/pending`` with its cause:
 
-* The refit's flat setup: -1.3 ps (-2.9 ps in total) on three slice
-  outputs to the home agent (``ha1_hdr[30]``, ``ha1_hdr[8]``,
-  ``ha3_hdr[85]``), where both levels alone pass. The slice meets these
-  ports against 400 ps from its own mean clock arrival; flat timing counts
-  from the flat mean and times the top's part as routed, up to 90.6 ps more
-  than the slice allows for it, and each budget's clock credit follows the
-  one reference register that the mean picks. Of four attempts
-  (``runs/refit.rst``, refit-top-11 to -14), the third gave this figure and
-  is kept; the fourth, per-port budgets in the refit slice, met flat setup
-  but opened flat clock transition and shift hold in the rebuilt top.
-* The top's outline: aspect 1.35 and its own cells at 36.8% (refit 39.9%)
-  of its rows against 60%, after three outlines were tried.
+* Flat setup of the base: -2.4 ps on one fabric credit output, where the
+  top alone passes. Flat timing counts every port budget from the mean clock
+  arrival of all registers, 22.6 ps before the top's own; the ECO's port
+  rounds repair the outputs against budgets that much later and took the
+  home-agent outputs from -21.1 to +6.8 ps (``runs/defects.rst``).
+* Flat hold of the base: -1.4 ps at three fabric inputs at the slow corner,
+  which lose in flat timing the hold that they gain in setup from the same
+  earlier mean.
+* Flat setup of the refit: -12.8 ps on bit 30 of six home-agent outputs,
+  whose path inside the refit slice leaves a late verdict register through
+  222 ps of the slice's own buffers, where both levels alone pass.
+* Flat clock transition: 86.7 ps (base) and 76.7 ps (refit) against 75 ps,
+  on long branches of the tops' trees; sign-off, which holds every pin to
+  150 ps, passes both.
+* The top's outline: aspect 1.35 and its own cells at 36.8% (refit
+  40.0%) of its rows against 60%, after three outlines were tried.
 
 The SRAMs are the platform's abstract models, so every timing figure into
 and out of them and every power and IR figure that includes them is an

@@ -119,10 +119,10 @@ Found on the way
 Layout of the mended netlist
 ==============================
 
-Both databases were built again from the mended RTL. Both slices are signed
-off, and both tops are still open, so release 1.1 remains the signed-off
-release. The figures below come from the builds named in the
-table, at eight threads unless stated.
+Both databases were built again from the mended RTL. The runs below led to
+release 1.2 (the last section), in which all four levels are signed off.
+The figures below come from the builds named in the table, at eight
+threads unless stated.
 
 =====================  =============================  =====================================
 Level and commit       Run                            Result
@@ -256,3 +256,36 @@ refit-top-19 reads -12.8 ps on ``ha5_hdr[30]`` and five more slices' bit 30,
 whose path inside the refit slice leaves a late verdict register through
 222 ps of the slice's own buffers, and 76.7 ps of clock transition; both
 are listed.
+
+=============
+Release 1.2
+=============
+
+``make signoff`` in a clean clone of commit 4e62390 took 2 h 4 min at eight
+threads for the layouts and twelve jobs for the whole sign-offs, and ended
+with ``SIGNOFF STEPS PASSED``. Its layouts are those of top-23 and
+refit-top-19, whose flow's final reports it reproduced line for line.
+
+=================  ==============================  ======================================
+Level              Verdict                         Own checks
+=================  ==============================  ======================================
+mfw_slice          SIGNOFF PASS, +30.4 / +7.6 ps   scan, four-state, SLVT 19.6%,
+                                                   utilization 60.0%
+mfw_top            SIGNOFF PASS, +14.2 / +6.4 ps   flat setup -2.4 ps, hold -1.4 ps,
+                                                   clock transition 86.7 ps (listed);
+                                                   idle power 12.2%, SLVT 16.0%
+mfw_slice_refit    SIGNOFF PASS, +19.1 / +7.2 ps   SLVT 23.8%, utilization 63.7%
+mfw_top_refit      SIGNOFF PASS, +19.5 / +7.4 ps   flat setup -12.8 ps, clock transition
+                                                   76.7 ps (listed); idle power 11.9%,
+                                                   pins 0 moved against the base
+=================  ==============================  ======================================
+
+A first clean-clone run of 4a2033d, started beside the trials of top-23,
+passed the base slice, the base top and the refit slice, and failed the
+base's flat timing (-21.1 ps, top-22); its refit top's sign-off was killed
+by the machine's memory limit while both runs shared it, and it was
+stopped. The pin tables, generated again from the release run, keep every
+pin's edge, and 1,321 of the 2,057 signal pins moved along their edges
+against release 1.1. The pictures ``mfw_top_route.png``,
+``mfw_top_small.png``, ``mfw_slice_route.png`` and
+``mfw_top_refit_route.png`` are this run's.

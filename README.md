@@ -18,9 +18,25 @@ top's own logic in the west band, and the home-agent port buffers in the
 narrow east strip. Each slice carries its eight banks in one row along its
 north edge.
 
-## After release 1.1: mended RTL, layout open
+## Release 1.2
 
-The RTL and the hand-off after release 1.1 mend six defects
+**Release 1.2 is commit `4e62390`**, as built and signed off by one
+`make signoff` in a clean clone of that commit (2 h 4 min on this machine,
+15 cores and 48 GiB, at eight threads for the layouts and twelve jobs for
+the whole sign-offs that have the machine to themselves). It rebuilt both
+databases from the RTL, ran the four whole sign-offs, slice before top and
+base before refit, and the own checks of each database, and ended with
+`SIGNOFF STEPS PASSED`. `make handoff` then wrote both databases' views from the same build.
+Later commits change only documents, records and the text of pending rows.
+
+| Level | Verdict at `4e62390` | Excerpt |
+|---|---|---|
+| `mfw_slice` | SIGNOFF PASS, setup +30.4 ps, hold +7.6 ps | `runs/signoff_mfw_slice.txt` |
+| `mfw_top` | SIGNOFF PASS, setup +14.2 ps, hold +6.4 ps | `runs/signoff_mfw_top.txt` |
+| `mfw_slice_refit` | SIGNOFF PASS, setup +19.1 ps, hold +7.2 ps | `runs/signoff_mfw_slice_refit.txt` |
+| `mfw_top_refit` | SIGNOFF PASS, setup +19.5 ps, hold +7.4 ps | `runs/signoff_mfw_top_refit.txt` |
+
+Release 1.2 carries the mends of six defects found after release 1.1
 (`runs/defects.rst`):
 
 - A two-cycle core reset of an idle block no longer returns fabric credits or
@@ -39,69 +55,49 @@ The RTL and the hand-off after release 1.1 mend six defects
   reads each back alone.
 
 Each RTL defect has a testbench sequence that fails on the release 1.1 RTL
-and passes now, inside the existing twelve runs. All twelve runs pass in both
-simulators, with coverage and mutants through `signoff` at both levels, and
-both protocol models pass. A review of the three architecture changes gave
-rows DR-30 to DR-36 of `doc/design_review.rst`.
+and passes now, inside the existing twelve runs, and sign-off's bench,
+coverage and mutant groups pass at all four levels. Both protocol models
+pass. A review of the three architecture changes gave rows DR-30 to DR-36
+of `doc/design_review.rst`.
 
-The layout of the mended netlist is not closed, so **release 1.1 remains
-the signed-off release**, and its figures below are those of the netlist
-before the mends.
+Every own check of both databases passed or read a listed item. Open, each
+a row of `signoff/pending` with its figure and cause, all from flat timing
+of the top with its eight slices and sign-off's extraction:
 
-| Level | State on the mended netlist | Excerpt |
-|---|---|---|
-| `mfw_slice` | SIGNOFF PASS, setup +30.4 ps, hold +7.6 ps (`make signoff` in a clean clone of `9c3620e`), after a 60 ps clock-slew limit at the register pins | `runs/signoff_mfw_slice_9c3620e.txt` |
-| `mfw_slice_refit` | SIGNOFF PASS, setup +19.1 ps, hold +7.2 ps (same run), with the segment SRAM moved to the west edge | `runs/signoff_mfw_slice_refit_9c3620e.txt` |
-| `mfw_top` | SIGNOFF FAIL in that run (`electrical` data slew up to 243.4 ps, `slack` shift hold -6.5 ps); with a shift round and a slew round in its ECO, SIGNOFF PASS, setup +12.7 ps, hold +6.4 ps (whole sign-off at `ad94c18`, slice from the run of `9c3620e`, whose slice inputs are the same) | `runs/signoff_mfw_top_ad94c18.txt` |
-| `mfw_top_refit` | flow's final report: setup -6.0 ps and clock slew 176.8 ps; its sign-off was stopped | none |
+- base: setup -2.4 ps on one fabric credit output, hold -1.4 ps at three
+  fabric inputs (func, slow corner), clock transition 86.7 ps against 75;
+- refit: setup -12.8 ps (-60.9 ps in total) on bit 30 of six home-agent
+  outputs, clock transition 76.7 ps against 75.
 
-## Release 1.1
+Each level alone passes its own sign-off; sign-off's electrical group holds
+every pin, clock pins too, to the specification's 150 ps. The flow's own
+reports, which hold clock pins to the SDC's 75 ps, read at most 84.6 ps in
+the base top and 75.2 ps in the refit top.
 
-**Release 1.1 is commit `ca7acc0`**, as built and signed off by one
-`make signoff` in a clean clone of that commit (3 h 16 min on this machine,
-15 cores and 48 GiB, at eight threads for the layouts and twelve jobs for
-the whole sign-offs that have the machine to themselves). It rebuilt both
-databases, the base and the refit (the outline shortened by 6% along its
-south edge), from the RTL and the frozen netlists, ran the four whole
-sign-offs, slice before top and base before refit, and the own checks of
-each database, and ended with `SIGNOFF STEPS PASSED`. `make handoff` then
-wrote both databases' views from the same build.
+Layout changes since release 1.1 (`runs/defects.rst`, runs slice-11 to
+top-23):
 
-| Level | Verdict at `ca7acc0` | Excerpt |
-|---|---|---|
-| `mfw_slice` | SIGNOFF PASS, setup +17.4 ps, hold +8.1 ps | `runs/signoff_mfw_slice.txt` |
-| `mfw_top` | SIGNOFF PASS, setup +33.5 ps, hold +8.9 ps | `runs/signoff_mfw_top.txt` |
-| `mfw_slice_refit` | SIGNOFF PASS, setup +19.3 ps, hold +9.2 ps | `runs/signoff_mfw_slice_refit.txt` |
-| `mfw_top_refit` | SIGNOFF PASS, setup +19.1 ps, hold +8.3 ps | `runs/signoff_mfw_top_refit.txt` |
+- The slice's clock tree aims at 60 ps at the register pins; sign-off's
+  clocks group had read 63.2 ps at the typical corner.
+- The refit slice's segment SRAM stands 5.6 um from its west edge, so that
+  only the port nets cross it; the router had left up to 236 violations.
+- The base top's ECO has a shift round and a slew round after its two func
+  rounds, may grow small clock buffers whose nets break the clock's slew
+  limit, and ends with two port rounds against the flat mean and a slew
+  round; the first port round takes out hold-cell chains on home-agent
+  outputs that keep enough hold without them. Flat setup went from -21.1
+  to -2.4 ps.
+- In the refit top, the twin of a long clock branch and its driver stand
+  halfway to the driver of their input; sign-off had read 182 ps at a twin's
+  input. The refit top starts from the base ECO's database before its port
+  rounds, since its tree follows small changes of the netlist.
 
-Every own check of both databases passed or read a listed item. The one
-timing item open is the refit's flat setup: -1.3 ps (-2.9 ps in
-total) on three slice outputs to the home agent, listed in
-`signoff/pending` with its cause and four attempts. The refit's flat hold
-read +0.3 ps (slow) and +8.3 ps (fast) in the func mode and +2.6 and +8.3 ps
-in shift, and its flat clock transition 74.3 ps against 75.
-
-Changes since release 1.0 (`71cbc9d`):
-
-- The refit top's ECO has a detour round and two port rounds after its
-  shift round (commit `7a7e931`, `runs/refit.rst`, refit-top-13): flat
-  setup from -15.4 to -1.3 ps, flat clock transition from 76.7 to
-  74.3 ps, which now meets its limit. The two clock-transition rows have
-  left `signoff/pending`.
-- Every `final.gds` is written with fixed BGNLIB and BGNSTR dates
-  (`scripts/gds_dates.py`), so one DEF gives one file, byte for byte:
-  `make gds-repro` streams one DEF twice and a DEF with one cell moved by
-  one site (`runs/gds_repro.txt`). A rebuilt slice GDS had failed the top's
-  `levels` check once on its dates alone.
-- Flat timing lists each slice copy's home-agent paths
-  (`flow/flat_timing.tcl`, `runs/home_budget/`). A fourth attempt at the
-  flat setup, per-port home-agent budgets in the refit slice
-  (refit-top-14), met flat setup at +0.6 ps but opened flat clock transition
-  (93.6 ps) and shift hold (-0.5 ps) in the top rebuilt on it, and is not
-  kept (`runs/refit.rst`).
-- No pin moved on any edge of either database: the pin tables regenerated
-  from the release run equal those of release 1.0 (`doc/pins_base.rst`,
-  `doc/pins_refit.rst`).
+The pin tables were generated again from the release run
+(`doc/pins_base.rst`, `doc/pins_refit.rst`). Every pin keeps its edge, and
+the refit keeps every base pin's place but in the removed strip, as before,
+but the mended netlist moved 1,321 of the 2,057 signal pins along their
+edges against release 1.1 (half of them by 0.5 um or less, at most
+86.4 um), so a parent takes its pin plan from these tables.
 
 Scripts outside the build, kept for reference: `make trial-2col-place` and
 `make trial-2col-grt` (`flow/trial_2col/`, the two-column outline trial,
@@ -115,6 +111,60 @@ databases in `build/handoff/` (GDS, LEF, Liberty at three corners, each
 written in a session of its own, netlists, SPEF and both modes' SDC for
 each).
 
+The outline, with its arithmetic in the specification's Floorplan section:
+
+| Level | Base die | Refit die | Cells at synthesis |
+|---|---|---|---|
+| `mfw_slice` | 222.912 x 46.170 um | 222.912 x 44.280 um | 13,593 (5,510 flops) and 9 SRAMs |
+| `mfw_top` | 287.280 x 387.990 um | 287.280 x 364.500 um | 41,149 own (17,420 flops) and 8 slices |
+
+The SRAMs are the platform's abstract memory models with one Liberty view
+each, so timing into and out of them and every power figure that includes
+them (1.2 mW an SRAM) are estimates.
+
+Targets against the release run's figures (`doc/closure_summary.rst` has
+the full page; "flat" is the top with its eight slices):
+
+| Target | Limit | Base | Refit | State |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS slice, PASS top | PASS slice, PASS top | met |
+| Setup, slow corner | met | slice +30.4, top +14.2, flat -2.4 ps (listed) | slice +19.1, top +19.5, flat -12.8 ps (listed) | flat open |
+| Hold, both corners | met | slice +7.6, top +6.4, flat -1.4 ps (listed) | slice +7.2, top +7.4, flat +2.9 ps | base flat open |
+| Data slew | 150 ps | met | met | met |
+| Clock transition | 75 ps | 86.7 ps (flat, listed) | 76.7 ps (flat, listed) | open |
+| Clock skew | 120 ps | clk 94.6, axi_clk 4.0 ps | clk 89.7, axi_clk 6.7 ps | met |
+| Insertion delay | 650 ps | at most 537.6 ps | at most 519.6 ps | met |
+| Static IR drop | 1% slice, 2% top | slice 0.89/0.94%, top 1.48/1.46% | slice 0.79/0.77%, top 1.26/1.16% | met |
+| Die area | base 10,400 and 112,600; refit top 105,850 um² | 10,292 and 111,462 um² | 9,870.5 and 104,714 um² | met |
+| Idle power | 15% of full load | 12.2% | 11.9% | met |
+| SLVT share | 28% of cells | slice 19.6%, top 16.0% | slice 23.8%, top 17.7% | met |
+| Channels between slices | 12 um | 1.350 um | 1.080 um | met |
+| Throughput | 11.2 G checks/s | 11.20 G/s | 11.20 G/s | met |
+| Scan and four-state | every chain shifts | 4 chains a slice, 44 through the top | the same | met |
+| Coverage, mutants | 90%; 85% and 70% | met | met | met |
+| DRC, LVS, equivalence | none | pass | pass | met |
+| Frozen logic and pins | base logic and pins | n/a | pass | met |
+| Outline | near-square, 60% starting utilization | aspect 1.35; top's own cells 36.8% | aspect 1.27; 40.0% (refit slice 63.7% of 64%) | open |
+
+The figures of the idle power are the block's standard-cell power, the top
+and all eight slices with the SRAMs left out, under the testbench's
+`test=idle` and `test=workload` runs (`make idle-power-block` and
+`make idle-power-block-refit`, in the release run).
+
+## Earlier releases
+
+### Release 1.1
+
+Release 1.1 is commit `ca7acc0`, on the RTL before the mends of release
+1.2, signed off by one `make signoff` in a clean clone (3 h 16 min on this
+machine): SIGNOFF PASS at `mfw_slice` (+17.4 / +8.1 ps), `mfw_top`
+(+33.5 / +8.9), `mfw_slice_refit` (+19.3 / +9.2) and `mfw_top_refit`
+(+19.1 / +8.3). The refit's flat setup there read -1.3 ps, listed, and its
+flat clock transition 74.3 ps. It added the refit top's detour and port
+rounds (commit `7a7e931`), GDS files with fixed dates (`make gds-repro`,
+`runs/gds_repro.txt`), flat timing of each slice copy's home-agent paths
+(`runs/home_budget/`), and pin tables equal to release 1.0's.
+
 ### Release 1.0
 
 Release 1.0 is commit `71cbc9d`, signed off by one `make signoff` in a
@@ -123,71 +173,27 @@ clean clone (3 h 50 min on this machine): SIGNOFF PASS at `mfw_slice`
 (+19.3 / +9.2) and `mfw_top_refit` (+18.1 / +8.3). The refit's flat timing
 there read -15.4 ps of setup and 76.7 ps of clock transition, both listed.
 
-The outline, with its arithmetic in the specification's Floorplan section:
-
-| Level | Base die | Refit die | Cells at synthesis |
-|---|---|---|---|
-| `mfw_slice` | 222.912 x 46.170 um | 222.912 x 44.280 um | 13,676 (5,510 flops) and 9 SRAMs |
-| `mfw_top` | 287.280 x 387.990 um | 287.280 x 364.500 um | 41,163 own and 8 slices |
-
-**RTL freeze of release 1.1: commit `827e175`.** The SRAMs are the platform's abstract
-memory models with one Liberty view each, so timing into and out of them and
-every power figure that includes them (1.2 mW an SRAM) are estimates.
-
-Targets against the release run's figures (`doc/closure_summary.rst` has
-the full page):
-
-| Target | Limit | Base | Refit | State |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS slice, PASS top | PASS slice, PASS top | met |
-| Setup, slow corner | met | slice +17.4, top +33.5, flat +6.0 ps | slice +19.3, top +19.1, flat -1.3 ps (listed) | refit flat open |
-| Hold, both corners | met | slice +8.1, top +8.9, flat +7.3 ps | slice +9.2, top +8.3, flat +0.3 ps | met |
-| Data slew | 150 ps | met | met | met |
-| Clock transition | 75 ps | 69.9 ps (flat) | 74.3 ps (flat) | met |
-| Clock skew | 120 ps | clk 63.4, axi_clk 17.3 ps | clk 90.6, axi_clk 13.5 ps | met |
-| Insertion delay | 650 ps | at most 511.4 ps | at most 526.4 ps | met |
-| Static IR drop | 1% slice, 2% top | slice 0.90/0.97%, top 1.23/1.22% | slice 0.93/0.66%, top 1.25% | met |
-| Die area | base 10,400 and 112,600; refit top 105,850 um² | 10,292 and 111,462 um² | 9,870.5 and 104,714 um² | met |
-| Idle power | 15% of full load | 13.3% | 13.6% | met |
-| SLVT share | 28% of cells | slice 17.5%, top 13.6% | slice 20.8%, top 15.2% | met |
-| Channels between slices | 12 um | 1.350 um | 1.080 um | met |
-| Throughput | 11.2 G checks/s | 11.20 G/s | 11.20 G/s | met |
-| Scan and four-state | every chain shifts | 4 chains a slice, 44 through the top | the same | met |
-| Coverage, mutants | 90%; 85% and 70% | met | met | met |
-| DRC, LVS, equivalence | none | pass | pass | met |
-| Frozen logic and pins | base logic and pins | n/a | pass | met |
-| Outline | near-square, 60% starting utilization | aspect 1.35; top's own cells 36.8% | aspect 1.27; 39.9% (refit slice 63.8% of 64%) | open |
-
-The figures of the idle power are the block's standard-cell power, the top
-and all eight slices with the SRAMs left out, under the testbench's
-`test=idle` and `test=workload` runs (`make idle-power-block` and
-`make idle-power-block-refit`, in the release run).
-
 ## Closed and open
 
 Closed: the specification, interface, review and integration documents, the
 reference and protocol models, a self-checking testbench of twelve runs with
-coverage and mutants on the mended RTL, and, in release 1.1 (commit
-`ca7acc0`, the RTL before the mends), both databases signed off at both levels
-by one `make signoff` at one commit, the pin tables of both databases
-(`doc/pins_base.rst`, `doc/pins_refit.rst`), the pin-by-pin comparison of
-the two outlines, the hand-off views and the idle power of both databases.
+coverage and mutants, and, in release 1.2 (commit `4e62390`), both
+databases of the mended RTL signed off at both levels by one `make signoff`
+at one commit, the pin tables of both databases (`doc/pins_base.rst`,
+`doc/pins_refit.rst`), the pin-by-pin comparison of the two outlines, the
+hand-off views and the idle power of both databases.
 
-Open on the mended netlist: the closure of both tops and the refit's
-sign-off runs (see above and `runs/defects.rst`), so no database of the
-mended RTL is handed over yet.
-
-Open in release 1.1, each a row of `signoff/pending` with its best figure and cause: the
-refit's flat setup (-1.3 ps in the release run, after four attempts:
--15.4 ps in release 1.0), and the outline's aspect ratio and the top's
-utilization, which follow from the measured cell counts with one column of
-slices. CI builds and checks the base database only (it took 77 minutes at
-its last run, on release 1.1); the refit's two levels add their build and two
-whole sign-offs (about 38, 10 and 62 minutes in the release run of
-1.1), so only
-`make signoff` builds them. The
-surviving mutants, and why no run within the specification can show them,
-are in `runs/function.rst`.
+Open in release 1.2, each a row of `signoff/pending` with its figure and
+cause: flat timing of both databases (base setup -2.4 ps, hold -1.4 ps and
+clock transition 86.7 ps; refit setup -12.8 ps and clock transition
+76.7 ps), and the outline's aspect ratio and the top's utilization, which
+follow from the measured cell counts with one column of slices. Every run
+of the four-state simulator reports three start-up failures of one
+assertion in `mfw_clk_rst.sv` before reset has acted (`runs/defects.rst`,
+"Found on the way"). CI builds and checks the base database only; the
+refit's two levels add their build and two whole sign-offs, so only
+`make signoff` builds them. The surviving mutants, and why no run within
+the specification can show them, are in `runs/function.rst`.
 
 ## Use
 
