@@ -289,3 +289,11 @@ pin's edge, and 1,321 of the 2,057 signal pins moved along their edges
 against release 1.1. The pictures ``mfw_top_route.png``,
 ``mfw_top_small.png``, ``mfw_slice_route.png`` and
 ``mfw_top_refit_route.png`` are this run's.
+
+``make ci`` in a clean clone of b43de24 (57 min) failed at the project's own
+equivalence check of the base top's final netlist (``top-equiv-final``):
+the prover ended INCONCLUSIVE, having found no relation between the
+registers (676 without a partner, the clock gates among them). Sign-off's
+``equiv`` and ``rtl`` groups passed on the same layout in the release run,
+and the check passed at 037479f, before the base ECO's port rounds and
+hold-cell step. It is open and not yet analysed.

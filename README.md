@@ -192,7 +192,13 @@ of the four-state simulator reports three start-up failures of one
 assertion in `mfw_clk_rst.sv` before reset has acted (`runs/defects.rst`,
 "Found on the way"). CI builds and checks the base database only; the
 refit's two levels add their build and two whole sign-offs, so only
-`make signoff` builds them. The surviving mutants, and why no run within
+`make signoff` builds them. `make ci` at commit `b43de24` (a clean clone,
+57 min) failed: the project's own equivalence check of the base top's final
+netlist against its RTL (`top-equiv-final`) ended INCONCLUSIVE (no relation
+found between the registers, 676 without a partner), where sign-off's
+`equiv` and `rtl` groups pass on the same layout in the release run. It
+passed at `037479f`, before the base ECO's port rounds and hold-cell step,
+and is open and not yet analysed. The surviving mutants, and why no run within
 the specification can show them, are in `runs/function.rst`.
 
 ## Use
