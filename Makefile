@@ -43,7 +43,7 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 test:
-	$(PYTHON) -m pytest -q model tests
+	$(PYTHON) -m pytest -q model tests tools
 
 # ----------------------------------------------------------------------------
 # Testbench, coverage and mutants through the sign-off command
