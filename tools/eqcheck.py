@@ -22,12 +22,22 @@ LIB_DIR = os.path.realpath(os.path.join(FLOW_HOME, "platforms/asap7/lib/NLDM"))
 # The top is checked with the slices as black boxes. Its divided AXI clock
 # comes from a register on clk, so the control rule is off there, which
 # leaves glitches and clock crossings unchecked.
+#
+# At the top, scan flip-flops are reduced to plain ones in the copy of the
+# netlist that is proved (see reduce_scan_flops). The search finds no
+# relation between the registers where a scan flip-flop of the AXI domain
+# keeps its scan input, even with scan_en held at 0: with a scan input tied
+# low it still ends without an answer, and with the scan inputs of the AXI
+# domain fed from their own data input, or with the flip-flops reduced, it
+# passes in about a minute (runs at 4e62390, placed and final netlists). The
+# slice is proved on its netlist as written.
 
 LEVELS = {
     "mfw_slice": {
         "design":       "designs/mfw_slice.json",
         "blackboxes":   [],
         "control_rule": "on",
+        "reduce_scan":  False,
         "golden_x":     "free",
         "budget":       900,
     },
@@ -35,6 +45,7 @@ LEVELS = {
         "design":       "design.json",
         "blackboxes":   ["mfw_slice"],
         "control_rule": "off",
+        "reduce_scan":  True,
         "golden_x":     "free",
         "budget":       2700,
     },
@@ -119,6 +130,73 @@ def strip_ports(text, top, names):
     return text[:match.end()] + ", ".join(kept) + body + text[body_end:]
 
 
+# ----------------------------------------------------------------------------
+# Scan flip-flops under a held scan enable
+# ----------------------------------------------------------------------------
+# A scan flip-flop whose SE pin is driven from the scan_en port through
+# buffers alone loads its D pin while scan_en is held at 0, which is what the
+# proof assumes: the library gives SDFH the next state !D there, as DFFHQN
+# has. Such a flip-flop is written as the DFFHQN of its flavour, with its SE
+# and SI pins left off. A flip-flop whose SE comes from anything else (an
+# inverter, a gate, a constant, another port) stays as it is, so that the
+# proof still sees it. The scan chains themselves are checked by the scan
+# flush, not here.
+
+SCAN_FLOP = re.compile(r"SDFHx\d+_ASAP7_75t_(R|L|SL)")
+BUFFER    = re.compile(r"(BUFx\w+|HB\dx\w+)_ASAP7_75t_(R|L|SL)")
+KEYWORDS  = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule"}
+INSTANCE  = re.compile(r"^[ \t]*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.S | re.M)
+PIN       = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+ALIAS     = re.compile(r"^[ \t]*assign\s+(\\\S+|[\w\[\]]+)\s*=\s*(\\\S+|[\w\[\]]+)\s*;", re.M)
+
+
+def reduce_scan_flops(text, enable="scan_en"):
+    """Writes scan flip-flops fed by the held scan enable as plain ones.
+
+    Returns the new text, the count of reduced flip-flops and the names of
+    those kept because their SE pin does not come from the enable."""
+    driver = {}
+    for match in ALIAS.finditer(text):
+        driver[match.group(1)] = match.group(2)
+    for match in INSTANCE.finditer(text):
+        master = match.group(1)
+        if master in KEYWORDS or not BUFFER.fullmatch(master):
+            continue
+        pins = dict(PIN.findall(match.group(3)))
+        if "Y" in pins and "A" in pins:
+            driver[pins["Y"]] = pins["A"]
+
+    def from_enable(net):
+        seen = set()
+        while net != enable:
+            if net in seen or net not in driver:
+                return False
+            seen.add(net)
+            net = driver[net]
+        return True
+
+    reduced = 0
+    kept = []
+
+    def replace(match):
+        nonlocal reduced
+        flavour = SCAN_FLOP.fullmatch(match.group(1))
+        if match.group(1) in KEYWORDS or not flavour:
+            return match.group(0)
+        pins = PIN.findall(match.group(3))
+        names = [name for name, _ in pins]
+        se = dict(pins).get("SE")
+        if sorted(names) != ["CLK", "D", "QN", "SE", "SI"] or not from_enable(se):
+            kept.append(match.group(2))
+            return match.group(0)
+        reduced += 1
+        connections = ", ".join(f".{name}({net} )" if net.startswith("\\") else f".{name}({net})"
+                                for name, net in pins if name not in ("SE", "SI"))
+        return f" DFFHQNx1_ASAP7_75t_{flavour.group(1)} {match.group(2)} ({connections});"
+
+    return INSTANCE.sub(replace, text), reduced, kept
+
+
 def hint_keys(hints):
     """Job keys that the synthesis hints ask for."""
     keys = {}
@@ -183,6 +261,11 @@ def main():
     # Copy without the scan outputs
     with open(netlist) as stream:
         text = strip_ports(stream.read(), arguments.level, SCAN_PORTS)
+    if level["reduce_scan"]:
+        text, reduced, kept = reduce_scan_flops(text)
+        print(f"Scan flip-flops written as plain ones: {reduced}; kept, SE not from scan_en: {len(kept)}")
+        for name in kept[:20]:
+            print(f"  kept {name}")
     with open(os.path.join(inputs, "net.v"), "w") as stream:
         stream.write(text)
 
