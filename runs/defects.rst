@@ -294,6 +294,73 @@ against release 1.1. The pictures ``mfw_top_route.png``,
 equivalence check of the base top's final netlist (``top-equiv-final``):
 the prover ended INCONCLUSIVE, having found no relation between the
 registers (676 without a partner, the clock gates among them). Sign-off's
-``equiv`` and ``rtl`` groups passed on the same layout in the release run,
-and the check passed at 037479f, before the base ECO's port rounds and
-hold-cell step. It is open and not yet analysed.
+``equiv`` and ``rtl`` groups passed on the same layout in the release run.
+The next section finds the cause.
+
+=====================================
+Equivalence of the top's netlists
+=====================================
+
+The runs below proved netlists of the release build of 4e62390 (the
+clean clone's databases, unchanged) against the RTL with the project's
+equivalence script, each on three or four threads. "Exit 2" is the
+prover's INCONCLUSIVE verdict, no relation found between the registers,
+after 12 to 13 minutes each time.
+
+==================================================  =========================
+Netlist                                             Result
+==================================================  =========================
+synthesized                                         equivalent, 12 s
+placed                                              exit 2
+routed, before the ECO                              exit 2
+ECO after round 4 (the refit top's start)           exit 2
+ECO after round 6, and final (round 7)              exit 2
+placed, every scan flip-flop written as plain       equivalent, 9 s
+placed, those of the register file and the clock    equivalent, 49 s
+and reset unit written as plain
+placed, those of the clock and reset unit only      exit 2
+placed, all but those two units                     exit 2
+placed, the register file's scan inputs fed from    equivalent, 71 s
+each flip-flop's own data input
+placed, every scan input tied low                   exit 2
+placed, the job's crossings at best effort          equivalent, 20 s
+final, the job's crossings at best effort           exit 2
+final, the register file's and the clock and reset  equivalent, 66 s
+unit's scan inputs fed from their data inputs,
+crossings at best effort
+final, every scan flip-flop written as plain,       equivalent, 12 s
+crossings at best effort
+==================================================  =========================
+
+The ECO's port rounds and the hold-cell step were therefore not the cause,
+as the previous section had supposed; the check fails from the placed
+netlist on. The cause is the scan flip-flops of the register file, which
+run on the divided AXI clock: the prover does not settle them while their
+scan input stays live in its model, even with ``scan_en`` held at 0.
+Every ``SE`` pin of the top's 17,420 scan flip-flops and 676 clock gates is
+driven from ``scan_en`` through buffers alone. ``make ci`` last passed at
+06fc332, before the register file's handshake mend.
+
+The equivalence script now writes, in the copy of the top's netlist that is
+proved, each scan flip-flop whose ``SE`` comes from ``scan_en`` through
+buffers alone as the plain flip-flop of its flavour without ``SE`` and
+``SI``. The library's next state of both is ``!D`` with ``SE`` at 0. Any
+other ``SE`` is kept, so the proof still sees it. The scan chains are
+checked by the scan flush. The slice is proved on its netlist as written.
+With it, at 4e62390 on three threads:
+
+==================================================  =========================
+Netlist                                             Result
+==================================================  =========================
+top, placed                                         equivalent, 12 s
+top, final (ECO)                                    equivalent, 13 s
+slice, final (not reduced)                          equivalent, 20 s
+top, final, ``SE`` of ``u_regfile.arready_q`` tied  not equivalent (exit 1),
+high in a copy                                      ``axi_arready``, 12 s
+==================================================  =========================
+
+``make ci`` in a clean clone of cd07d2f, with an empty home folder, then
+passed in 47 min 45 s. Its layouts of both base levels were the release
+build's: the final netlists that it proved have the same SHA-256 as those
+written from the clean-clone build of 4e62390. Its top's final netlist was
+equivalent in 13 s.

@@ -27,7 +27,9 @@ the whole sign-offs that have the machine to themselves). It rebuilt both
 databases from the RTL, ran the four whole sign-offs, slice before top and
 base before refit, and the own checks of each database, and ended with
 `SIGNOFF STEPS PASSED`. `make handoff` then wrote both databases' views from the same build.
-Later commits change only documents, records and the text of pending rows.
+Later commits change only documents, records, the text of pending rows and
+the project's own equivalence check (`cd07d2f`), none of which touches the
+layouts.
 
 | Level | Verdict at `4e62390` | Excerpt |
 |---|---|---|
@@ -192,14 +194,24 @@ of the four-state simulator reports three start-up failures of one
 assertion in `mfw_clk_rst.sv` before reset has acted (`runs/defects.rst`,
 "Found on the way"). CI builds and checks the base database only; the
 refit's two levels add their build and two whole sign-offs, so only
-`make signoff` builds them. `make ci` at commit `b43de24` (a clean clone,
-57 min) failed: the project's own equivalence check of the base top's final
-netlist against its RTL (`top-equiv-final`) ended INCONCLUSIVE (no relation
-found between the registers, 676 without a partner), where sign-off's
-`equiv` and `rtl` groups pass on the same layout in the release run. It
-passed at `037479f`, before the base ECO's port rounds and hold-cell step,
-and is open and not yet analysed. The surviving mutants, and why no run within
-the specification can show them, are in `runs/function.rst`.
+`make signoff` builds them.
+
+`make ci` passes at commit `cd07d2f` in a clean clone with an empty home
+folder (47 min 45 s). It rebuilt the base layouts of release 1.2: the
+netlists that it proved are the release build's, byte for byte. It had
+failed at `b43de24`, where the project's own equivalence check of the base
+top's final netlist (`top-equiv-final`) ended INCONCLUSIVE. The cause was
+the scan flip-flops of the register file, which run on the divided AXI
+clock: the prover did not settle them while their scan input stayed live,
+although `scan_en` was held at 0. The check now writes each scan flip-flop
+whose scan enable comes from `scan_en` through buffers alone as a plain
+flip-flop in the copy of the netlist that it proves, and keeps any other
+(`tools/README.rst`, Equivalence; runs in `runs/defects.rst`, "Equivalence
+of the top's netlists"). The top's final netlist is then equivalent in
+13 s, and a copy with one scan enable tied high fails.
+
+The surviving mutants, and why no run within the specification can show
+them, are in `runs/function.rst`.
 
 ## Use
 
