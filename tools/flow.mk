@@ -26,8 +26,9 @@ EQCHECK         = python3 tools/eqcheck.py --threads $(EQUIV_THREADS)
 slice-equiv:
 	$(EQCHECK) mfw_slice place
 
+# The slice's final database is that of its ECO, as the top's.
 slice-equiv-final:
-	$(EQCHECK) mfw_slice final
+	$(EQCHECK) mfw_slice final --variant eco
 
 slice-equiv-synth:
 	$(EQCHECK) mfw_slice synth
