@@ -123,7 +123,7 @@ SIGNOFF_TOP   = build/signoff_top
 
 slice-routed:
 	$(MAKE) slice-place
-	$(MAKE) slice-cts slice-grt slice-route slice-final slice-final-views
+	$(MAKE) slice-cts slice-grt slice-route slice-final slice-eco slice-final-views
 
 top-routed: slice-routed
 	$(MAKE) top-place

@@ -31,19 +31,49 @@ if {[info exists ::env(ECO_EXTRA_SDC_FILES)]} {
   }
 }
 
-# Output budgets as flat timing reads them (ECO_FLAT_PORT_SHIFT, in ps).
-# The SDC takes each budget from the mean clock arrival at the registers.
-# Alone, the top's mean has only its own registers; flat, it also has the
-# slices' 44,000, which the tree clocks earlier. At commit 1eeec0f the flat
-# mean stood 19.0 ps before the top's own (flat timing, slow corner), so
-# every clk output had that much less setup time flat than alone: the
-# slices' outputs to the home agent missed by up to 15.4 ps, and the top's
-# own outputs to the fabric kept a few ps. The round repairs the clk
-# outputs against budgets that much later than the SDC's (370 ps for the
-# home agent, 320 for the rest). The inputs gain setup time flat, and the
-# hold that they lose is left to flat timing, which read +0.5 ps there:
-# a trial that also held the inputs 20 ps earlier buffered 32 of them and
-# cost 10 ps of input setup alone.
+# Port budgets as flat timing reads them (ECO_FLAT_OFFSET and
+# ECO_FLAT_MARGIN, in ps). The SDC takes each budget from the mean clock
+# arrival at the registers. Alone, the top's mean has only its own
+# registers; flat, it also has the slices' 44,000. ECO_FLAT_OFFSET is the
+# top's mean less the flat mean, read by flat timing of the database that
+# the round starts from (scripts/flat_offset.py): where it is positive, flat
+# timing gives every clk output that much less setup time and every clk
+# input that much less hold, and where it is negative, the inputs less setup
+# time and the outputs less hold. Flat timing also gives less clock
+# reconvergence credit: the register that the budgets count from stands in
+# a slice copy, whose clock path shares only the tree's first stages with
+# the top's registers, and a refit of this flow read -6.0 ps flat on a
+# fabric output that the top alone, repaired against the offset and 3 ps,
+# met. ECO_FLAT_MARGIN allows for that credit in either direction, so the
+# round repairs setup and hold at every clk port against budgets moved by
+# the offset and the margin, or by the margin less the offset. In release 1.2 the base's flat mean stood 22.6 ps before the
+# top's own, and rounds against a fixed 23 ps left -2.4 ps of flat setup at
+# fab1_wb_credit and -1.4 ps of flat hold at three fabric inputs, which the
+# SDC alone had repaired.
+if {[info exists ::env(ECO_FLAT_OFFSET)] && $::env(ECO_FLAT_OFFSET) ne ""} {
+  set offset $::env(ECO_FLAT_OFFSET)
+  set margin $::env(ECO_FLAT_MARGIN)
+  set early [expr {max(0.0, $offset + $margin)}]
+  set late  [expr {max(0.0, -$offset + $margin)}]
+  set outside [at_mean_arrival clk]
+  set home_outputs  [get_ports -filter "direction == output" ha*]
+  set other_outputs [get_ports -filter "direction == output" {fab* clk_div_phase scan_out*}]
+  set home_inputs   [get_ports -filter "direction == input" ha*]
+  set fabric_inputs [get_ports -filter "direction == input" fab*]
+  set_output_delay {*}$outside -max [expr {370 + $early}] $home_outputs
+  set_output_delay {*}$outside -max [expr {320 + $early}] $other_outputs
+  set_output_delay {*}$outside -min [expr {-$late}] [concat $home_outputs $other_outputs]
+  set_input_delay  {*}$outside -max [expr {360 + $late}] $home_inputs
+  set_input_delay  {*}$outside -max [expr {300 + $late}] $fabric_inputs
+  set_input_delay  {*}$outside -min [expr {-$early}] [concat $home_inputs $fabric_inputs]
+  utl::report [format "ECO: flat offset %.1f ps, margin %.1f ps: clk outputs %.1f ps later for setup and %.1f ps for hold, fabric and home-agent inputs %.1f ps later for setup and %.1f ps earlier for hold" \
+    $offset $margin $early $late $late $early]
+}
+
+# ECO_FLAT_PORT_SHIFT (ps) repairs the clk outputs alone against budgets a
+# fixed amount later. The flow no longer sets it; the port rounds of release
+# 1.2 (commit 4e62390) ran with it at 23 ps on the base top and 20 ps on the
+# refit top.
 if {[info exists ::env(ECO_FLAT_PORT_SHIFT)] && $::env(ECO_FLAT_PORT_SHIFT) > 0} {
   set shift $::env(ECO_FLAT_PORT_SHIFT)
   set outside [at_mean_arrival clk]
@@ -170,6 +200,68 @@ if {[info exists ::env(ECO_CLOCK_DETOURS)] && $::env(ECO_CLOCK_DETOURS)} {
 }
 
 # ----------------------------------------------------------------------------
+# Long clock branches
+# ----------------------------------------------------------------------------
+# ECO_CLOCK_BRANCHES = 1: every clock net of the routed tree whose driver is
+# a buffer of any size, with two loads or more, the farthest more than 75 um
+# away, gets a twin driver (clock_branches.tcl), as after the tree
+# (clock_tree_post.tcl): the repairs after it move and resize clock buffers,
+# and the refit top's root repeaters lengthen the nets that they drive.
+# Like a clock detour, the round repairs nothing, since the moved nets'
+# parasitics are those of their old wires; the next round reads new ones.
+
+if {[info exists ::env(ECO_CLOCK_BRANCHES)] && $::env(ECO_CLOCK_BRANCHES)} {
+  source [file join [file dirname [info script]] clock_branches.tcl]
+  incr moved [split_clock_branches 75 {BUF*}]
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates behind far enables
+# ----------------------------------------------------------------------------
+# ECO_GATING_SKEW = 1: a clock gate whose gating check has less setup slack
+# than the round's setup margin gets a clock buffer in front of its clock
+# pin, so that the gate and its registers take their clock one buffer
+# later; the repair that follows sees the registers' new timing. The tree
+# clocks a gate about 170 ps before the registers' mean, so as to balance
+# its gated subtree, and the repair cannot shorten an enable that crosses
+# the die: in the base top of this flow the input fab0_wb_valid, at
+# y = 311 um, reached the enable of a gate at y = 40 um through five
+# buffers, and sign-off read -0.3 ps at that check where the flow read
+# +4.8 ps. A gate whose clock pin is not driven by a clock buffer is left
+# as it is.
+
+set skewed 0
+if {!$moved && [info exists ::env(ECO_GATING_SKEW)] && $::env(ECO_GATING_SKEW)} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable [get_pins -quiet [$inst getName]/ENA]
+    if {![llength $enable]} continue
+    set paths [find_timing_paths -path_delay max -to $enable]
+    if {![llength $paths]} continue
+    set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
+    if {$slack >= $::env(ECO_SETUP_MARGIN)} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} continue
+    set driver [$clock_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lappend gates [list $inst $slack]
+  }
+  foreach gate $gates {
+    lassign $gate inst slack
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins [$inst getName]/CLK] \
+      -location [list [expr {$x / 1000.0 - 2.0}] [expr {$y / 1000.0}]] \
+      -buffer_name gating_clock_delay -net_name gating_clock_delay]
+    [[[$block findInst [get_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+    utl::report [format "ECO: clock gate %s, gating check %.1f ps: clock buffer %s in front" \
+      [$inst getName] $slack [get_name $buffer]]
+    incr skewed
+  }
+  utl::report "ECO: $skewed clock gates take their clock one buffer later"
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # SLVT is let in, as in the repair after the tree. Hold is repaired only
@@ -222,7 +314,12 @@ if {!$moved} {
   set drivers [dict create]
   foreach line [split $violators "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
-    set pin [get_pins $pin_name]
+    # A port's own slew comes from the parent's driver; nothing here drives it.
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} {
+      utl::report "ECO: $pin_name is no cell pin, left as it is"
+      continue
+    }
     set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     set driver [$db_net getFirstOutput]
     if {$driver ne "NULL"} {

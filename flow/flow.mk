@@ -95,6 +95,41 @@ slice-final-timing:
 	head -14 $(SLICE_BUILD)/reports/final/*.txt
 
 # ----------------------------------------------------------------------------
+# Slice ECO
+# ----------------------------------------------------------------------------
+# One slew round of the top's ECO (flow/eco_repair.tcl) on a copy of the
+# final database, in the variant eco, whose files then replace the final
+# ones. The tree left a clock gate, an ICGx3, driving two leaf buffers over
+# 88 um of wire, and the flow read 75.4 ps at the far one, flat timing
+# 76.4 ps in every slice copy, against the SDC's 75. The round may grow such
+# a clock gate, and small clock buffers likewise; it repairs no timing.
+# The refit slice starts from the database before this round
+# (refit-slice-netlist, flow/refit.mk), since the refit lays its tree out
+# again.
+
+SLICE_ECO_RESULTS = $(SLICE_BUILD)/results/asap7/mfw_slice/eco
+
+.PHONY: slice-eco
+
+slice-eco: TOP_ECO_RESULTS = $(SLICE_ECO_RESULTS)
+slice-eco: TOP_ECO_ORFS    = $(SLICE_ORFS) FLOW_VARIANT=eco SLICE_LATE_REPAIR=1 ECO_GROW_CLOCK_GATES=1 \
+                            ECO_SMALL_CLOCK_BUFFERS="2 3 4 4f 5 6f 8" ECO_SLEW_ONLY=1
+slice-eco:
+	test -f $(SLICE_RESULTS)/6_final.odb
+	mkdir -p $(SLICE_ECO_RESULTS)
+	rm -f $(SLICE_ECO_RESULTS)/6_1_fill.odb
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/6_eco_start.sdc
+	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_ECO_RESULTS)/5_route.sdc
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/6_1_fill.sdc
+	$(call top_eco_round,$(SLICE_RESULTS),1)
+	$(TOP_ECO_ORFS) do-gds
+	cp $(SLICE_ECO_RESULTS)/6_final.def $(SLICE_BUILD)/final.def
+	$(PYTHON) scripts/gds_dates.py $(SLICE_ECO_RESULTS)/6_final.gds $(SLICE_BUILD)/final.gds
+	cp $(SLICE_ECO_RESULTS)/6_final.v $(SLICE_BUILD)/final.v
+	$(MAKE) $(addprefix -f ,$(MAKEFILE_LIST)) slice-final-timing SLICE_ROUTE_RESULTS=$(SLICE_ECO_RESULTS)
+	DEF_FILE=$(SLICE_BUILD)/final.def IMAGE_FILE=runs/mfw_slice_route.png $(PICTURE) flow/picture.tcl
+
+# ----------------------------------------------------------------------------
 # Slice views for the top
 # ----------------------------------------------------------------------------
 # Trial views from the placed slice, before its clock tree. Each corner is
@@ -122,7 +157,8 @@ $(SLICE_VIEWS)/mfw_slice_%.lib: $(SLICE_RESULTS)/3_place.odb $(SLICE_VIEWS)/mfw_
 
 $(SLICE_VIEWS)/mfw_slice.lef: $(SLICE_VIEWS)/mfw_slice_slow.lib
 
-# Final views from the routed slice, with its parasitics and its tree, so
+# Final views from the routed slice after its ECO, with its parasitics and
+# its tree, so
 # that each clock pin carries the slice's own latency and load. They stand in
 # a folder of their own, and the top takes them in place of the trial views
 # once they exist.
@@ -133,11 +169,11 @@ TOP_SLICE_VIEWS   = $(if $(wildcard $(SLICE_FINAL_VIEWS)/mfw_slice.lef),$(SLICE_
 .PHONY: slice-final-views top-slice-views
 
 slice-final-views: $(SLICE_VIEWS)/mfw_slice_views.sdc
-	test -f $(SLICE_RESULTS)/6_final.odb
+	test -f $(SLICE_ECO_RESULTS)/6_final.odb
 	mkdir -p $(SLICE_FINAL_VIEWS)
 	$(foreach corner,$(SLICE_CORNERS), \
-	  VIEW_CORNER=$(corner) VIEW_DIR=$(SLICE_FINAL_VIEWS) LEVEL_DIR=flow/mfw_slice ODB_FILE=$(SLICE_RESULTS)/6_final.odb \
-	  SPEF_FILE=$(SLICE_RESULTS)/6_final.spef SDC_FILE=$(SLICE_VIEWS)/mfw_slice_views.sdc \
+	  VIEW_CORNER=$(corner) VIEW_DIR=$(SLICE_FINAL_VIEWS) LEVEL_DIR=flow/mfw_slice ODB_FILE=$(SLICE_ECO_RESULTS)/6_final.odb \
+	  SPEF_FILE=$(SLICE_ECO_RESULTS)/6_final.spef SDC_FILE=$(SLICE_VIEWS)/mfw_slice_views.sdc \
 	  WRITE_LEF=$(if $(filter slow,$(corner)),1,0) \
 	  $(PNR) flow/write_views.tcl > $(SLICE_FINAL_VIEWS)/views_$(corner).log 2>&1 \
 	  || (tail -20 $(SLICE_FINAL_VIEWS)/views_$(corner).log; exit 1);)
@@ -290,16 +326,45 @@ define top_eco_shift_round
 	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report
 endef
 
-# Two port rounds then repair the clk outputs against budgets 23 ps later
-# than the SDC's, as on the refit top, and a slew round follows them. Flat
-# timing of top-22 with the slices (slow corner) put the flat mean clock
-# arrival 22.6 ps before the top's own, and read -21.1 ps on slice outputs
-# to the home agents; with the port rounds, -9.4 ps. Four hold cells from
-# the repair after the tree stood on each of those paths, where the routed
-# top alone reads 72 to 77 ps of hold at the fast corner and flat timing
-# about 91 ps, and the first port round takes such chains out
-# (ECO_HOME_HOLD_BUFFERS). The database before the port rounds is kept as
-# the refit top's start (6_refit_start.odb, flow/refit.mk).
+# After the refit's start is kept (6_refit_start.odb, flow/refit.mk) come a
+# branch round, two port rounds and a slew round.
+#
+# The branch round gives each long branch that the routed tree still has a
+# twin driver (ECO_CLOCK_BRANCHES, flow/clock_branches.tcl), as the step
+# after the tree does (clock_tree_post.tcl). From this round on a clock gate
+# whose net breaks the clock's slew limit may grow, as in the refit top:
+# a twin after the tree left an ICGx2 driving two BUFx10 at 93.3 ps.
+#
+# The port rounds repair the clk ports against budgets moved by the flat
+# clock offset, the top's mean clock arrival less the flat mean, which flat
+# timing of the database after the branch round gives
+# (top_eco_flat_offset, ECO_FLAT_OFFSET in flow/eco_repair.tcl), and a
+# margin of 10 ps for the clock reconvergence credit that flat timing does
+# not give. The step after the tree aims the slices' registers at the top's
+# mean, so the offset is what that aim and the later stages leave. Hold is
+# repaired in these rounds to a margin of 3 ps, since the branch round can
+# move the clock of whole subtrees after the shift round. Four hold cells
+# from the repair after the tree stood on each slice output to a home agent,
+# where the routed top alone read 72 to 77 ps of hold at the fast corner and
+# flat timing about 91 ps, and the first port round takes such chains out
+# (ECO_HOME_HOLD_BUFFERS). It also gives a clock gate whose gating check
+# keeps less than the setup margin its clock one buffer later
+# (ECO_GATING_SKEW).
+TOP_ECO_FLAT_MARGIN = 10
+
+# Flat timing, func mode, slow corner, of a top's ECO database with its
+# slice, on the flow's own extraction of both: $(1) the ECO's results, $(2)
+# the slice's netlist, $(3) its SPEF. The offset goes to $(1)/flat_offset.
+define top_eco_flat_offset
+	REPORT_MODE=func REPORT_CORNER=slow SDC_FILE=constraints/mfw_top_func.sdc \
+	  TOP_NETLIST=$(1)/6_final.v SLICE_NETLIST=$(2) TOP_SPEF=$(1)/6_final.spef SLICE_SPEF=$(3) \
+	  REPORT_FILE=$(1)/6_flat_offset.txt $(PNR) flow/flat_timing.tcl > $(1)/6_flat_offset.log 2>&1 \
+	  || (tail -20 $(1)/6_flat_offset.log; exit 1)
+	$(PYTHON) scripts/flat_offset.py $(1)/6_flat_offset.txt > $(1)/flat_offset
+	echo "Flat clock offset: $$(cat $(1)/flat_offset) ps"
+endef
+TOP_ECO_PORT_SHIFTS = ECO_FLAT_OFFSET=$$(cat $(TOP_ECO_RESULTS)/flat_offset) ECO_FLAT_MARGIN=$(TOP_ECO_FLAT_MARGIN) \
+                      ECO_HOLD_MARGIN=3
 define top_eco_late_round
 	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_start.odb
 	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_start.spef
@@ -326,9 +391,12 @@ top-eco:
 	$(call top_eco_shift_round,3)
 	$(call top_eco_late_round,4,ECO_SLEW_ONLY=1)
 	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_refit_start.odb
-	$(call top_eco_late_round,5,ECO_FLAT_PORT_SHIFT=23 ECO_SLEW_FIRST=1 ECO_HOME_HOLD_BUFFERS=1)
-	$(call top_eco_late_round,6,ECO_FLAT_PORT_SHIFT=23 ECO_SLEW_FIRST=1)
-	$(call top_eco_late_round,7,ECO_SLEW_ONLY=1)
+	$(call top_eco_late_round,5,ECO_SLEW_ONLY=1 ECO_CLOCK_BRANCHES=1 ECO_GROW_CLOCK_GATES=1)
+	$(call top_eco_flat_offset,$(TOP_ECO_RESULTS),$(SLICE_BUILD)/final.v,$(SLICE_ECO_RESULTS)/6_final.spef)
+	$(call top_eco_late_round,6,$(TOP_ECO_PORT_SHIFTS) ECO_SLEW_FIRST=1 ECO_HOME_HOLD_BUFFERS=1 ECO_GROW_CLOCK_GATES=1 \
+	  ECO_GATING_SKEW=1)
+	$(call top_eco_late_round,7,$(TOP_ECO_PORT_SHIFTS) ECO_SLEW_FIRST=1 ECO_GROW_CLOCK_GATES=1)
+	$(call top_eco_late_round,8,ECO_SLEW_ONLY=1 ECO_GROW_CLOCK_GATES=1)
 	$(TOP_ECO_ORFS) do-gds
 	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_BUILD)/final.def
 	$(PYTHON) scripts/gds_dates.py $(TOP_ECO_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds

@@ -22,16 +22,20 @@ REFIT_SLICE_VIEWS   = $(REFIT_SLICE_BUILD)/final_views
 REFIT_SLICE_ECO_RESULTS = $(REFIT_SLICE_BUILD)/results/asap7/mfw_slice/eco
 
 # Home-agent output budgets of the refit slice, from flat timing of the
-# refit (scripts/home_budget.py, make home-budget-refit). The attempt
-# refit-top-14 read them in the slice's sign-off and ECO (REFIT_HOME_BUDGETS=1
-# here); it met flat setup but opened flat clock transition and shift hold,
-# so the flow does not read them (runs/refit.rst, refit-top-14).
-REFIT_SLICE_HOME_SDC = runs/home_budget/mfw_slice_refit_home.sdc
-REFIT_HOME_BUDGETS  ?= 0
+# refit (scripts/home_budget.py, make home-budget-refit). The slice's own
+# 400 ps on these outputs leaves the top 30 ps and counts from the slice's
+# own mean clock arrival; flat timing counts from the flat mean and times the
+# top's part as routed, and release 1.2 read -12.8 ps flat on ha5_hdr[30],
+# where the slice alone kept +15.0 ps. The slice's ECO repairs against the
+# budgets, and its sign-off reads them after its own constraints.
+REFIT_SLICE_HOME_SDC = constraints/mfw_slice_refit_home.sdc
+REFIT_HOME_BUDGETS  ?= 1
 
 .PHONY: refit-slice-netlist refit-slice-place refit-slice-cts refit-slice-grt refit-slice-route \
         refit-slice-final refit-slice-eco refit-slice-views refit-slice-routed
 
+# The base slice's routed database before its ECO, whose one change is the
+# size of a clock gate of its tree, which the refit lays out again.
 refit-slice-netlist:
 	test -f $(SLICE_RESULTS)/6_final.odb
 	mkdir -p $(REFIT_SLICE_BUILD)
@@ -83,8 +87,8 @@ refit-slice-final:
 # clock gate's SE pin. The round repairs that net with the case analysis
 # lifted. Held to the base's logic, the tree also left a BUFx5 leaf driving
 # 11 registers over 33 um at 83.5 ps, against 75, so the round may also grow
-# small clock buffers whose nets break the limit. With REFIT_HOME_BUDGETS=1
-# the round also repairs against the home-agent budgets (refit-top-14).
+# small clock buffers whose nets break the limit. The round also repairs
+# against the home-agent budgets (REFIT_HOME_BUDGETS=1, the default).
 refit-slice-eco: TOP_ECO_RESULTS = $(REFIT_SLICE_ECO_RESULTS)
 refit-slice-eco: TOP_ECO_ORFS    = $(REFIT_SLICE_ORFS) FLOW_VARIANT=eco SLICE_LATE_REPAIR=1 \
                                   ECO_SMALL_CLOCK_BUFFERS="2 3 4 4f 5 6f 8" \
@@ -107,7 +111,7 @@ refit-slice-eco:
 
 # One session for each corner, as for the base slice, from the ECO's database
 refit-slice-views:
-	$(REFIT_MAKE) slice-final-views SLICE_BUILD=$(REFIT_SLICE_BUILD) SLICE_RESULTS=$(REFIT_SLICE_ECO_RESULTS)
+	$(REFIT_MAKE) slice-final-views SLICE_BUILD=$(REFIT_SLICE_BUILD)
 
 refit-slice-routed:
 	$(REFIT_MAKE) refit-slice-place
@@ -195,14 +199,19 @@ refit-top-final:
 #
 # A detour round follows (ECO_CLOCK_DETOURS): a clock buffer whose one load
 # is a slice's clock pin, and whose net the router took far round, stands
-# beside that pin, and nothing is repaired in that round. In refit-top-10
-# the net to u_slice6's clock pin ran 75 um for a span of 24 um, and flat
-# timing read -15.4 ps on that slice's outputs. Two port rounds then repair
-# the clk outputs against budgets 20 ps later than the SDC's
-# (ECO_FLAT_PORT_SHIFT), since flat timing, whose mean clock arrival has the
-# slices' registers, gives every output about 19 ps less than the top alone
-# (runs/refit.rst, refit-top-13). The second round repairs the timing that
-# the first one's wires leave.
+# beside that pin. In refit-top-10 the net to u_slice6's clock pin ran 75 um
+# for a span of 24 um, and flat timing read -15.4 ps on that slice's
+# outputs. The same round splits the long branches that the split before
+# global route leaves (ECO_CLOCK_BRANCHES, flow/clock_branches.tcl): in
+# release 1.2 a level-4 driver that was a BUFx12 before global route, and
+# that the ECO grew, had loads 95 and 105 um away, and flat timing read
+# 76.7 ps at the far one. Nothing is repaired in that round. Two port rounds
+# then repair the clk ports against budgets moved by the flat clock offset
+# of the database after it, as on the base top (top_eco_flat_offset,
+# flow/flow.mk), and the first also gives a clock gate whose gating check
+# keeps less than the setup margin its clock one buffer later
+# (ECO_GATING_SKEW). The second repairs the timing that the first one's
+# wires leave.
 #
 # Two slew rounds follow, from the func constraints, which leave timing as
 # it is. The wires that a round routes again can take a detour: in the
@@ -210,10 +219,7 @@ refit-top-final:
 # output to a buffer 31 um away, at 290.7 ps against 150 at sign-off, and
 # in refit-top-10 it left a register output at 312.6 ps. The first slew
 # round repairs such a net, and the second any that the first leaves. A
-# round that finds no slew over the limit routes no net again. The trials
-# refit-top-8 and refit-top-9, which split a long clock net in the ECO,
-# are recorded in runs/refit.rst; the split now comes before global route
-# (clock_trunks.tcl).
+# round that finds no slew over the limit routes no net again.
 define refit_top_late_round
 	cp $(REFIT_TOP_ECO_RESULTS)/6_final.odb $(REFIT_TOP_ECO_RESULTS)/6_eco_start.odb
 	cp $(REFIT_TOP_ECO_RESULTS)/6_final.spef $(REFIT_TOP_ECO_RESULTS)/6_eco_start.spef
@@ -246,9 +252,10 @@ refit-top-eco:
 	  ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=0 run
 	test -f $(REFIT_TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ECO_ORFS) do-6_final.sdc do-6_report
-	$(call refit_top_late_round,4,ECO_SLEW_ONLY=1 ECO_CLOCK_DETOURS=1)
-	$(call refit_top_late_round,5,ECO_FLAT_PORT_SHIFT=20 ECO_SLEW_FIRST=1)
-	$(call refit_top_late_round,6,ECO_FLAT_PORT_SHIFT=20 ECO_SLEW_FIRST=1)
+	$(call refit_top_late_round,4,ECO_SLEW_ONLY=1 ECO_CLOCK_DETOURS=1 ECO_CLOCK_BRANCHES=1)
+	$(call top_eco_flat_offset,$(REFIT_TOP_ECO_RESULTS),$(REFIT_SLICE_BUILD)/final.v,$(REFIT_SLICE_ECO_RESULTS)/6_final.spef)
+	$(call refit_top_late_round,5,$(TOP_ECO_PORT_SHIFTS) ECO_SLEW_FIRST=1 ECO_GATING_SKEW=1)
+	$(call refit_top_late_round,6,$(TOP_ECO_PORT_SHIFTS) ECO_SLEW_FIRST=1)
 	$(call refit_top_late_round,7,ECO_SLEW_ONLY=1)
 	$(call refit_top_late_round,8,ECO_SLEW_ONLY=1)
 	$(TOP_ECO_ORFS) do-gds
@@ -398,13 +405,12 @@ REFIT_OWN_CHECKS = pins-refit scan-slice-refit scan-top-refit xcheck-slice-refit
 # alone against its own 400 ps, into build/home_budget. home-budget-refit
 # writes the budgets from the tables kept in runs/home_budget, which the
 # committed constraints were generated from; those tables come from the
-# layouts before the budgets (the refit top of 7a7e931, on the refit slice
-# of 71cbc9d), so tables read from a layout repaired against them give
-# other budgets.
+# layouts of release 1.2 (make signoff at 4e62390), before the budgets, so
+# tables read from a layout repaired against them give other budgets.
 
 HOME_BUDGET_BUILD = build/home_budget
-HOME_BUDGET_FLAT  = runs/home_budget/refit_7a7e931_flat_ports.txt
-HOME_BUDGET_ALONE = runs/home_budget/refit_slice_71cbc9d_alone.txt
+HOME_BUDGET_FLAT  = runs/home_budget/refit_4e62390_flat_ports.txt
+HOME_BUDGET_ALONE = runs/home_budget/refit_slice_4e62390_alone.txt
 
 .PHONY: home-budget-tables-refit home-budget-refit
 
@@ -425,7 +431,7 @@ home-budget-tables-refit:
 	  SDC_FILES="constraints/mfw_slice_func.sdc $(REFIT_SLICE_HOME_SDC)" HOME_ALONE_FILE=$(HOME_BUDGET_BUILD)/slice_budgets.txt \
 	  $(PNR) flow/slice_home_timing.tcl > $(HOME_BUDGET_BUILD)/budgets.log 2>&1 || (tail -20 $(HOME_BUDGET_BUILD)/budgets.log; exit 1)
 	head -12 $(HOME_BUDGET_BUILD)/flat_copies.txt
-	tail -2 $(HOME_BUDGET_BUILD)/slice_alone.txt $(HOME_BUDGET_BUILD)/slice_budgets.txt
+	tail -n 2 $(HOME_BUDGET_BUILD)/slice_alone.txt $(HOME_BUDGET_BUILD)/slice_budgets.txt
 
 home-budget-refit:
 	$(PYTHON) scripts/home_budget.py --alone $(HOME_BUDGET_ALONE) --flat $(HOME_BUDGET_FLAT) -o $(REFIT_SLICE_HOME_SDC)

@@ -150,6 +150,100 @@ estimate_parasitics -placement
 utl::report "Divider data loads behind their own buffer: [llength $data_loads]"
 
 # ----------------------------------------------------------------------------
+# Long branches
+# ----------------------------------------------------------------------------
+# Every clock net of the tree whose driver is a buffer, with two loads or
+# more, the farthest more than 75 um away, gets a twin driver
+# (clock_branches.tcl). Release 1.2 read 86.7 ps flat at the far loads of a
+# level-3 BUFx24 of the base top whose two loads stood 90 um south and north
+# of it, and 76.7 ps in the refit top at a load 105 um from a level-4
+# driver that was a BUFx12 here.
+
+source [file join [file dirname [info script]] .. clock_branches.tcl]
+split_clock_branches 75 {BUF*}
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Slice clock pins
+# ----------------------------------------------------------------------------
+# The SDC counts every port budget from the mean clock arrival at the
+# registers: alone, the top's own; flat, the top's and the eight slices'
+# 44,000 together; and in the slice, the slice's own. The budgets compose
+# only where a slice's registers come, on the mean, with the top's. The tree
+# builder balances a slice's clock pin against the latency that its view
+# gives, and the slices' registers came 20 to 55 ps before the top's
+# (release 1.2: flat mean 22.6 ps before the top's own in the base). Each
+# slice's clock pin is therefore held back, by clock buffers in front of
+# it, until the pin's arrival and the slice's own mean register latency
+# (its routed report, TOP_SLICE_REPORT) come within half a buffer of the
+# top's mean. A slice that comes late is left as it is.
+
+if {![info exists ::env(TOP_SLICE_REPORT)] || ![file exists $::env(TOP_SLICE_REPORT)]} {
+  utl::error FLW 933 "No routed report of the slice (TOP_SLICE_REPORT)"
+}
+set slice_latency ""
+set report [open $::env(TOP_SLICE_REPORT)]
+foreach line [split [read $report] \n] {
+  regexp {^register latency, mean\s+([-0-9.]+) ps} $line -> slice_latency
+}
+close $report
+if {$slice_latency eq ""} {
+  utl::error FLW 934 "No mean register latency in $::env(TOP_SLICE_REPORT)"
+}
+
+set ::slice_names {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend ::slice_names [$inst getName]
+  }
+}
+
+proc top_register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[get_full_name [get_cells -of_objects $pin]] in $::slice_names} continue
+    set arrival [rise_arrival $pin]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$sum / max($count, 1)}]
+}
+
+set top_mean [top_register_mean]
+set delay_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set clock_iterm [$inst findITerm clk]
+  set pin [get_pins [$inst getName]/clk]
+  set stage 15.0
+  set start [rise_arrival $pin]
+  set arrival $start
+  for {set count 0} {$count < 8} {incr count} {
+    set gap [expr {$top_mean - $slice_latency - $arrival}]
+    if {$gap < $stage / 2} break
+    lassign [$clock_iterm getAvgXY] found x y
+    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins $pin \
+      -location [list [expr {$x / double($dbu) - 3.0}] [expr {$y / double($dbu)}]] \
+      -buffer_name slice_clock_delay -net_name slice_clock_delay]
+    [[[$block findInst [get_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+    estimate_parasitics -placement
+    set previous $arrival
+    set arrival [rise_arrival $pin]
+    set stage [expr {max(5.0, $arrival - $previous)}]
+    incr delay_buffers
+  }
+  utl::report [format "Slice %s: clock pin %.1f to %.1f ps with %d buffers, registers %.1f ps against the top's %.1f ps" \
+    [$inst getName] $start $arrival $count [expr {$arrival + $slice_latency}] $top_mean]
+}
+detailed_placement
+estimate_parasitics -placement
+utl::report [format "Slice clock delay buffers: %d; top registers' mean now %.1f ps" $delay_buffers [top_register_mean]]
+
+# ----------------------------------------------------------------------------
 # Port budgets on the built tree
 # ----------------------------------------------------------------------------
 

@@ -104,6 +104,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_DIR)/clock_tree_pre.tcl
 export POST_CTS_TCL           = $(TOP_DIR)/clock_tree_post.tcl
 
+# The routed slice's report, whose mean register latency the tree aims the
+# slices' clock pins by (clock_tree_post.tcl)
+export TOP_SLICE_REPORT = $(PROJECT_DIR)/build/mfw_slice/reports/final/func_slow.txt
+
 # Leaf clusters wider than about 15 um gave register clocks up to 106 ps of
 # slew on the platform's resistive wires.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter 15

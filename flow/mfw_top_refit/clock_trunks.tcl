@@ -15,119 +15,24 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Long branches
 # ----------------------------------------------------------------------------
-# In the release's refit top a branch net of the tree, driven by a BUFx24,
-# had eight leaf buffers from 66 um south to 94 um north of its driver, on
-# 192.5 um of wire. The far leaf inputs read 77.9 ps against the flow's 70
-# and sign-off's 75, and the ECO, which may only split such a net after
-# every timing repair, cost 24 ps of setup when it did. Here, before global
-# route and the repair that follows it, a clock net whose driver is already
-# a BUFx24 and whose farthest load lies more than 75 um from it gets a twin
-# of its driver on the same input net: the loads are cut in two along the
-# longer side of their box, where the larger half is least wide. Each
-# driver stands halfway between the driver of its input and the centre of its
-# half, so that its input net and its own net share the distance. Every load
-# keeps the same number of stages, so the branch stays balanced against the
-# rest of the tree.
+# The step after the tree (clock_tree_post.tcl) gives every long branch a
+# twin driver. The repair after the tree moves and resizes clock buffers, so
+# a BUFx24's net whose farthest load now lies more than 75 um from it is
+# split once more here, before the root repeaters, so that a twin of a
+# first-level buffer gets a repeater of its own. Split after them, in a
+# first trial of this step, the twin hung on its sibling's repeater 93 um
+# away, and that net was split in turn, which put the repeater and its twin
+# onto their loads: the root's net then ran the whole way and read 86.0 ps
+# at the far twin's input.
 #
-# On the mended netlist the tree builder drove two level-3 buffers from a
-# level-2 buffer at y = 143 um, one at y = 29 um and one at y = 226 um whose
-# three loads reached 118 um. With each driver at the centre of its half, as
-# this step first stood, the twin went to y = 301 um, the level-2 net ran
-# 313 um to it, and sign-off read 182 ps at the twin's input against 150,
-# and 141 ps through the twin (refit-top-15). Halfway, the flow reads
-# 92.1 ps there and 87.8 ps at the level-2 net's south load. Splitting every
-# buffer's net of more than 75 um, from the root down, took those two under
-# the SDC's 75 ps but moved the slices' clock pins against the registers
-# that their port budgets refer to, and the flow read -12.6 ps on the
-# home-agent outputs, which the top cannot repair (refit-top-18).
-#
-# The nets are chosen and measured before any is split, and the split comes
-# before the root repeaters, so that a twin of a first-level buffer gets a
-# repeater of its own. Split after them, in a first trial of this step, the
-# twin hung on its sibling's repeater 93 um away, and that net was split in
-# turn, which put the repeater and its twin onto their loads: the root's net
-# then ran the whole way and read 86.0 ps at the far twin's input.
+# Each twin stands halfway between the driver of its input and the centre
+# of its half (clock_branches.tcl). With each driver at the centre of its
+# half, as this step first stood, a twin went to y = 301 um, the level-2
+# net ran 313 um to it, and sign-off read 182 ps at the twin's input
+# against 150 (refit-top-15).
 
-set split_reach [expr {75 * $dbu}]
-set branch_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  if {![string match BUFx24_* [[[$driver getInst] getMaster] getName]]} continue
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set loads {}
-  set reach 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    lappend loads [list $iterm $x $y]
-    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
-  }
-  if {$reach <= $split_reach || [llength $loads] < 2} continue
-  lappend branch_nets [list $net $loads $reach]
-}
-
-proc place_between {inst points from_x from_y} {
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  set x [expr {($centre_x + $from_x - [[$inst getMaster] getWidth]) / 2}]
-  set y [expr {($centre_y + $from_y - [[$inst getMaster] getHeight]) / 2}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
-proc span {points axis} {
-  set values [lmap point $points {lindex $point $axis}]
-  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-}
-
-set twins 0
-foreach branch $branch_nets {
-  lassign $branch net loads reach
-  set driver_inst [[$net getFirstOutput] getInst]
-
-  set axis [expr {[span $loads 2] > [span $loads 1] ? 2 : 1}]
-  set loads [lsort -integer -index $axis $loads]
-  set best_cut 1
-  set best_width ""
-  for {set cut 1} {$cut < [llength $loads]} {incr cut} {
-    set first  [lrange $loads 0 [expr {$cut - 1}]]
-    set second [lrange $loads $cut end]
-    set width [expr {max([span $first 1] + [span $first 2], [span $second 1] + [span $second 2])}]
-    if {$best_width eq "" || $width < $best_width} {
-      set best_width $width
-      set best_cut $cut
-    }
-  }
-  set first  [lrange $loads 0 [expr {$best_cut - 1}]]
-  set second [lrange $loads $best_cut end]
-
-  set input_net [[$driver_inst findITerm A] getNet]
-  set input_driver [$input_net getFirstOutput]
-  if {$input_driver eq "NULL"} {
-    utl::error FLW 922 "Clock branch [$net getName]: its driver's input has no driving cell"
-  }
-  lassign [$input_driver getAvgXY] found from_x from_y
-  set twin [odb::dbInst_create $block [$driver_inst getMaster] "clock_branch_twin_$twins"]
-  set twin_net [odb::dbNet_create $block "clock_branch_twin_net_$twins"]
-  $twin_net setSigType CLOCK
-  [$twin findITerm A] connect $input_net
-  [$twin findITerm Y] connect $twin_net
-  foreach load $second {
-    set iterm [lindex $load 0]
-    $iterm disconnect
-    $iterm connect $twin_net
-  }
-  place_between $driver_inst $first $from_x $from_y
-  place_between $twin $second $from_x $from_y
-  utl::report [format "Clock branch %s: %d loads up to %.1f um from [$driver_inst getName], %d moved to [$twin getName]" \
-    [$net getName] [llength $loads] [expr {$reach / double($dbu)}] [llength $second]]
-  incr twins
-}
-utl::report "Clock branches split: $twins"
+source [file join [file dirname [info script]] .. clock_branches.tcl]
+split_clock_branches 75 {BUFx24_*}
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -25,6 +25,8 @@ export KEEP_LOGIC_TCL      = $(PROJECT_DIR)/tools/keep_logic.tcl
 
 SLICE_VIEWS := $(PROJECT_DIR)/build/mfw_slice_refit/final_views
 
+export TOP_SLICE_REPORT = $(PROJECT_DIR)/build/mfw_slice_refit/reports/final/func_slow.txt
+
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/mfw_slice_refit/final.gds
 
 # ----------------------------------------------------------------------------
