@@ -262,6 +262,24 @@ if {!$moved && [info exists ::env(ECO_GATING_SKEW)] && $::env(ECO_GATING_SKEW)} 
 }
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# ECO_PORT_SKEW = 1: each clock net that carries a register of a clk port
+# path more than 25 ps before the mean clock arrival takes a buffer in front
+# of its driver (port_skew.tcl), so that sign-off, which holds such
+# registers to 35.7 ps at every corner, keeps a margin over the flow's
+# extraction.
+
+if {!$moved && [info exists ::env(ECO_PORT_SKEW)] && $::env(ECO_PORT_SKEW)} {
+  source [file join [file dirname [info script]] port_skew.tcl]
+  set skew_scene {}
+  if {[llength [get_scenes]] > 1} {
+    set skew_scene [list -scene slow]
+  }
+  port_skew_delay_leaves $skew_scene 25
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # SLVT is let in, as in the repair after the tree. Hold is repaired only

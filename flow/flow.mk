@@ -349,7 +349,11 @@ endef
 # flat timing about 91 ps, and the first port round takes such chains out
 # (ECO_HOME_HOLD_BUFFERS). It also gives a clock gate whose gating check
 # keeps less than the setup margin its clock one buffer later
-# (ECO_GATING_SKEW).
+# (ECO_GATING_SKEW). Both port rounds delay the clock nets of port registers
+# that come more than 25 ps before the mean (ECO_PORT_SKEW): sign-off read
+# the registers of one gated subtree up to 36.9 ps early against 35.7 in
+# top-27. The refit top's port registers stayed within the limit at
+# sign-off, and its rounds do not take this step.
 TOP_ECO_FLAT_MARGIN = 10
 
 # Flat timing, func mode, slow corner, of a top's ECO database with its
@@ -394,8 +398,8 @@ top-eco:
 	$(call top_eco_late_round,5,ECO_SLEW_ONLY=1 ECO_CLOCK_BRANCHES=1 ECO_GROW_CLOCK_GATES=1)
 	$(call top_eco_flat_offset,$(TOP_ECO_RESULTS),$(SLICE_BUILD)/final.v,$(SLICE_ECO_RESULTS)/6_final.spef)
 	$(call top_eco_late_round,6,$(TOP_ECO_PORT_SHIFTS) ECO_SLEW_FIRST=1 ECO_HOME_HOLD_BUFFERS=1 ECO_GROW_CLOCK_GATES=1 \
-	  ECO_GATING_SKEW=1)
-	$(call top_eco_late_round,7,$(TOP_ECO_PORT_SHIFTS) ECO_SLEW_FIRST=1 ECO_GROW_CLOCK_GATES=1)
+	  ECO_GATING_SKEW=1 ECO_PORT_SKEW=1)
+	$(call top_eco_late_round,7,$(TOP_ECO_PORT_SHIFTS) ECO_SLEW_FIRST=1 ECO_GROW_CLOCK_GATES=1 ECO_PORT_SKEW=1)
 	$(call top_eco_late_round,8,ECO_SLEW_ONLY=1 ECO_GROW_CLOCK_GATES=1)
 	$(TOP_ECO_ORFS) do-gds
 	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_BUILD)/final.def
