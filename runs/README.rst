@@ -77,6 +77,16 @@ top-22         top    4a2033d         ECO        +8.6      0         +7.4       
 refit-top-19   top    4a2033d         ECO        +13.0     0         +7.4       not read  0        not read
 refit-top-20   top    see record      ECO        -21.3     -110.4    +9.4       not read  0        not read
 top-23         top    4e62390         ECO        +15.0     0         +7.4       not read  0        not read
+refit-slice-9  slice  see record      ECO        +13.8     0         +7.6       not read  unread   not read
+top-24         top    see record      ECO        +1.3      0         -0.0       not read  unread   not read
+refit-top-21   top    see record      ECO        -17.1     -131.4    +9.6       not read  unread   not read
+slice-13       slice  see record      ECO        +19.3     0         +8.0       not read  unread   not read
+top-25         top    see record      ECO        +4.6      0         +9.5       not read  unread   not read
+top-26         top    see record      ECO        +4.8      0         +9.5       not read  unread   not read
+refit-top-22   top    see record      ECO        +17.3     0         +9.9       not read  unread   not read
+top-27         top    c9b6b12         ECO        +13.1     0         +9.5       not read  unread   not read
+refit-top-23   top    c9b6b12         ECO        +13.9     0         +9.9       not read  unread   not read
+top-28         top    5a9fbb5         ECO        +14.6     0         +9.5       not read  unread   not read
 =============  =====  ==============  =========  ========  ========  =========  ========  =======  ==========
 
 From slice-9 and top-14 on, slack is that of the extracted layout with

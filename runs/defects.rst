@@ -364,3 +364,151 @@ passed in 47 min 45 s. Its layouts of both base levels were the release
 build's: the final netlists that it proved have the same SHA-256 as those
 written from the clean-clone build of 4e62390. Its top's final netlist was
 equivalent in 13 s.
+
+=====================================
+Flat timing of release 1.2, repaired
+=====================================
+
+Release 1.2 met each level alone but missed five flat-timing targets that
+release 1.1 had met or come close to (``make signoff`` at 4e62390, flat
+timing on sign-off's extraction, slow corner):
+
+==============================  ==============  ===============================
+Figure                          Release 1.1     Release 1.2
+==============================  ==============  ===============================
+base setup                      +6.0 ps         -2.4 ps at ``fab1_wb_credit``
+base hold, func                 +7.3 ps         -1.4 ps at three fabric inputs
+base clock transition           69.9 ps         86.7 ps
+refit setup                     -1.3 ps         -12.8 ps on ``ha*_hdr[30]``
+refit clock transition          74.3 ps         76.7 ps
+==============================  ==============  ===============================
+
+Causes read
+-----------
+
+* Mean clock arrival. Every port budget counts from the mean clock arrival
+  at the registers timed: alone, the top's own; flat, the top's 17,419 and
+  the slices' 44,080 together. The tree builder balances a slice's clock
+  pin against the latency of its view, and the slices' registers came
+  before the top's: flat timing of release 1.2 on the flow's extraction
+  put the flat mean 22.1 ps before the top's own in the base, and flat
+  timing on sign-off's extraction put it 13.6 ps before it in the refit. The ECO's
+  port rounds repaired outputs against a fixed 23 ps (base) or 20 ps
+  (refit) and inputs against nothing.
+* Clock reconvergence. Flat, the register that the budgets count from
+  stands in a slice copy, whose clock path shares only the tree's first
+  stages with a top register's, so flat timing gives a top port path less
+  clock reconvergence credit than the top alone does.
+* Refit slice outputs. ``ha_hdr[30]`` leaves a verdict register that the
+  slice's tree clocks late, and the slice met the port against its own
+  400 ps with +15.0 ps, where flat timing read -12.8 ps.
+* Clock branches. The base top split no long clock branch; the refit top
+  split only nets whose driver was already a BUFx24 before global route,
+  and the level-4 net at the refit's 76.7 ps had a BUFx12 there, with loads
+  95 and 105 um away.
+* A slice clock gate. Flat timing also read 76.4 ps in every base slice
+  copy, at the far leaf buffer of an ICGx3 driving two leaf buffers over
+  88 um; the flow's own report of the slice read 75.4 ps there. Release
+  1.2's worst pin hid it.
+
+Runs
+----
+
+Each run below ran in a working build at eight threads, from the stage that
+its change touched, on the figures of the flow's own extraction unless it
+says sign-off's.
+
+=============  ============================================  ======================================
+Run            Change                                        Result
+=============  ============================================  ======================================
+refit-slice-9  refit slice ECO against per-port home-agent   slice alone, flow +13.8 ps against the
+               budgets from release 1.2's flat timing        budgets; sign-off's ``slack`` +24.5 /
+               (415 to 500 ps)                               +7.2 ps
+top-24         base ECO: a branch round after the refit's    flat mean moved 1.7 ps after the
+               start, port rounds against 25 ps both ways    top's own; inputs held 25 ps early
+                                                             lost setup: top +1.3 ps, flat -2.0 ps
+                                                             on fabric inputs, 76.4 ps flat at the
+                                                             slice's clock gate
+refit-top-21   refit top on refit-slice-9's views, port      the new tree clocked the slices
+               rounds against the measured flat offset       55 ps before the top's registers:
+               and 3 ps                                      offset 42.0 ps, top -17.1 ps, flat
+                                                             -29.7 ps
+slice-13       base slice: slew round growing the ICGx3      slice alone +19.3 / +8.0 ps; sign-off
+                                                             ``slack`` +29.3 / +7.7 ps
+top-25         base top from synthesis on slice-13's views:  slices within 9 ps of the top's mean
+               split after the tree, slices' clock pins      after the tree; offset 5.0 ps; top
+               aimed at the top's mean, margin 3 ps          +4.6 ps; flat 93.3 ps at an ICGx2
+                                                             that a twin loaded
+top-26         as top-25, clock gates may grow after the     top +4.8 / +9.5 ps; flat +7.9 /
+               refit's start                                 +8.4 ps, 71.5 ps; sign-off's
+                                                             ``slack`` -0.3 ps at a clock gate's
+                                                             enable, whose input crosses the die
+refit-top-22   refit top with the same steps, margin 3 ps    offset 10.5 ps; top +17.3 / +9.9 ps;
+                                                             flat -6.0 ps on ``fab3_rsp_hdr[29]``,
+                                                             whose reference register in
+                                                             ``u_slice6`` gave 4.6 ps of clock
+                                                             reconvergence credit
+top-27,        margin 10 ps, and a clock gate with less      base: top +13.1 / +9.5 ps; sign-off's
+refit-top-23   than the setup margin at its enable takes     ``slack`` +18.1 / +9.3 ps, but
+               its clock one buffer later                    ``clocks`` failed: 13 of 1,071 port
+                                                             registers over 35.7 ps from the mean,
+                                                             the worst 36.9 ps early, all on
+                                                             leaves of one gated subtree; flat,
+                                                             sign-off's extraction, +5.7 /
+                                                             +8.6 ps, 71.7 ps. Refit: top +13.9 /
+                                                             +9.9 ps; sign-off's ``slack``,
+                                                             ``electrical`` and ``clocks`` pass,
+                                                             +19.9 / +9.6 ps; flat +10.3 /
+                                                             +5.8 ps, 72.5 ps
+top-28         base: each clock net of a port register more  7 leaf nets of that subtree delayed;
+               than 25 ps before the mean takes a buffer in  port registers -24.6 to +33.9 ps from
+               front of its driver                           the mean in the flow; top +14.6 /
+                                                             +9.5 ps; sign-off's ``slack``,
+                                                             ``electrical`` and ``clocks`` pass,
+                                                             +19.6 / +9.4 ps; flat +11.1 /
+                                                             +8.4 ps, 70.2 ps
+=============  ============================================  ======================================
+
+The release run below rebuilt top-28 and refit-top-23, and each of its four
+layouts' DEFs and final reports equals the working build's.
+
+The refit slice's budgets are generated from release 1.2's tables
+(``runs/home_budget/refit_4e62390_*``), with 5 ps over each port's largest
+gap; against them the slice as released had 25 ports short, the worst
+``ha_hdr[30]`` by 20.0 ps.
+
+=============
+Release 1.3
+=============
+
+``make signoff`` in a clean clone of commit 5a9fbb5, with an empty home
+folder, took 1 h 47 min at eight threads for the layouts and twelve jobs
+for the whole sign-offs, and ended with ``SIGNOFF STEPS PASSED``. Its four
+final DEFs are those of the working build's slice-13, top-28,
+refit-slice-9 and refit-top-23, byte for byte.
+
+=================  ==============================  ======================================
+Level              Verdict                         Own checks
+=================  ==============================  ======================================
+mfw_slice          SIGNOFF PASS, +29.3 / +7.7 ps   scan, four-state, SLVT 19.6%,
+                                                   utilization 60.0%
+mfw_top            SIGNOFF PASS, +19.6 / +9.4 ps   flat setup +5.0 ps, hold +8.6 ps,
+                                                   clock transition 71.7 ps; idle power
+                                                   12.7%, SLVT 16.2%, utilization 36.8%
+                                                   (listed)
+mfw_slice_refit    SIGNOFF PASS, +24.5 / +7.2 ps   SLVT 23.8%, utilization 63.7%
+mfw_top_refit      SIGNOFF PASS, +19.9 / +9.6 ps   flat setup +10.3 ps, hold +5.8 ps,
+                                                   clock transition 72.5 ps; idle power
+                                                   12.0%, SLVT 15.0%, utilization 40.2%
+                                                   (listed), pins 0 moved against the base
+=================  ==============================  ======================================
+
+Sign-off's port-skew check of the base top read its worst port register
+33.8 ps from the mean at the slow corner, against 35.7 ps. The pin tables,
+generated again from this run, keep every pin's edge; the top's netlist,
+synthesized again on the slice's new views, moved 764 of the 2,057 signal
+pins along their edges against release 1.2 (median 2.1 um, at most
+29.6 um). The pictures ``mfw_top_route.png``, ``mfw_top_small.png``,
+``mfw_top_place.png``, ``mfw_slice_route.png`` and
+``mfw_top_refit_route.png`` are this run's. ``make ci`` was not run at
+this commit.
