@@ -510,5 +510,10 @@ synthesized again on the slice's new views, moved 764 of the 2,057 signal
 pins along their edges against release 1.2 (median 2.1 um, at most
 29.6 um). The pictures ``mfw_top_route.png``, ``mfw_top_small.png``,
 ``mfw_top_place.png``, ``mfw_slice_route.png`` and
-``mfw_top_refit_route.png`` are this run's. ``make ci`` was not run at
-this commit.
+``mfw_top_refit_route.png`` are this run's.
+
+``make ci`` in a clean clone of 4cd48e8, the documents of this run on the
+layouts of 5a9fbb5, with an empty home folder, passed in 38 min 13 s. Its
+base top's final DEF is the release run's, byte for byte, and the
+project's own equivalence check proved the slice's and the top's final
+netlists in 15 s and 10 s.

@@ -203,12 +203,11 @@ way"). CI builds and checks the base database only; the refit's two levels
 add their build and two whole sign-offs, so only `make signoff` builds
 them.
 
-`make ci` last passed at commit `cd07d2f`, in a clean clone with an empty
-home folder (47 min 45 s). It was not run at `5a9fbb5`, whose flow adds
-the slice's ECO round and new steps to the top's tree and ECO; the base
-top's and the slice's final netlists of the release run were proved
-equivalent by the project's own check (`make top-equiv-final`,
-`make slice-equiv-final`) in the working build that gave the same DEF. At
+`make ci` passes at commit `4cd48e8`, whose layouts are those of
+`5a9fbb5`, in a clean clone with an empty home folder (38 min 13 s). Its
+base top's final DEF is the release run's, byte for byte, and the project's
+own equivalence check proved the slice's and the top's final netlists in
+15 s and 10 s. At
 `b43de24` CI had failed where that check of the top ended INCONCLUSIVE:
 the scan flip-flops of the register file, on the divided AXI clock, were
 not settled while their scan input stayed live. The check now writes each
