@@ -29,19 +29,22 @@ with open(f"{work}/runs.txt", "w") as runs:
         runs.write(entry + "\n")
 PYTHON
 
+# A run passes only if Poppy exits 0, which a failed assertion prevents, and
+# the bench's last line is its pass verdict.
 failed=0
 while read -r plusargs; do
     name=$(echo "$plusargs" | tr -d '+' | tr ' =' ',_')
+    status=0
     # shellcheck disable=SC2086
     poppy sim -f "$work/files.f" \
         -v "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v" \
         -v "$cells/asap7sc7p5t_AO_RVT_TT_201020.v" \
         --top mfw_tb --timescale 1ns/1ps --threads 1 --cache "$work/cache" \
-        $plusargs +period_ns=0.714 > "$work/$name.log" 2>&1 || true
-    if [ "$(tail -n 1 "$work/$name.log")" = "BENCH PASS" ]; then
+        $plusargs +period_ns=0.714 > "$work/$name.log" 2>&1 || status=$?
+    if [ "$status" -eq 0 ] && [ "$(tail -n 1 "$work/$name.log")" = "BENCH PASS" ]; then
         echo "pass  $plusargs"
     else
-        echo "FAIL  $plusargs  ($work/$name.log)"
+        echo "FAIL  $plusargs  (exit $status, $work/$name.log)"
         failed=1
     fi
 done < "$work/runs.txt"
