@@ -27,10 +27,10 @@ CELL_LEFS = $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
             $(ASAP7_LEF)/fakeram7_256x32.lef \
             $(ASAP7_LEF)/fakeram7_128x64.lef
 
-.PHONY: all model cases test bench bench-slice early-slice early-top floorplan-slice floorplan-top \
+.PHONY: all model cases test bench bench-slice bench-four-state early-slice early-top floorplan-slice floorplan-top \
         slack-slice slack-top layout
 
-all: test bench bench-slice
+all: test bench bench-slice bench-four-state
 
 # ----------------------------------------------------------------------------
 # Reference model and protocol models
@@ -58,6 +58,10 @@ bench:
 bench-slice:
 	$(SIGNOFF) run signoff/mfw_slice.toml --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) \
 	  --out build/signoff_function_slice
+
+# Every run of the testbench in the four-state simulator
+bench-four-state:
+	sh tools/poppy_bench.sh
 
 # ----------------------------------------------------------------------------
 # Placed-layout checks
@@ -170,7 +174,7 @@ power-sources-top:
 
 SIGNOFF_BUILDS      = top-routed
 SIGNOFF_SIDE_BUILDS = $(REFIT_BUILDS)
-SIGNOFF_BASE_STEPS  = signoff-slice signoff-top own-checks
+SIGNOFF_BASE_STEPS  = signoff-slice signoff-top own-checks bench-four-state
 SIGNOFF_LATE_STEPS  = $(REFIT_RUNS) $(REFIT_OWN_CHECKS)
 SIGNOFF_SIDE_LOG    = build/signoff_side_builds.log
 
@@ -312,7 +316,7 @@ ci: test
 	$(MAKE) -j4 -k ci-function ci-slice-checks ci-top-early ci-top-checks
 
 ci-function:
-	$(MAKE) -j1 -k bench bench-slice FUNCTION_JOBS=$(CI_THREADS)
+	$(MAKE) -j1 -k bench bench-slice bench-four-state FUNCTION_JOBS=$(CI_THREADS)
 
 ci-slice-layout:
 	$(MAKE) -j1 slice-routed THREADS=8

@@ -132,9 +132,11 @@ module mfw_clk_rst
     outputs_on_q <= outputs_on_next;
   end
 
-  // The constraints' two-cycle path from outputs_on_q rests on this
+  // The constraints' two-cycle path from outputs_on_q rests on this. The
+  // divider's registers have no reset and stay unknown until the reset pins
+  // have been sampled, so only a change seen with known terms fails it.
   always_ff @(posedge clk) begin
-    assert (outputs_on_next == outputs_on_q || phase_q || stop_q);
+    assert (!(outputs_on_next !== outputs_on_q && phase_q === 1'b0 && stop_q === 1'b0));
   end
 
   assign axi_outputs_on = outputs_on_q;
