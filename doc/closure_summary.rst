@@ -46,13 +46,12 @@ Open, each a row of ``signoff/pending`` with its cause: the top's outline,
 aspect 1.35 and its own cells at 36.8% (refit 40.2%) of its rows against
 60%, after three outlines were tried.
 
-Flat timing, which release 1.2 missed on both databases, is met: the slices'
-registers are aimed at the top's mean clock arrival after the tree, long
-clock branches get a twin driver, the ECO's port rounds repair every clk
-port against the flat clock offset that flat timing measures and 10 ps for
-the clock reconvergence credit that it lacks, and the refit slice meets
-per-port home-agent budgets from flat timing (``runs/defects.rst``, "Flat
-timing of release 1.2, repaired").
+Flat timing of the top with its eight slices is met in both databases. The
+slices' registers are aimed at the top's mean clock arrival after the tree,
+and long clock branches get a twin driver. The ECO's port rounds repair
+every clk port against the flat clock offset that flat timing measures and
+10 ps for the clock reconvergence credit that it lacks. The refit slice
+meets per-port home-agent budgets taken from flat timing.
 
 The figures nearest their limits: the base top's port registers, the
 worst 33.8 ps from the mean clock arrival at the slow corner against

@@ -163,9 +163,11 @@ and have had a whole sign-off run, and their records are kept in ``runs/``.
      - A reset of one domain during a table access hangs the bus or returns
        stale data.
      - serious
-     - A core reset ends an accepted core-domain access with SLVERR. After an
-       AXI reset, core-domain accesses wait until the earlier operation has
-       finished in every slice, and its result is discarded.
+     - A core-domain access whose handshake completes by edge L+3 of a core
+       reset ends with SLVERR, or with OKAY if it finished first, and a later
+       one waits for STATUS.ready. After an AXI reset, core-domain accesses
+       wait until the earlier operation has finished in every slice, and its
+       result is discarded.
      - ``test=resets``, pass
    * - DR-21
      - The AXI4-Lite outputs are not reset while both resets are asserted

@@ -217,7 +217,7 @@ Access                                                   Response     Effect
 mapped register                                          OKAY (00)    yes
 offset not in the map                                    DECERR (11)  none
 CTRL write while the block is not idle                   SLVERR (10)  none
-core-domain access accepted before a core reset          SLVERR (10)  lost
+core-domain access cut by a core reset (below)           SLVERR (10)  lost
 write to a read-only register                            OKAY (00)    none
 read of a write-only register                            OKAY (00)    reads 0
 =======================================================  ===========  =========
@@ -548,9 +548,10 @@ specification, sections 8 to 11.
        tables are cleared, and the ingress returns its credits after the
        walk.
    * - A core reset against an outstanding bus access
-     - A core-domain access already accepted ends with SLVERR and read data
-       0, and its effect may be lost. One not yet accepted, or a new one, is
-       held until STATUS.ready. AXI-domain accesses go on as usual.
+     - A core-domain access whose handshake completes by edge L+3 ends as
+       section 3.1 states. One that ends with SLVERR reads 0, and its effect
+       may be lost. A later one is held until STATUS.ready. AXI-domain
+       accesses go on as usual.
    * - An AXI reset against traffic
      - Traffic, the tables, the log and CTRL are unaffected. IRQ_EN returns to
        0, so ``irq_violation`` falls.

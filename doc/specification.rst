@@ -831,14 +831,14 @@ above it, as the table shows.
 =========================  ===================  ==============================
 Quantity                   Plan                 Measured at synthesis
 =========================  ===================  ==============================
-cells per slice (W = 8)    35,000               13,602, of which 5,510 flops
-cells of the top's logic   30,000               41,162, of which 17,420 flops
+cells per slice (W = 8)    35,000               13,593, of which 5,510 flops
+cells of the top's logic   30,000               41,299, of which 17,420 flops
 SRAM macros                72 (9 per slice)     72
 cells in all               about 310,000        about 150,000
 =========================  ===================  ==============================
 
 W is already at its largest value of 8, so the estimate for the design is
-now about 13,600 cells a slice and 41,200 for the top's logic. Nothing was
+now about 13,600 cells a slice and 41,300 for the top's logic. Nothing was
 added to the logic or taken from it to approach the plan's figures.
 
 Slice
@@ -869,13 +869,13 @@ The width follows from 60% starting utilization (standard cells and macros
 over the core), with every flop counted as the scan flop it becomes:
 
 * macros: 8.36 x 42.0 + 8 x 16.72 x 21.6 = 351 + 2,889 = 3,240.3 um²
-* cells: 13,676 cells with scan flops at the synthesis that sized the
-  outline = 2,932.7 um²
-* core: (3,240.3 + 2,932.7) / 0.60 = 10,288.3 um²
-* width: 10,288.3 / 46.17 = 222.83 um, rounded up to 516 x 0.432 = 222.912 um
+* cells: 13,593 cells at synthesis, with scan flops = 2,929.1 um²
+* core: (3,240.3 + 2,929.1) / 0.60 = 10,282.3 um²
+* width: 10,282.3 / 46.17 = 222.70 um, rounded up to 516 x 0.432 = 222.912 um
 
 The slice's die and core are therefore 222.912 um by 46.170 um (10,291.8
-um²), at 59.98% after the rounding. Its input, credit, poison, table, status,
+um²), at 59.9% after the rounding and 60.0% once the floorplan's timing
+repair has sized the cells. Its input, credit, poison, table, status,
 clock, reset and scan pins are on its west edge, and its home-agent pins on
 its east edge south of the bank row, all on M4. No signal
 pin lies in the south 6% of either edge. The slice routes up to M6. Its grid
@@ -915,10 +915,10 @@ of 0.27 um:
 * height: 10 (north margin) + 8 x 171 (slices) + 7 x 5 (channels) + 24
   (south margin) = 1,437 rows = 387.99 um
 
-The top's die and core are therefore 287.280 um by 387.99 um (111,461 um²),
-with an aspect ratio (height over width) of 1.35. The top's own cells (41,214
-with scan flops, 9,055 um² at the floorplan) stand in its rows, 24,646 um² in
-the band and the strip, which they fill to 36.7%; over the die less the
+The top's die and core are therefore 287.280 um by 387.99 um (111,462 um²),
+with an aspect ratio (height over width) of 1.35. The top's own cells (41,299
+with scan flops, 9,070 um² at the floorplan) stand in its rows, 24,646 um² in
+the band and the strip, which they fill to 36.8%; over the die less the
 slices, its margins and channels included, they fill 31%.
 
 The top's logic is mostly storage (ingress FIFOs, landing buffers, log and
@@ -940,7 +940,7 @@ Two targets of the requirements are not met by this outline and stay open.
 Quantity                               Target               Outline
 =====================================  ===================  ========
 aspect ratio, height over width        near-square (1.3)    1.35
-top's own cells over its rows          60%                  36.7%
+top's own cells over its rows          60%                  36.8%
 =====================================  ===================  ========
 
 Three outlines were tried for the eight slices, and their best figures are
@@ -953,8 +953,8 @@ placed and globally routed on trial slice views (run trial-2col, record
 Attempt                    Outline                     Best figure                 Limit
 =========================  ==========================  ==========================  ===================================
 one column (base)          287.280 x 387.990 um,       routed and signed off;      slice height set by the segment
-                           aspect 1.35, 111,461 um²    band cut 2,400 nets on      SRAM, eight slices stacked; own
-                                                       3,857 tracks                cells 36.7% of rows
+                           aspect 1.35, 111,462 um²    band cut 2,400 nets on      SRAM, eight slices stacked; own
+                                                       3,857 tracks                cells 36.8% of rows
 two columns, by reading    about 340 x 325 um,         near-square inside the      spine at most 52 um: middle cut
                            aspect 0.96, 110,700 um²    area goal                   81% of tracks; home-agent paths
                                                                                    about 332 ps against 323 ps
@@ -1014,9 +1014,9 @@ the slices, the channels and the south margin, and the refit keeps the
   keep the base outline's 8-row grid of pins and tracks
 
 The refit slice is 0.959 of the base slice's height at the base width. It
-lays out the base slice's final netlist without its buffers, whose sized
-cells take 3,030.9 um² beside the SRAMs' 3,240.3 um², so its starting
-utilization is 63.5%, under the 64% allowed. The segment SRAM (42.0 um) and the row
+lays out the base slice's routed netlist without its buffers, whose sized
+cells take 3,045.6 um² beside the SRAMs' 3,240.3 um², so its starting
+utilization is 63.7%, under the 64% allowed. The segment SRAM (42.0 um) and the row
 of banks with its keep-outs still fit, and the band south of the row is 1.9
 um lower. Every net from the logic west of the segment SRAM to the banks
 crosses the SRAM on M6 or in the one channel south of it, and in that lower
@@ -1077,6 +1077,10 @@ Ports                                      Clock        Input   Output
 every port in the ``shift`` mode           10 ns        2.0 ns  2.0 ns
 =========================================  ===========  ======  ======
 
+``axi_aresetn`` is the exception among the ``axi_*`` ports. It is also read
+in the ``clk`` domain through a two-register synchronizer, so it has no input
+delay, and only its wire to the first stage is bounded, at 150 ps.
+
 Every port between the top and a slice is registered on both sides, so the
 slice's own budgets split each 693 ps cycle between the two levels. On the
 west edge the top keeps 360 ps for its register, up to 350 um of repeated
@@ -1093,6 +1097,10 @@ west edge                                  360 ps  360 ps
 east edge (``ha_*``)                       390 ps  400 ps
 every port in the ``shift`` mode           2.5 ns  2.5 ns
 =========================================  ======  ======
+
+The refit slice keeps these budgets except at its home-agent outputs, where
+each port has its own output budget of 415 to 500 ps, taken from the flat
+timing of the refit top, so that the top's part of each path keeps room.
 
 Clocks
 ------
@@ -1125,15 +1133,16 @@ Power and cells
 ---------------
 
 The SRAMs are the platform's abstract memory models, each with a single
-Liberty view that serves every corner and a power of 1.2 mW set by the
-specification. Timing into and out of the banks and the segment table, and
-every power figure that includes the SRAMs, is therefore an estimate.
+Liberty view that serves every corner. Timing into and out of the banks and
+the segment table, and every power figure that includes the SRAMs, is
+therefore an estimate.
 
 Static IR drop is limited to 3% per rail, and the drops of the two levels
 add. The top takes 2%, because its grid carries the current of all eight
 slices from the die's supply pins, and a slice takes 1% within its
-46 um height. Each SRAM counts 1.2 mW, which gives 10.8 mW per slice and
-86.4 mW in all. The other shares are listed below.
+46 um height. Power and drop count each SRAM at its model's 3.9 mW with
+1.2 mW added, as the requirements ask, so 45.9 mW of a slice's power is in
+its SRAMs. The other shares are listed below.
 
 =========================================  ================  ==========================
 Quantity                                   Target            Share
@@ -1158,8 +1167,8 @@ share beside it.
 Power grid
 ----------
 
-At full load the block draws about 474 mW, 677 mA on each rail at 0.7 V,
-and each slice about 56 mW (80 mA), of which 10.8 mW in its SRAMs. The
+At full load the block draws about 479 mW, 684 mA on each rail at 0.7 V,
+and each slice about 57 mW (81 mA). The
 slice's own grid has rails on M1 and M2 and straps on M5 and M6, the M6
 straps being its supply pins, VSS and VDD in pairs 0.384 um apart and a
 pair every 5.4 um. The top's grid carries the current from the bumps to
@@ -1179,7 +1188,7 @@ M5/M6  both        0.12 / 0.288 um    5.4 um            under the top's own cell
 
 The feed points assume a bump lattice of 10 by 13 over the die (28.73 by
 29.85 um apart), the rails alternating as on a checkerboard, 65 bumps for
-each rail, about 10.4 mA each at full load. Each bump's 16 um pad lands on
+each rail, about 10.5 mA each at full load. Each bump's 16 um pad lands on
 the three M9 straps of its rail beneath it. Along an M9 strap the feed
 points are then at most 30 um apart, and the strap array has a sheet
 resistance of 0.401 x 5.4 / 1.6 = 1.35 ohm per square in each direction

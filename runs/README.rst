@@ -158,9 +158,39 @@ Record                       Subject
                              refit-top-14, with their generators
 ``closure.rst``              the top's IR drop, slew on ``test_mode`` and clock transition,
                              each with its cause, fix and figures
+``defects.rst``              RTL and hand-off defects mended after release 1.1, and the
+                             flat timing of release 1.2 repaired
 ``signoff_mfw_*.txt``        the verdict of each level's whole sign-off run, one line a
                              group with its failing items: those with no suffix from the
-                             clean clone of commit ca7acc0 (release 1.1), those named
-                             ``_1eeec0f`` from that of 1eeec0f, ``_partial`` a run of
+                             clean clone of commit 5a9fbb5 (release 1.3), those with a
+                             commit in the name from that commit, ``_partial`` a run of
                              chosen groups
 ===========================  ==============================================================
+
+========
+Releases
+========
+
+Each release is one ``make signoff`` in a clean clone of its commit, which
+rebuilt both databases from the RTL and ran the four whole sign-offs and the
+own checks. The table gives setup and hold at each level, in the order
+slice, top, refit slice and refit top, and the record that describes it.
+
+=======  =======  ==========  ==================================  ======================================
+Release  Commit   Run time    Setup / hold (ps)                   Content and record
+=======  =======  ==========  ==================================  ======================================
+1.0      71cbc9d  3 h 50 min  +17.4/+8.1, +33.5/+8.9,             both databases signed off; refit flat
+                              +19.3/+9.2, +18.1/+8.3              setup -15.4 ps and clock transition
+                                                                  76.7 ps listed (``refit.rst``, "Third
+                                                                  clean run (71cbc9d), release 1.0")
+1.1      ca7acc0  3 h 16 min  +17.4/+8.1, +33.5/+8.9,             refit top's detour and port rounds,
+                              +19.3/+9.2, +19.1/+8.3              GDS with fixed dates, home-agent path
+                                                                  tables; refit flat setup -1.3 ps
+                                                                  listed (``refit.rst``, "Fourth clean
+                                                                  run (ca7acc0), release 1.1")
+1.2      4e62390  2 h 4 min   +30.4/+7.6, +14.2/+6.4,             six RTL and hand-off defects mended;
+                              +19.1/+7.2, +19.5/+7.4              flat timing missed in both databases
+                                                                  (``defects.rst``, "Release 1.2")
+1.3      5a9fbb5  1 h 47 min  +29.3/+7.7, +19.6/+9.4,             flat timing met in both databases
+                              +24.5/+7.2, +19.9/+9.6              (``defects.rst``, "Release 1.3")
+=======  =======  ==========  ==================================  ======================================

@@ -109,11 +109,23 @@ Found on the way
 * A core-domain access whose handshake completes by edge L+3 of a core reset
   still ends with SLVERR, because the bus side learns of the reset through
   registers on ``axi_clk``. The interface description now states this window.
-* Every run in the four-state simulator reports three start-up failures of
-  the assertion at ``mfw_clk_rst.sv`` line 137 before reset has acted, so the
-  simulator exits with 1 even on ``BENCH PASS``. The simulator's script reads
-  the last line, and Verilator, which sign-off uses, does not report them.
-  They were present in release 1.1 and are not mended.
+* Every run in the four-state simulator reported three start-up failures of
+  the AXI output force's assertion in ``mfw_clk_rst.sv``, at the first three
+  ``clk`` edges. The divider's registers have no reset and stay unknown until
+  the reset pins have been sampled, so the assertion's terms were unknown
+  there. The simulator exited with 1 even on ``BENCH PASS``, and its script
+  read only the last line; Verilator, which sign-off uses, keeps no unknown
+  values. The assertion now fails only on a change that it sees with known
+  terms, by case equality, and the script fails a run whose simulator exits
+  with anything but 0 (``make bench-four-state``, in ``make ci`` and
+  ``make signoff``). A first form with ``$isunknown`` failed sign-off's
+  ``design`` check (a system task outside an assertion), and the mutant
+  generator's reader could not elaborate it. All twelve runs pass with the
+  mend and failed without it. With the output force allowed to change
+  outside the phase cycle, ``test=resets`` fails the assertion three times,
+  and the script fails the run. The top's synthesized netlist is the same,
+  byte for byte, as release 1.3's, and sign-off's ``design``, ``bench``,
+  ``coverage`` and ``mutants`` groups pass with the same mutant scores.
 
 ==============================
 Layout of the mended netlist
