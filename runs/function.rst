@@ -50,6 +50,10 @@ original register, which cleared at any edge while ``axi_aresetn`` was low,
 did not trip the assertion in ``test=resets``, because the bench drives
 ``axi_aresetn`` in step with ``axi_clk``.
 
+The simulator's script then judged a run by its last line only, so the
+three start-up failures of this assertion in every run went unjudged. Both
+are mended, as ``defects.rst``, "Found on the way", describes.
+
 =======
 Mutants
 =======
