@@ -3,7 +3,7 @@ Penzance-MFW closure summary
 #################################
 
 Every figure below comes from one ``make signoff`` in a clean clone of
-commit ``5a9fbb5`` (release 1.3; 1 h 47 min on a machine of 15 cores), which
+commit ``9b36cc7`` (release 1.4; 2 h 4 min on a machine of 15 cores), which
 rebuilt the base and the refit databases from the RTL, ran the whole
 sign-off of ``mfw_slice``, ``mfw_top``, ``mfw_slice_refit`` and
 ``mfw_top_refit`` in that order, and ran the own checks on each database.

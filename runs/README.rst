@@ -162,7 +162,7 @@ Record                       Subject
                              flat timing of release 1.2 repaired
 ``signoff_mfw_*.txt``        the verdict of each level's whole sign-off run, one line a
                              group with its failing items: those with no suffix from the
-                             clean clone of commit 5a9fbb5 (release 1.3), those with a
+                             clean clone of commit 9b36cc7 (release 1.4), those with a
                              commit in the name from that commit, ``_partial`` a run of
                              chosen groups
 ===========================  ==============================================================
@@ -193,4 +193,7 @@ Release  Commit   Run time    Setup / hold (ps)                   Content and re
                                                                   (``defects.rst``, "Release 1.2")
 1.3      5a9fbb5  1 h 47 min  +29.3/+7.7, +19.6/+9.4,             flat timing met in both databases
                               +24.5/+7.2, +19.9/+9.6              (``defects.rst``, "Release 1.3")
+1.4      9b36cc7  2 h 4 min   +29.3/+7.7, +19.6/+9.4,             four-state runs judged by exit status
+                              +24.5/+7.2, +19.9/+9.6              and clean; layouts equal to 1.3's
+                                                                  (``defects.rst``, "Release 1.4")
 =======  =======  ==========  ==================================  ======================================

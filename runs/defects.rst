@@ -529,3 +529,19 @@ layouts of 5a9fbb5, with an empty home folder, passed in 38 min 13 s. Its
 base top's final DEF is the release run's, byte for byte, and the
 project's own equivalence check proved the slice's and the top's final
 netlists in 15 s and 10 s.
+
+=============
+Release 1.4
+=============
+
+Release 1.4 changes one assertion of ``mfw_clk_rst.sv`` and the
+four-state simulator's script ("Found on the way"). ``make signoff`` in a
+clean clone of commit 9b36cc7, with an empty home folder, took 2 h 4 min
+at eight threads and ended with ``SIGNOFF STEPS PASSED``. It now also runs
+``make bench-four-state``, whose twelve runs passed.
+
+The synthesized netlists, the four final DEFs and the four GDS files are
+release 1.3's, byte for byte, and every figure of the four sign-off reports
+equals release 1.3's but the bench's simulation time. The own checks read
+the same figures. The excerpts ``signoff_mfw_*.txt`` are this run's, and the
+pictures and pin tables stay those of release 1.3, whose layouts these are.

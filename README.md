@@ -21,10 +21,11 @@ north edge.
 ## Results
 
 Every figure below comes from one `make signoff` in a clean clone of
-commit `5a9fbb5` (release 1.3), which rebuilt both databases from the RTL,
-ran the four whole sign-offs, slice before top and base before refit, and
-the own checks of each database, and ended with `SIGNOFF STEPS PASSED`
-(1 h 47 min on this machine at eight threads). `make handoff` then wrote
+commit `9b36cc7` (release 1.4), which rebuilt both databases from the RTL,
+ran the four whole sign-offs, slice before top and base before refit, the
+own checks of each database and every testbench run in the four-state
+simulator, and ended with `SIGNOFF STEPS PASSED` (2 h 4 min on this machine
+at eight threads). `make handoff` then wrote
 both databases' views from the same build. "Flat" is the top with its eight
 slices, on sign-off's extraction of both levels.
 
