@@ -545,3 +545,8 @@ release 1.3's, byte for byte, and every figure of the four sign-off reports
 equals release 1.3's but the bench's simulation time. The own checks read
 the same figures. The excerpts ``signoff_mfw_*.txt`` are this run's, and the
 pictures and pin tables stay those of release 1.3, whose layouts these are.
+
+``make ci`` in a clean clone of 6f21745, the documents of this release on
+its RTL and scripts, with an empty home folder, passed in 47 min 2 s. Its
+steps include the twelve four-state runs, which passed, and its base top's
+final DEF is the release run's, byte for byte.

@@ -77,9 +77,10 @@ The SRAMs are the platform's abstract memory models with one Liberty view
 each, so timing into and out of them and every power figure that includes
 them (each counted at its model's 3.9 mW with 1.2 mW added) are estimates.
 
-`make ci` passes at commit `4cd48e8`, whose layouts are those of
-`5a9fbb5`, in a clean clone with an empty home folder (38 min 13 s). Its
-base top's final DEF is the release run's, byte for byte. Earlier releases
+`make ci` passes at commit `6f21745`, the documents of release 1.4 on
+its RTL and scripts, in a clean clone with an empty home folder (47 min 2 s),
+with the twelve four-state runs among its steps. Its base top's final DEF
+is the release run's, byte for byte. Earlier releases
 and their runs are listed in `runs/README.rst`, section Releases.
 
 Closed are the specification, interface, review and integration documents,
@@ -117,13 +118,14 @@ project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model and script tests, the testbench with coverage and mutants through `signoff`, both levels built to GDS as for sign-off (the top's ECO included), early sign-off, floorplan and slack checks of the placements, `signoff`'s placement, macro, grid, routing, constraint and slack groups on the routed layouts, and equivalence of the final netlists |
-| `make signoff` | the sign-off command: both levels rebuilt to GDS with the top's ECO, their whole `signoff` runs, slice first, and the own checks, then the refit's sign-off runs and own checks (the refit is built beside the base's runs, logged in `build/signoff_side_builds.log`); it runs every step and then fails if any step had a miss that `signoff/pending` does not list (`make results` does the same) |
+| `make ci` | the test command: model and script tests, the testbench with coverage and mutants through `signoff` and in the four-state simulator, both levels built to GDS as for sign-off (the top's ECO included), early sign-off, floorplan and slack checks of the placements, `signoff`'s placement, macro, grid, routing, constraint and slack groups on the routed layouts, and equivalence of the final netlists |
+| `make signoff` | the sign-off command: both levels rebuilt to GDS with the top's ECO, their whole `signoff` runs, slice first, the own checks and the four-state testbench runs, then the refit's sign-off runs and own checks (the refit is built beside the base's runs, logged in `build/signoff_side_builds.log`); it runs every step and then fails if any step had a miss that `signoff/pending` does not list (`make results` does the same) |
 | `make test` | reference-model and script tests |
 | `make bench`, `make bench-slice` | the testbench, coverage and mutants through `signoff` |
+| `make bench-four-state` | every testbench run in the four-state simulator, each judged by its exit status, so that a failed assertion fails it |
 | `make slice-routed`, `make top-routed` | a level from its RTL to GDS in `build/` |
 | `make signoff-slice`, `make signoff-top` | a level's whole sign-off, with its verdict in `runs/` (`make signoff-runs` does both) |
-| `make own-checks` | scan shift, four-state, flat timing, SLVT, utilization, channels, throughput and the block's idle power (`make own-checks-refit` for the refit) |
+| `make own-checks` | scan shift, known outputs of the netlists in four states, flat timing, SLVT, utilization, channels, throughput and the block's idle power (`make own-checks-refit` for the refit) |
 | `make refit-slice-routed`, `make refit-top-routed` | the refit levels from the frozen netlists to GDS |
 | `make handoff` | after `make signoff`: the views of each database in `build/handoff/base` and `build/handoff/refit` (GDS, LEF, Liberty at three corners, each written in a session of its own, netlists, SPEF and both modes' SDC) |
 | `make model` | the two protocol models (outside CI, needs the `rumur` package) |
