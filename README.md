@@ -107,8 +107,9 @@ Scripts outside the build: `make trial-2col-place` and
 run at commit `d2afb1c`), `make top-eco-signoff` (an ECO round on
 sign-off's own extraction, never run), the ECO's fixed port shift
 (`ECO_FLAT_PORT_SHIFT` in `flow/eco_repair.tcl`, in place of the measured
-flat offset) and `make REFIT_HOME_BUDGETS=0` (the refit slice against its
-own 400 ps home-agent budgets).
+flat offset; run at `4e62390`, release 1.2) and
+`make REFIT_HOME_BUDGETS=0` (the refit slice against its own 400 ps
+home-agent budgets; run at `4e62390`, release 1.2).
 
 ## Use
 
